@@ -1,0 +1,464 @@
+Thaw-CHK interface
+==================
+
+Thaw-CHK sits between one core's reorder buffer and its commit logic. The
+core sends every retired bundle of up to ``LANES`` instructions (four in this
+release) on the retire bus, and commits only the lanes that a verdict marks.
+All pins are registered inside the block unless a table says otherwise. Times
+are given in ``clk_core`` cycles, and an edge numbered *e* is the rising edge
+of ``clk_core`` at the end of cycle *e*.
+
+Ports
+-----
+
+Lane *i* of a bus occupies bits ``[W*i +: W]``, where *W* is the field width.
+Lane 0 is the oldest instruction of a bundle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - --
+     - Checker clock, 850 MHz
+   * - ``clk_cfg``
+     - in
+     - 1
+     - --
+     - Configuration clock, ``clk_core`` divided by two outside the block, rising edges aligned
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core-domain reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - Configuration-domain reset, active low
+   * - ``rt_valid``
+     - in
+     - 1
+     - core
+     - A bundle is offered
+   * - ``rt_ready``
+     - out
+     - 1
+     - core
+     - The block takes the offered bundle at this edge (driven by a flop)
+   * - ``rt_epoch``
+     - in
+     - 1
+     - core
+     - The core's epoch when the bundle was sent
+   * - ``rt_pending``
+     - in
+     - 1
+     - core
+     - The core holds an instruction that it has not sent yet
+   * - ``rt_lane_valid``
+     - in
+     - LANES
+     - core
+     - Valid lanes, a contiguous run from lane 0
+   * - ``rt_redirect``
+     - in
+     - LANES
+     - core
+     - The lane is the first instruction of a trap or interrupt handler
+   * - ``rt_pc``
+     - in
+     - 64 x LANES
+     - core
+     - Instruction address
+   * - ``rt_insn``
+     - in
+     - 32 x LANES
+     - core
+     - Instruction word; a 16-bit instruction sits in bits 15:0
+   * - ``rt_src1``, ``rt_src2``
+     - in
+     - 64 x LANES
+     - core
+     - Source operands as the core read them (rs1, rs2)
+   * - ``rt_result``
+     - in
+     - 64 x LANES
+     - core
+     - Value written to rd
+   * - ``rt_addr``
+     - in
+     - 40 x LANES
+     - core
+     - Physical address of a memory access
+   * - ``rt_sdata``
+     - in
+     - 64 x LANES
+     - core
+     - Store data, the new value of an AMO, or the unreturned half of a multiply or divide
+   * - ``vd_valid``
+     - out
+     - 1
+     - core
+     - A verdict is presented for one cycle
+   * - ``vd_commit``
+     - out
+     - LANES
+     - core
+     - Lanes that commit, in their retire-bundle positions
+   * - ``vd_last``
+     - out
+     - 1
+     - core
+     - The verdict covers the last lane of its retire bundle
+   * - ``vd_flush``
+     - out
+     - 1
+     - core
+     - Flush every uncommitted instruction
+   * - ``vd_cause``
+     - out
+     - 3
+     - core
+     - Reason for the flush (table below)
+   * - ``vd_fix_valid``, ``vd_fix_rd``, ``vd_fix_data``
+     - out
+     - 1, 5, 64
+     - core
+     - Write ``vd_fix_data`` to integer register ``vd_fix_rd``
+   * - ``vd_restart_valid``, ``vd_restart_pc``
+     - out
+     - 1, 64
+     - core
+     - Restart fetch at ``vd_restart_pc``
+   * - ``vd_fatal``
+     - out
+     - 1
+     - core
+     - Retry limit reached; held until a core-domain reset
+   * - ``l2_req_valid``, ``l2_req_ready``, ``l2_req_addr``
+     - out, in, out
+     - 1, 1, 34
+     - core
+     - Line request, address ``PA[39:6]``
+   * - ``l2_fill_valid``, ``l2_fill_ready``
+     - in, out
+     - 1, 1
+     - core
+     - Fill or invalidation message
+   * - ``l2_fill_inval``, ``l2_fill_beat``, ``l2_fill_addr``, ``l2_fill_data``
+     - in
+     - 1, 1, 34, 256
+     - core
+     - Message kind, beat number, line address, data
+   * - ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``, ``cfg_r*``
+     - --
+     - 106 pins
+     - cfg
+     - AXI4-Lite slave: 12-bit address, 32-bit data, ``wstrb``, no ``prot``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - both
+     - Scan shift enable and the 16 chains
+
+Retire fields by instruction
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - ``rt_result``
+     - ``rt_addr``
+     - ``rt_sdata``
+   * - ALU, shift, LUI, AUIPC, JAL, JALR
+     - rd value
+     - --
+     - --
+   * - Load, LR
+     - loaded value, extended
+     - access address
+     - --
+   * - Store, SC
+     - SC: 0 on success, 1 on failure
+     - access address
+     - rs2 value
+   * - AMO
+     - old memory value, extended
+     - access address
+     - new memory value as the core computed it
+   * - MUL, MULW
+     - low half (MULW: bits 31:0 sign-extended)
+     - --
+     - high half of the signed product (MULW: the full 64-bit product of the sign-extended words)
+   * - MULH, MULHSU, MULHU
+     - high half
+     - --
+     - low half
+   * - DIV, DIVU, DIVW, DIVUW
+     - quotient
+     - --
+     - remainder (W forms: sign-extended word)
+   * - REM, REMU, REMW, REMUW
+     - remainder
+     - --
+     - quotient (W forms: sign-extended word)
+   * - CSR access
+     - rd value, taken as given
+     - --
+     - --
+
+Operands that an instruction does not read are not compared, and ``rt_result``
+of an instruction without rd (or with rd = x0) is not compared.
+
+Acceptance and sub-bundles
+--------------------------
+
+A bundle is taken at an edge where ``rt_valid`` and ``rt_ready`` are both
+high. ``rt_ready`` is low during either reset, during a register restore, and
+whenever the one-bundle skid register is full. A bundle whose ``rt_epoch``
+differs from the checker's epoch is taken and dropped without a verdict.
+
+The memory operations of a bundle are its loads, stores, AMOs, LR and SC,
+and unchecked encodings that write memory. The port splits a bundle into
+sub-bundles, walking lanes from lane 0. A sub-bundle ends before a lane that
+would be its third memory operation, and before a cached memory operation
+whose bank (``PA[5:3]``) equals that of an earlier cached memory operation in
+the same sub-bundle. Each sub-bundle enters the input register (``IN``) one
+cycle after the one ahead of it at the earliest, and gets its own verdict.
+
+A sub-bundle enters ``IN`` one cycle later than it otherwise would when the
+sub-bundle directly ahead of it (entered one edge earlier) holds a narrow
+store, a word SC or an AMO whose bank equals one of this sub-bundle's cached
+memory operations. That store writes its merged doubleword in S2, in the cycle
+in which this sub-bundle would read.
+
+A sub-bundle whose cached memory operation misses stays in ``IN`` until the
+line is filled, and younger bundles wait in the skid register.
+
+Verdict
+-------
+
+A sub-bundle that enters ``IN`` at edge *e* has its verdict on the pins in
+the cycle after edge *e* + 5, unless one of its own memory operations missed.
+Verdicts leave in program order. When a sub-bundle fails, every younger
+sub-bundle already taken is discarded without a verdict, and the core must
+resend from the restart PC with its epoch toggled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``vd_cause``
+     - Name
+     - Oldest failing lane *i*
+     - Commits lane *i*
+     - Sequence
+   * - 0
+     - none
+     - none; every lane of the sub-bundle commits
+     - yes
+     - ``vd_valid`` alone
+   * - 1
+     - value
+     - ALU, shift, link or load value differs
+     - yes, with the checker's value
+     - ``vd_fix`` of rd, ``vd_flush`` and ``vd_restart`` at lane *i*'s next PC, all in the verdict cycle
+   * - 2
+     - check
+     - residue, effective address, store data or AMO differs
+     - no
+     - ``vd_flush`` and ``vd_restart`` at lane *i*'s PC in the verdict cycle
+   * - 3
+     - operand
+     - a source operand differs from a known register
+     - no
+     - ``vd_flush`` in the verdict cycle; then one ``vd_fix`` a cycle for each known register, x1 upward; then ``vd_restart`` at lane *i*'s PC
+   * - 4
+     - pc
+     - lane *i*'s PC is not the expected next PC
+     - no
+     - ``vd_flush`` and ``vd_restart`` at the expected PC in the verdict cycle
+   * - 5
+     - watchdog
+     - no bundle while ``rt_pending`` is high, ``rt_ready`` is high and no miss is outstanding, for the watchdog limit
+     - --
+     - ``vd_valid`` with no commit, ``vd_last``, ``vd_flush`` and ``vd_restart`` at the expected PC
+   * - 6
+     - resync
+     - the core domain leaves reset
+     - --
+     - ``vd_valid`` with no commit, ``vd_last`` and ``vd_flush``, no restart; the next bundle's PC and epoch are taken unchecked
+
+When one lane fails in several ways, the cause is chosen in the order pc,
+operand, check, value. Lanes older than lane *i* commit in every case. The
+checker's epoch toggles at the edge that loads a flushing verdict, except the
+resync verdict.
+
+PC continuity is not checked into a lane whose ``rt_redirect`` bit is set, nor
+after MRET, SRET, ECALL or EBREAK. A lane whose instruction lies outside RV64I,
+M, A, C, Zicsr and Zifencei is not checked, writes nothing into the checker's
+register file and marks integer register ``insn[11:7]`` unknown. Registers are
+unknown after a core-domain reset and become known when written. An unknown
+register is neither compared nor restored.
+
+Each restart at the same PC without a commit in between counts as a retry.
+When the count reaches the retry limit, ``vd_fatal`` is raised.
+
+Memory
+------
+
+The checker cache is 16 KB, 4 ways, 64 sets of 64-byte lines, and is never
+dirty. Addresses with ``PA[39]`` set are uncached I/O: the address is checked
+and the loaded value is taken as given. The effective address is checked on
+bits 11:0 only.
+
+Line requests
+  ``l2_req_valid`` rises after a miss and stays high until ``l2_req_ready``.
+  One request is outstanding at a time.
+
+Fills
+  A fill is two beats with ``l2_fill_inval`` low: beat 0 carries doublewords 0
+  to 3 (doubleword *k* in bits ``[64k +: 64]``) and beat 1 doublewords 4 to 7.
+  Beat 0 comes first. The line becomes valid after beat 1, and the waiting
+  sub-bundle reads its tags again. A beat with no request outstanding is
+  dropped.
+
+Invalidations
+  A message with ``l2_fill_inval`` high clears the valid bits of every way of
+  the set ``l2_fill_addr[5:0]``. If it arrives for the set of an outstanding
+  request before beat 1 has been taken, the fill is still written but the
+  line stays invalid, so the waiting sub-bundle misses again and requests the
+  line anew.
+
+The L2 must answer a request with data that holds every store whose verdict
+left the checker before the request, and must not invalidate lines for this
+core's own stores.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two memory operations of one bundle on one bank
+     - The bundle is split before the second; the second sees the first's store
+   * - A store and a later load on one doubleword, in one bundle or in consecutive bundles
+     - The load sees the store; a narrow store delays the next sub-bundle that uses its bank by one cycle
+   * - A fill beat and a store write on one data macro
+     - The store writes first; ``l2_fill_ready`` stays low until the macro is free
+   * - A fill and an invalidation of one set
+     - The line stays invalid and is requested again
+   * - A flush with a miss outstanding
+     - The request is not withdrawn; the fill is still taken and written, and no new sub-bundle enters ``IN`` until it is done
+   * - A flush after a store wrote the cache
+     - The valid bit of every line written by a lane that did not commit is cleared
+   * - An AXI access during either reset
+     - Not accepted: every AXI ready output is low
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are synchronised by two flops in their own
+clock domain. A core-domain reset alone clears the pipeline, the valid bits,
+the known bits, the counters and ``vd_fatal``, holds ``rt_ready``,
+``l2_fill_ready`` and ``l2_req_valid`` low, and ends with the resync verdict in
+the cycle after the synchronised reset falls. The configuration registers keep
+their values. A configuration-domain reset alone returns the configuration
+registers to their defaults, and checking goes on with those limits. The AXI
+ready outputs are low while either synchronised reset is active.
+
+Registers
+---------
+
+The AXI4-Lite slave answers one read and one write at a time; the write
+address and data may arrive in either order. Unmapped addresses answer
+SLVERR and read as 0. A write to a counter clears it, whatever the data.
+Counters are 32 bits, wrap, and live in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x7C4B0001
+     - Block identification
+   * - 0x004
+     - ``WATCHDOG_LIMIT``
+     - RW
+     - 0x00000400
+     - Bits 15:0: watchdog limit in cycles; 0 disables the watchdog
+   * - 0x008
+     - ``RETRY_LIMIT``
+     - RW
+     - 0x00000004
+     - Bits 3:0: retries that raise ``vd_fatal``; 0 disables it
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0: ``vd_fatal``; bit 1: a miss is outstanding; bit 2: checker epoch
+   * - 0x010
+     - ``COMMITTED``
+     - RC
+     - 0
+     - Instructions committed
+   * - 0x014
+     - ``ERR_VALUE``
+     - RC
+     - 0
+     - Verdicts with cause value
+   * - 0x018
+     - ``ERR_CHECK``
+     - RC
+     - 0
+     - Verdicts with cause check
+   * - 0x01C
+     - ``ERR_OPERAND``
+     - RC
+     - 0
+     - Verdicts with cause operand
+   * - 0x020
+     - ``ERR_PC``
+     - RC
+     - 0
+     - Verdicts with cause pc
+   * - 0x024
+     - ``ERR_WATCHDOG``
+     - RC
+     - 0
+     - Watchdog flushes
+   * - 0x028
+     - ``TAKEN``
+     - RC
+     - 0
+     - Committed lanes whose result or PC was taken as given (CSR, unchecked encodings, redirects, after xRET, ECALL, EBREAK)
+   * - 0x02C
+     - ``IO``
+     - RC
+     - 0
+     - Committed uncached accesses
+   * - 0x030
+     - ``MISSES``
+     - RC
+     - 0
+     - Line requests sent
+   * - 0x034
+     - ``RETRIES``
+     - RC
+     - 0
+     - Restarts at the PC of the previous restart with no commit between
