@@ -81,7 +81,7 @@ Lane 0 is the oldest instruction of a bundle.
      - in
      - 32 x LANES
      - core
-     - Instruction word; a 16-bit instruction sits in bits 15:0
+     - Instruction word, with a 16-bit instruction in bits 15:0
    * - ``rt_src1``, ``rt_src2``
      - in
      - 64 x LANES
@@ -187,7 +187,7 @@ Retire fields by instruction
      - access address
      - --
    * - Store, SC
-     - SC: 0 on success, 1 on failure
+     - For SC, 0 on success and 1 on failure
      - access address
      - rs2 value
    * - AMO
@@ -222,12 +222,14 @@ Acceptance and sub-bundles
 --------------------------
 
 A bundle is taken at an edge where ``rt_valid`` and ``rt_ready`` are both
-high. ``rt_ready`` is low during either reset, during a register restore, and
+high. ``rt_ready`` is low during a core-domain reset, during a register restore, and
 whenever the one-bundle skid register is full. A bundle whose ``rt_epoch``
 differs from the checker's epoch is taken and dropped without a verdict.
 
 The memory operations of a bundle are its loads, stores, AMOs, LR and SC,
-and unchecked encodings that write memory. The port splits a bundle into
+and unchecked encodings that write memory (the STORE-FP major opcode and the
+compressed FP stores), which clear the valid bits of every way of their set.
+The port splits a bundle into
 sub-bundles, walking lanes from lane 0. A sub-bundle ends before a lane that
 would be its third memory operation, and before a cached memory operation
 whose bank (``PA[5:3]``) equals that of an earlier cached memory operation in
@@ -262,7 +264,7 @@ resend from the restart PC with its epoch toggled.
      - Sequence
    * - 0
      - none
-     - none; every lane of the sub-bundle commits
+     - None. Every lane of the sub-bundle commits
      - yes
      - ``vd_valid`` alone
    * - 1
@@ -279,7 +281,7 @@ resend from the restart PC with its epoch toggled.
      - operand
      - a source operand differs from a known register
      - no
-     - ``vd_flush`` in the verdict cycle; then one ``vd_fix`` a cycle for each known register, x1 upward; then ``vd_restart`` at lane *i*'s PC
+     - ``vd_flush`` in the verdict cycle, then one ``vd_fix`` a cycle for each known register from x1 upward, and then ``vd_restart`` at lane *i*'s PC
    * - 4
      - pc
      - lane *i*'s PC is not the expected next PC
@@ -294,7 +296,7 @@ resend from the restart PC with its epoch toggled.
      - resync
      - the core domain leaves reset
      - --
-     - ``vd_valid`` with no commit, ``vd_last`` and ``vd_flush``, no restart; the next bundle's PC and epoch are taken unchecked
+     - ``vd_valid`` with no commit, ``vd_last`` and ``vd_flush``, with no restart. The next bundle's PC and epoch are taken unchecked
 
 When one lane fails in several ways, the cause is chosen in the order pc,
 operand, check, value. Lanes older than lane *i* commit in every case. The
@@ -308,16 +310,31 @@ register file and marks integer register ``insn[11:7]`` unknown. Registers are
 unknown after a core-domain reset and become known when written. An unknown
 register is neither compared nor restored.
 
-Each restart at the same PC without a commit in between counts as a retry.
-When the count reaches the retry limit, ``vd_fatal`` is raised.
+During a register restore ``vd_valid``, ``vd_flush`` and ``vd_cause`` are
+low. Each restore cycle drives only ``vd_fix``, and the cycle after the last
+one drives only ``vd_restart``.
+
+The watchdog counts a cycle when ``rt_pending`` and ``rt_ready`` are high,
+``rt_valid`` is low and no miss is outstanding, and starts again from zero
+after any other cycle. It counts only once a bundle has been taken since the
+last core-domain reset, because the expected PC is unknown before that. Its
+verdict is loaded at the edge that ends the counting cycle that brings the
+count to the limit.
+
+The restart count is the number of consecutive restarts at one PC with no
+commit between them. ``vd_fatal`` is loaded together with the restart that
+brings the count to the retry limit, and stays high until a core-domain reset.
+The checker goes on taking bundles and giving verdicts while ``vd_fatal`` is
+high.
 
 Memory
 ------
 
 The checker cache is 16 KB, 4 ways, 64 sets of 64-byte lines, and is never
 dirty. Addresses with ``PA[39]`` set are uncached I/O: the address is checked
-and the loaded value is taken as given. The effective address is checked on
-bits 11:0 only.
+and the loaded value is taken as given. An uncached AMO takes both its old and
+its new value as given, and an uncached store writes nothing in the cache. The
+effective address is checked on bits 11:0 only.
 
 Line requests
   ``l2_req_valid`` rises after a miss and stays high until ``l2_req_ready``.
@@ -374,14 +391,18 @@ the known bits, the counters and ``vd_fatal``, holds ``rt_ready``,
 the cycle after the synchronised reset falls. The configuration registers keep
 their values. A configuration-domain reset alone returns the configuration
 registers to their defaults, and checking goes on with those limits. The AXI
-ready outputs are low while either synchronised reset is active.
+ready outputs are low while either synchronised reset is active. Each reset
+must be held low for at least four cycles of its own clock.
 
 Registers
 ---------
 
 The AXI4-Lite slave answers one read and one write at a time; the write
-address and data may arrive in either order. Unmapped addresses answer
-SLVERR and read as 0. A write to a counter clears it, whatever the data.
+address and data may arrive in either order. Address bits 1:0 are ignored.
+Unmapped addresses answer SLVERR and read as 0. A write to a read-only
+register answers OKAY and changes nothing. ``wstrb`` selects the bytes written
+in read-write registers, and reserved bits read as 0. A write to a counter
+clears it, whatever the data and strobes.
 Counters are 32 bits, wrap, and live in the core domain.
 
 .. list-table::
@@ -401,17 +422,17 @@ Counters are 32 bits, wrap, and live in the core domain.
      - ``WATCHDOG_LIMIT``
      - RW
      - 0x00000400
-     - Bits 15:0: watchdog limit in cycles; 0 disables the watchdog
+     - Watchdog limit in cycles, in bits 15:0. A limit of 0 disables the watchdog
    * - 0x008
      - ``RETRY_LIMIT``
      - RW
      - 0x00000004
-     - Bits 3:0: retries that raise ``vd_fatal``; 0 disables it
+     - Retries that raise ``vd_fatal``, in bits 3:0. A limit of 0 disables it
    * - 0x00C
      - ``STATUS``
      - RO
      - 0
-     - Bit 0: ``vd_fatal``; bit 1: a miss is outstanding; bit 2: checker epoch
+     - ``vd_fatal`` in bit 0, a miss outstanding in bit 1 and the checker epoch in bit 2
    * - 0x010
      - ``COMMITTED``
      - RC

@@ -1,0 +1,157 @@
+Thaw-CHK design review
+======================
+
+The plan was reviewed before design work by working concrete cases through
+it step by step: ordinary operation, limits, errors and mode changes, and
+the budgets for area, pins, timing, clock and power. Each finding below was
+shown with a failing case. The fix is now part of *Thaw-CHK specification*
+and *Thaw-CHK interface*, and the last column names the testbench run
+(``+test=NAME``) or the flow run that must show it. Nine findings are serious
+and six minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Bundle A misses, or meets a bank conflict, in S2 while bundle B, which
+       hits, has already entered ``IN``, so B's verdict comes a whole fill
+       later. A bundle of three hitting loads takes six cycles, and its
+       second pair overwrites the first pair's load registers.
+     - Serious
+     - Every stall is taken in front of ``IN``. The tag read is driven from
+       the pins or the skid register at the capture edge, so a miss is known
+       in S1 while its own sub-bundle is still in ``IN``. The port splits a
+       bundle after its second memory operation and before a second access to
+       one bank. Each lane has its own load register.
+     - The five-cycle bound is asserted on every verdict whose own
+       operations hit, in every run. ``test=workload`` and ``test=cache``
+       add misses, same-bank pairs and bundles of three and four memory
+       operations.
+   * - 2
+     - Two word stores to the two halves of one doubleword, or a narrow store
+       followed in the next bundle by any access to its doubleword. The S2
+       write of the read-modify-write meets the next access to the
+       single-port macro, and one of them is lost or merges stale data.
+     - Serious
+     - The S2 write of a narrow store, word SC or AMO counts as an access.
+       A sub-bundle that needs that bank in that cycle waits one cycle in the
+       skid register.
+     - ``test=cache``: both orders, within a bundle and across bundles.
+       Random offsets in every random run.
+   * - 3
+     - ``amoswap.w`` sets a lock word, the checker cache keeps the old word,
+       and a later ``lw`` is corrected to the stale value.
+     - Serious
+     - AMOs are checked in a memory pipe, the old value as a load, and the
+       checker's new value is written. LR is a load, and a successful SC
+       stores its data. Any other unchecked encoding that writes memory
+       clears the valid bits of its set.
+     - ``test=cache``: AMO then load, SC then load, and a failed SC.
+   * - 4
+     - After ``sret`` the next PC comes from ``sepc``, so PC continuity fails
+       on every return from a trap. With compressed code every 16-bit
+       instruction fails it as well.
+     - Serious
+     - Continuity is taken as given, and counted, after MRET, SRET, ECALL and
+       EBREAK, and into a lane marked by ``rt_redirect``. The length comes
+       from ``insn[1:0]``, and RV64C is decoded.
+     - ``test=review``: ``sret`` in each lane position, and mixed 16-bit and
+       32-bit code.
+   * - 5
+     - Under Sv39, ``ld a0, 8(sp)`` forms a virtual sum that never equals the
+       physical ``rt_addr``. The lane restarts at the same PC until
+       ``vd_fatal``.
+     - Serious
+     - The effective address is checked on bits 11 to 0 only. Translation is
+       trusted, and the specification says so.
+     - ``test=review``: a mapped page whose virtual and physical page numbers
+       differ. ``test=errors``: a wrong page offset, which must fail.
+   * - 6
+     - A core-domain reset alone in mid-traffic discards bundles that the
+       core is still waiting on, so the next verdict is applied to the wrong
+       bundle. A later restore would also send registers that are still
+       unknown.
+     - Serious
+     - Leaving a core-domain reset ends with a resync flush. The core resends
+       from its oldest uncommitted instruction, whose PC and epoch are taken
+       unchecked, and the watchdog arms at that bundle. A restore sends only
+       known registers.
+     - ``test=resets``: a core-domain reset alone in mid-traffic, and a
+       bundle in the first cycle after it ends. ``test=restore``: a restore
+       after a reset with registers still unknown.
+   * - 7
+     - The core waits in WFI for an interrupt. The watchdog restarts it at
+       the WFI again and again and raises ``vd_fatal`` on a healthy core. A
+       slow fill triggers it too.
+     - Serious
+     - New input ``rt_pending``. The watchdog counts only while
+       ``rt_pending`` is high, ``rt_ready`` is high and no miss is
+       outstanding.
+     - ``test=watchdog``: a long idle with ``rt_pending`` low, a fill delayed
+       beyond the limit, and a real hang, which must fire.
+   * - 8
+     - At four lanes the units add up to 58,000 to 61,000 cells, and at three
+       to 46,000 to 47,000, so the rule of the nearer size may choose three.
+     - Serious
+     - ``LANES`` is set from the first synthesis at both values (logic cells,
+       buffers aside), and the pins, outline and throughput limit follow it.
+     - Flow run: both first syntheses, recorded in ``runs/``.
+   * - 9
+     - ``IN`` behind one clock gate needs three buffer levels under the gate,
+       a register's gate only one. The branches differ by 70 to 100 ps at SS
+       against 80 ps of skew.
+     - Serious
+     - Every gate drives 64 to 128 flops, cloned per lane and field group,
+       and all gates sit at one level of the tree. Shallow branches are
+       padded after the tree is built.
+     - Flow run: clock tree, with the skew and insertion report.
+   * - 10
+     - An AXI read of an error counter is accepted while the core domain is
+       in reset.
+     - Minor
+     - The AXI ready outputs are low while either reset is active.
+     - ``test=axi`` and ``test=resets``: an access during each reset and in
+       the first ``clk_cfg`` cycle after each ends.
+   * - 11
+     - The farthest data macro of a column lies 80 um from the load
+       registers, not 40 um.
+     - Minor
+     - The load registers sit at the middle of the channel, and the S2
+       budget uses 80 um.
+     - Flow run: placed timing of the data read path.
+   * - 12
+     - The data macros' supply stripes run east to west on M4, parallel to
+       M8, so only an M9 strap that crosses a macro reaches them.
+     - Minor
+     - Each macro column gets its own M9 straps.
+     - Flow run: static IR drop at each macro.
+   * - 13
+     - With random doubleword offsets, two memory operations per cycle fall
+       to about 1.78.
+     - Minor
+     - The throughput is stated for operations on distinct banks, and the
+       workload's address pattern is given beside the figure.
+     - ``test=workload``: the random-offset figure, reported beside the main
+       figures.
+   * - 14
+     - The kit's 10 um macro halo makes a column of eight 243 um tall,
+       taller than the core.
+     - Minor
+     - Macros abut within a column, with halos only on faces toward
+       standard-cell rows.
+     - Flow run: floorplan, and the floorplan check in CI.
+   * - 15
+     - Alternating bundles of three and one memory operations run below two
+       memory operations per cycle, because the slots do not cross bundle
+       boundaries.
+     - Minor
+     - None. The stated throughput applies to bundles of at most two memory
+       operations. A verdict marks its lanes in their retire-bundle
+       positions, so a sub-bundle never spans two bundles.
+     - ``test=workload``: the mixed-stream figure.

@@ -1,0 +1,715 @@
+Thaw-CHK specification
+======================
+
+Thaw-CHK checks the instruction stream that one RV64 core retires. The core
+sends every retired bundle of up to four integer instructions to the checker,
+which executes each instruction again, in order, and lets it commit only when
+its own result agrees with the core's. The checker takes the core's operands
+and results as predictions, so no stage waits for an older instruction's
+result, and it keeps its own architected register file and its own cache of
+memory to check them against. This follows the checker stage of "DIVA: A
+Dynamic Approach to Microprocessor Verification" (Austin), section 2. When a
+check fails, the checker flushes the core and restarts it from the checker's
+own state.
+
+The block is one flat level named ``thaw_chk``, built on ASAP7 for an 850 MHz
+``clk_core`` at the slow corner (SS, 0.63 V, 100 C). It contains the retire
+port, a 31 x 64 register file in flops, ``LANES`` compute-check lanes, two
+memory-check pipes on a 16 KB checker cache, the recovery control and an
+AXI4-Lite configuration port. ``LANES`` is set in ``chk_pkg`` and is 4 in this
+release. The exact behaviour at the pins and registers is given in the
+document *Thaw-CHK interface*, which you should read beside this one.
+
+Operation
+---------
+
+A bundle is offered on the retire bus and taken into the input register
+(``IN``). The port logic splits it into sub-bundles when it holds more than
+two memory operations or two cached ones use one cache bank. Each sub-bundle
+then passes five stages and leaves as one verdict, which tells the core which
+lanes commit and whether it must flush, correct a register or restart.
+
+Every verdict is loaded into the output registers exactly five edges after its
+sub-bundle entered ``IN``, unless one of its own memory operations missed in
+the checker cache. Stalls are only taken in front of ``IN``, so a split or a
+bank conflict delays only the sub-bundles behind it, and a miss delays its own
+sub-bundle and those behind it, but never one that has already left ``IN``.
+
+Pipeline
+--------
+
+A sub-bundle that enters ``IN`` at edge *e* is in S1 during the cycle after
+*e*, in S2 after *e* + 1, and so on to S5, and its verdict is loaded at edge
+*e* + 5. Only ``IN`` can hold. S2 to S5 never stall and only receive bubbles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - Port
+     - The retire pins (or the skid register) are decoded for memory
+       operations. Up to two are steered to pipes 0 and 1, oldest first, and
+       their set indexes drive the tag macros. ``IN`` captures the sub-bundle
+       and the tag macros read at the same edge.
+   * - S1
+     - Tags from the macros are compared with the valid bits and the way is
+       chosen. Both data macros of each operation's bank are read at
+       {set, way[0]}, or written for a doubleword store. Each lane decodes its
+       own instruction, expands compressed encodings, and computes the ALU or
+       shift result, the branch outcome and target, the next PC, the low 12
+       bits of the effective address and the mod-15 residues.
+   * - S2
+     - Way[1] selects one macro of the pair and the doubleword goes into the
+       lane's own load register. A narrow store, a word SC or an AMO writes
+       its merged doubleword. Recomputed results, residue equations, store
+       data and PC continuity are compared.
+   * - S3
+     - Load data is aligned, extended and compared with the core's result.
+   * - S4
+     - Register read with bypass, and the operand compare, which is
+       registered at the end of the stage.
+   * - S5
+     - The oldest failing lane is found, the commit mask is formed, the
+       register file is written, and the verdict and correction registers are
+       loaded.
+
+Register stage
+  Each bundle reads what the bundle ahead of it writes in the same cycle,
+  because bundle N + 1 is in S4 while bundle N is in S5. Each of the eight
+  read ports takes, in order of priority, an older lane of its own bundle that
+  writes the register, then the youngest lane of bundle N that writes it, and
+  then the register file. The bypass carries the core's results, not the
+  corrected ones. That is safe because any failure in bundle N flushes bundle
+  N + 1 anyway, and it keeps the verdict logic off the bypass path. Since the
+  operand compare is registered in S4, S5 holds only a four-lane priority and
+  the write enables.
+
+Skid register and sub-bundles
+  A one-bundle skid register in front of ``IN`` lets ``rt_ready`` come from a
+  flop. The tail of a split bundle waits in the skid register and enters
+  ``IN`` one cycle later. A narrow store, word SC or AMO writes in S2, which is
+  the read cycle of the sub-bundle behind it, so a sub-bundle that needs that
+  bank waits one cycle in the skid register. A miss is known in S1 while its
+  own sub-bundle is still in ``IN``. ``IN`` then holds and repeats its tag read
+  after the fill, and younger bundles wait in the skid register.
+
+Memories and banking
+--------------------
+
+Physical addresses are 40 bits wide. The checker cache is 16 KB, 4-way, with
+64 sets of 64-byte lines, and is never dirty because the core's own store path
+updates memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - Doubleword (bank)
+     - ``PA[5:3]``
+     - Selects one of eight banks
+   * - Set
+     - ``PA[11:6]``
+     - Index of the tag macros and high bits of the data index
+   * - Tag
+     - ``PA[39:12]``
+     - 28 bits stored in the tag macros
+   * - Uncached
+     - ``PA[39]``
+     - I/O space, never cached
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Implementation
+     - Count
+     - Organisation
+   * - Data
+     - ``fakeram7_128x64``
+     - 16
+     - Macro (d, p) holds doubleword d of ways 2p and 2p + 1, at entry
+       {set, way[0]}. The two macros of doubleword d form bank d.
+   * - Tag
+     - ``fakeram7_64x28``
+     - 8
+     - Two copies, one per pipe. Macro (c, w) holds the tags of way w for
+       pipe c, at entry set.
+   * - Valid
+     - flops
+     - 256
+     - One bit per line, so a set or the whole cache can be cleared in one
+       cycle
+   * - Replacement
+     - flops
+     - 192
+     - Tree pseudo-LRU, 3 bits per set
+
+Each macro sits behind a wrapper (``chk_sram_data`` or ``chk_sram_tag``).
+The kit ships only empty stubs of both shapes, so the project supplies their
+behavioural models. The 256 x 64 data shape that the memory release withdrew
+is not used anywhere.
+
+Reads and stores
+  A load reads both macros of its bank in S1 and selects one of them by
+  way[1] in S2. Stores look up their tag like loads. A doubleword store or
+  doubleword SC writes in S1. A narrow store or word SC reads in S1 and writes
+  the merged doubleword in S2, because the macros have no write mask. An AMO
+  reads in S1, its old value is checked as a load, and the new value that the
+  checker computes is written in S2. LR is checked as a load, a successful SC
+  stores its data, and a failed SC writes nothing.
+
+Stores ahead of their verdict
+  Stores write the cache before their verdict is known. Every written
+  (set, way) is therefore kept until its sub-bundle leaves S5, and a flush
+  clears the valid bit of each line written by a lane that did not commit. An
+  instruction outside the checked extensions that writes memory clears the
+  valid bits of its set.
+
+Misses and fills
+  Misses block, one at a time. A store miss allocates. The request leaves on
+  ``l2_req`` and the fill returns as two 256-bit beats. Each beat writes four
+  data macros of the victim way, and after the second beat both tag copies
+  and the valid bit are written, after which ``IN`` repeats its tag read. An
+  invalidation from the L2 clears all four valid bits of its set and needs no
+  tag read.
+
+Uncached accesses
+  For an access with ``PA[39]`` set, the address is checked, the load value is
+  taken as given and the access is counted.
+
+Checks and recovery
+-------------------
+
+The checker trusts the instruction word and decodes it itself. It covers
+RV64I, M, A and C, with Zicsr and Zifencei, and takes the instruction length
+from ``insn[1:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction class
+     - Check
+   * - ALU, shift, LUI, AUIPC, jumps
+     - Result recomputed and compared
+   * - Branches and every lane
+     - PC continuity from lane to lane and across bundles
+   * - Multiply and divide
+     - Mod-15 residue of the full product, or of quotient times divisor plus
+       remainder, with the unreturned half, quotient or remainder as store
+       data. A divide also checks the remainder's magnitude and sign and the
+       divide-by-zero and overflow results.
+   * - Loads, LR, AMO old value
+     - Value read from the checker cache, aligned and extended
+   * - Memory accesses
+     - Effective address on bits 11 to 0, because translation lies outside
+       the checker and is trusted
+   * - Stores, SC
+     - Store data against the second source operand
+   * - Every source operand
+     - Compared with the checker's register file when the register is known
+   * - CSR access, unchecked encodings
+     - Result taken as given and counted
+
+The continuity check is skipped into a lane whose ``rt_redirect`` bit marks a
+trap or interrupt entry, and after MRET, SRET, ECALL and EBREAK, whose next PC
+comes from a CSR. Registers are unknown after a core-domain reset and become
+known when written. An unknown register is neither compared nor restored.
+
+A failing lane is handled in one of four ways, chosen by the kind of failure.
+A wrong value that the checker can compute itself is corrected and the lane
+commits. A failure that leaves no trustworthy value stops the lane, and the
+core restarts at its PC. A mismatch between an operand and the register file
+means that the core's register state is wrong, so every known register is
+restored before the restart. A broken PC sequence restarts the core at the PC
+that the checker expected. The verdict causes, their encoding and the exact
+sequence of each are given in *Thaw-CHK interface*, section Verdict.
+
+Each flush except the resync toggles the checker's epoch, and the port drops
+bundles sent with the old epoch. The watchdog flushes the core when it holds
+an unsent instruction and the checker has been idle and ready, with no miss
+outstanding, for the watchdog limit. Restarts at one PC with no commit between
+them are counted, and ``vd_fatal`` is raised at the retry limit.
+
+Performance
+-----------
+
+The checker sustains four instructions and two memory operations per cycle
+when every bundle holds at most two cached memory operations, on distinct
+banks, that hit, and no bundle uses the bank of a narrow store, word SC or AMO
+in the bundle just ahead of it. Throughput with three lanes is capped at three
+instructions per cycle.
+
+The testbench's sustained workload is such a stream. It must show the figures
+below, and it also reports the same figures for a stream with random
+doubleword offsets and for a mixed stream of bundles with three and one
+memory operations, which fall below two memory operations per cycle by
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Retired instructions per 1,000 cycles
+     - at least 3,990
+   * - Memory operations per 1,000 cycles
+     - at least 1,990
+   * - Cycles from entering ``IN`` to the verdict, over every verdict whose
+       own operations hit
+     - at most 5
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk_core``
+     - 1.176 ns
+     - Pin at the southeast corner, at the end of the tile's clock spine
+     - Everything but the configuration port
+   * - ``clk_cfg``
+     - 2.352 ns
+     - Pin beside ``clk_core``, divided by two outside the block with rising
+       edges aligned
+     - AXI4-Lite slave and configuration registers
+
+The two clocks are timed together as related clocks, so every path between
+them is a single-cycle path of 1.176 ns. The counters live in the core domain.
+
+Resets ``rst_core_n`` and ``rst_cfg_n`` are asynchronous at the pins and are
+synchronised by two flops in their own domain (``chk_reset_sync``). Every flop
+that needs a reset has a synchronous one, because no ASAP7 scan flop has an
+asynchronous reset. A core-domain reset alone clears the pipeline, the valid
+bits, the known bits and the counters, holds the retire and L2 ports, and
+ends with a resync flush. The configuration registers keep their values. A
+configuration-domain reset alone returns the configuration registers to their
+defaults, and checking goes on with those. No port accepts a transfer while
+the logic behind it is in reset.
+
+The block has two modes, ``func`` and ``scan_shift``. Full scan uses the
+kit's ``SDFHx1`` flops, which are swapped in on the database, and 16 chains
+that are stitched by placement. Each chain stays within one clock domain and
+never ends on the first stage of a synchroniser. With about 13,000 flops
+(see Size), one chain serves the configuration domain and 15 chains of
+about 850 flops serve the core domain, so one load takes about 8.5 us at
+100 MHz. Because ``SDFHx1`` has only an inverting output, the chains invert.
+In ``scan_shift`` both clock pins run at 100 MHz and ``scan_en`` opens every
+clock gate through its test enable.
+
+Interfaces
+----------
+
+The port list, timing and protocol are specified in *Thaw-CHK interface*. The
+groups, their edges and their external budgets are summarised below. Every
+budget counts from the mean clock arrival at the block's registers, every
+input is driven by ``BUFx2_ASAP7_75t_L`` and every output loaded with 5 fF,
+and the clocks are driven by ``BUFx8_ASAP7_75t_L``. The minimum external
+delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - External delay
+   * - Retire input (``rt_*``)
+     - 1,579
+     - West
+     - Input 470 ps
+   * - Retire ready and verdict (``rt_ready``, ``vd_*``)
+     - 147
+     - West
+     - Output 590 ps
+   * - L2 request and fill (``l2_*``)
+     - 330
+     - North
+     - Input and output 650 ps
+   * - AXI4-Lite (``cfg_*``)
+     - 106
+     - South
+     - Input and output 1,060 ps of ``clk_cfg``
+   * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - 33
+     - South
+     - 4.0 ns in ``scan_shift``, and the retire budgets in ``func``
+   * - Clocks
+     - 2
+     - South, at the east end
+     - None
+   * - Resets
+     - 2
+     - South
+     - Bounded to 1.176 ns by ``set_max_delay``
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - Skid, ``IN`` and port logic
+     - 5,000
+   * - Four lanes: decode with compressed expansion, compute, residues,
+       compares
+     - 20,000
+   * - Lane pipeline registers S1 to S4
+     - 5,000
+   * - Register file, register stage, write-back
+     - 22,600
+   * - Memory pipes with AMO units, data and tag control, fill
+     - 6,000
+   * - Recovery, configuration, counters
+     - 2,500
+   * - Total at four lanes
+     - about 61,000
+   * - Total at three lanes
+     - about 47,000
+
+The first synthesis is made with ``LANES`` at 4 and at 3. ``LANES`` takes the
+value whose logic-cell count, buffers aside, lies nearer the planned 50,000,
+and the pins, the outline and the throughput limit follow that choice. The
+figures in the following sections are for four lanes.
+
+Of these cells about 13,000 are flops. The skid register and ``IN`` hold
+about 1,580 each, the lane pipeline about 5,000, the register file 1,984 with
+its 31 known bits, the memory pipes and cache control about 1,600, and the
+verdict, recovery, counters and configuration about 900. At 0.29 um2 for
+``DFFHQNx1`` the flops take about 3,800 um2, and the other cells at about
+0.11 um2 each bring the standard-cell area to about 9,000 um2 at synthesis.
+The scan swap to ``SDFHx1`` (0.36 um2) adds about 950 um2.
+
+Floorplan
+---------
+
+Outline
+  The core is a rectangle of 1.6:1 with its long edge north to south, sized
+  for 52% utilisation at the floorplan, where utilisation counts the
+  synthesised cells and the macros over the core area. The macros take
+  16 x 361.2 um2 + 8 x 87.8 um2 = 6,480.7 um2 (16.72 x 21.6 um and
+  14.63 x 6.0 um from their LEF). With 9,000 um2 of cells the core needs
+  15,481 um2 / 0.52 = 29,770 um2, which gives a width of
+  sqrt(29,770 / 1.6) = 136.4 um and a height of 218.2 um. Rounded to whole
+  sites and rows, the core is 136.404 x 218.16 um. The die adds a margin of
+  2.16 um on every side for the pins, so it measures 140.724 x 222.48 um. The
+  outline is fixed from the first synthesis at RTL freeze by the same
+  formula, and the core must stay at least 190.08 um tall, which the macro
+  columns need with their halos and channel mouths.
+
+Margins
+  The rows outside the macros cover 23,277 um2. The synthesised cells fill
+  39% of them, about 43% after the scan swap. Hold buffers at the macro
+  inputs, the clock tree and timing repair are expected to add about
+  2,000 um2, which leaves the rows at about half of their area.
+
+Data macros
+  The sixteen data macros stand in two columns of eight on the east side,
+  abutted within each column, so each column is 8 x 21.6 = 172.8 um tall. A
+  10 um halo between macros would make a column 243 um tall, taller than the
+  core. Halos of 2.16 um are therefore placed only on faces toward
+  standard-cell rows, which are the channel faces, the inner column's west
+  face and the ends of each column. The outer column stands on the east core
+  edge, as drawn (R0), with its pins facing west. The inner column is
+  mirrored (MY), so its pins face east. Row k of both columns, counted from
+  the north, holds bank k, with macro (k, 0) in the inner column and (k, 1) in
+  the outer one, so the way-pair select of each bank lies between its two
+  macros. The columns are centred on the core height, on a 2.16 um grid. Only
+  R0 and MY are used, and each macro is placed so that its M4 pins lie on M4
+  tracks.
+
+Channel
+  The 24 um channel between the columns holds the read selects, the write-data
+  multiplexers, the two AMO units and the hold buffers, with the four lanes'
+  load registers at its middle. Its width is set by the wiring. Just north of
+  the middle about 600 vertical wires pass: 256 of fill data from the north
+  end, 128 of read data from the two pipes, 128 of store data and about 40 of
+  address and control. At half use of M5 (0.048 um pitch) and M7 (0.064 um
+  pitch), the channel offers 437 tracks and the tops of the two columns, which
+  the macros leave free above M4, another 610. The cells need much less room.
+  About 5,600 logic cells (560 um2), the 256 load-register flops (93 um2) and
+  up to 4,100 hold buffers on the write data (300 um2) fill the channel's
+  rows, 19.68 x 172.8 um between the halos, to about 28%. Placement is thinned
+  for 6.48 um beyond both ends of the channel, where its wires leave.
+
+Tag macros
+  The eight tag macros stand in one column that abuts the inner data column
+  on its west side, pins facing west, in one stack of four per pipe. The
+  stacks meet at the middle of the data columns, pipe 0 to the north and pipe
+  1 to the south, with way 0 at the top of each stack. The tag compare logic
+  sits west of them.
+
+Standard-cell regions
+  A strip along the west edge holds the skid register, ``IN``, the port logic
+  and the verdict registers next to their pins. The register file, register
+  stage and write-back sit at the centre of the west part, between lanes 1
+  and 2, with the logic of lanes 0 and 1 to the north and lanes 2 and 3 to the
+  south. The fill register and the request logic sit under the L2 pins at the
+  north end of the channel. The AXI slave and the configuration registers sit
+  in the south band. Tap cells stand at most 25 um apart in every row.
+
+Pins
+  The retire and verdict pins are on the west edge, in lane groups with lane
+  0 at the north. Each group carries that lane's retire fields and its
+  ``vd_commit`` bit, and the common retire and verdict pins sit between lanes
+  1 and 2, next to the write-back. The 1,726 pins are spread evenly over the
+  whole edge and alternate between M4 and M6, so pins on one layer stand
+  about 0.25 um apart, five M4 or four M6 tracks. The 330 L2 pins are on the
+  north edge, centred over the channel at a pitch of 0.192 um, alternating
+  between M5 and M7, which takes 63.4 um. The AXI, scan and reset pins are
+  on the south edge on M5 and M7. The two clock pins are on M7 in the
+  easternmost 4.32 um of the south edge, with ``clk_core`` at the corner.
+
+Layers
+  Signals and the clock use M1 to M7. Power uses M1 and M2 rails and straps on
+  M8 and M9.
+
+Power grid
+----------
+
+The standard-cell rails are the kit's M1 and M2 followpins. The straps are
+1.6 um wide. On M9 they run north to south and each net repeats every
+5.4 um, with VSS 2.7 um from VDD. On M8 they run east to west and each net
+repeats every 10.8 um. The M9 straps are the block's VDD and VSS pins. Via
+stacks two cuts wide join the rails to M9, because a stack as wide as the
+strap would close 1.6 um of M3, M5 and M7 tracks under every strap. The
+macros' supply stripes on M4 run east to west, parallel to M8, so only M9
+straps can reach them. With a pitch of 5.4 um every macro column, the
+narrowest being 14.63 um wide, is crossed by at least two straps of each net,
+and the stacks onto the M4 stripes are up to four cuts wide.
+
+The static drop must stay within 3% of the supply on each rail, which is
+21 mV at the typical corner where it is analysed. The budget assumes 3 mW for
+each data macro and 1 mW for each tag macro, as the specification states, and
+30 mW for the logic until the workload run gives its figure. The macros then
+draw 4.3 mA and 1.4 mA each at 0.7 V, and the logic about 1.0 uA per micron
+of rail on average. The derivation below takes three times that average for
+the densest regions, such as the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Derivation
+     - Budget (mV)
+   * - M1 and M2 rails between straps
+     - 3.0 uA/um x 27.9 ohm/um x 5.4 um squared / 8 = 0.3 mV
+     - 1
+   * - Via stacks from M9 to the rails
+     - 16 uA per stack through about 40 ohm = 0.7 mV
+     - 1
+   * - Macro via stacks and M4 stripes
+     - At least 87 stacks per data macro, 49 uA each through 12 ohm = 0.6 mV,
+       plus 0.7 mV along a stripe end of 5.4 um. A tag macro has at least 18
+       stacks, 79 uA each, 0.9 mV.
+     - 2
+   * - M8 and M9 mesh
+     - Straps fed along their length as pins
+     - 2
+   * - Reserve for logic power above 30 mW and for local hot spots
+     -
+     - 15
+   * - Total
+     -
+     - 21
+
+A data column draws 34 mA from a strip 16.72 um wide, about 8 W/mm2 against
+about 1.3 W/mm2 for the logic, so the grid above the block must feed the
+column straps densely (see *Thaw-CHK integration notes*). The macro figures
+rest on the assumed macro power and are estimates.
+
+Clock structure
+---------------
+
+``clk_core`` enters at the southeast corner. A placed trunk of large buffers
+on M6 and M7 runs west along the south band and north to the centre of the
+core, about 177 um, and a balanced tree spreads from there. All clock gates
+sit at one level of the tree, and each drives 64 to 128 flops through one
+level of buffers, cloned per lane and field group so that gated and free
+branches have the same depth. Branches that are still shallow are padded
+after the tree is built. The macros' clock pins are disconnected before clock
+tree synthesis and joined to the register tree after it, so that they are
+clocked with the flops that feed them. ``clk_cfg`` has its own short tree in
+the south band, padded to the mean insertion of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion at SS
+     - Budget (ps)
+   * - Trunk, corner pin to the centre, about 177 um in three segments
+     - 110
+   * - Balanced tree from the centre to 64 leaf regions, three levels
+     - 120
+   * - Clock gate
+     - 35
+   * - Leaf buffer and wire to the flops
+     - 40
+   * - Sum, with the 5% late derate
+     - 320
+   * - Limit, at every corner, from the corner pin
+     - 350
+
+If the trunk takes more than its share, its buffers may be SLVT, which
+is about 15% faster and adds only a few cells to the SLVT count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew between any two sinks
+     - Budget (ps)
+   * - Branch mismatch of the balanced tree after padding
+     - 25
+   * - Load differences between gate clusters of 64 to 128 flops
+     - 25
+   * - Macro clock pins joined after the tree
+     - 15
+   * - Reserve
+     - 15
+   * - Limit
+     - 80
+
+The registers and macros on port paths are held tighter, within 30 ps of the
+mean arrival of their clock, because the port budgets count from that mean.
+
+Cell mix
+--------
+
+Flops, clock buffers, clock gates, hold buffers and most logic are LVT. SLVT
+cells are placed only on paths that miss their budget in LVT, and are limited
+to 35% of all cells. The design is expected to need no more than 25%, which
+keeps ten points in reserve for the paths in the next section with the least
+margin.
+
+Timing budgets
+--------------
+
+The budgets are recomputed at the slow corner from the kit's Liberty views.
+
+* The period is 1,176 ps, less 35 ps of setup uncertainty.
+* An ``SDFHx1`` LVT flop has a clock-to-output delay of about 69 ps and a
+  setup time of about 25 ps at 20 ps slew and 3 fF.
+* Both macro shapes have only a typical view, with a clock-to-output delay of
+  218 ps, and setup and hold times of 50 ps. Sign-off derates instances with
+  only a typical view by 10%, so 240 ps and 55 ps are used.
+* A level of LVT logic with its local wire is taken as 30 ps.
+* Every cell and wire delay carries the 5% late derate.
+* Internal paths allow 40 ps for clock skew and clock derate between launch
+  and capture, and port paths 30 ps.
+* A path into a clock gate also loses the 40 ps by which the gate's clock
+  arrives ahead of the flops' clock, and its enable setup is 42 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch
+     - Logic and wire
+     - Capture and clock
+     - Total
+     - Margin
+   * - Port: retire pin to the tag macros' address (memory-operation decode,
+       steering, skid select, 80 um)
+     - 470 (pin)
+     - 10 levels + 60 = 378
+     - 55 + 35 + 30
+     - 968
+     - 208
+   * - S1: tag macro to the data macros' address (compare, way, address
+       select, fan-out to 16 macros over 100 um)
+     - 240
+     - 12 levels + 70 = 452
+     - 55 + 35 + 40
+     - 822
+     - 354
+   * - S1: ``IN`` to the S2 register (expansion, decode, operand select,
+       64-bit add or shift, result select)
+     - 72
+     - 21 levels + 30 = 693
+     - 26 + 35 + 40
+     - 866
+     - 310
+   * - S1: tag compare to the ``IN`` clock gates and ``rt_ready`` (miss,
+       hold)
+     - 240
+     - 12 levels + 80 = 462
+     - 44 + 40 + 35 + 40
+     - 861
+     - 315
+   * - S2: data macro to the load registers (pair select, doubleword select,
+       80 um of channel)
+     - 240
+     - 6 levels + 60 = 252
+     - 26 + 35 + 40
+     - 593
+     - 583
+   * - S2: AMO, data macro through the AMO unit back to the data macro
+     - 240
+     - 16 levels + 40 = 546
+     - 55 + 35 + 40
+     - 916
+     - 260
+   * - S2: narrow store merge, data macro to data macro
+     - 240
+     - 5 levels + 40 = 200
+     - 55 + 35 + 40
+     - 570
+     - 606
+   * - S3: load alignment, extension and compare
+     - 72
+     - 11 levels + 30 = 378
+     - 26 + 35 + 40
+     - 551
+     - 625
+   * - S4: register read, bypass and operand compare (read fan-out, 31-way
+       read, three bypass levels, 64-bit compare, 120 ps of wire)
+     - 72
+     - 16 levels + 120 = 630
+     - 26 + 35 + 40
+     - 803
+     - 373
+   * - S5: oldest failing lane to the register clock gates
+     - 72
+     - 9 levels + 60 = 347
+     - 44 + 40 + 35 + 40
+     - 578
+     - 598
+   * - ``kill`` to every stage clock gate (150 um)
+     - 72
+     - 5 levels + 100 = 263
+     - 44 + 40 + 35 + 40
+     - 494
+     - 682
+   * - Verdict register to a ``vd_*`` pin
+     - 72
+     - 1 level + 15 = 47
+     - 590 (pin) + 35 + 30
+     - 774
+     - 402
+   * - ``l2_fill_*`` pin to the fill register
+     - 650 (pin)
+     - 1 level + 20 = 53
+     - 26 + 35 + 30
+     - 794
+     - 382
+
+All figures are in picoseconds, and the margin is what remains of 1,176 ps.
+The AMO write path has the least margin and is the first candidate for SLVT.
+The AXI paths of ``clk_cfg`` have 2,352 ps, less 1,060 ps outside, and carry
+little logic. Every path between the two clock domains is timed at 1,176 ps.
+
+Hold at the fast corner binds at the macro inputs, which need 55 ps after
+the derate. A flop that drives a macro input directly, as the write data and
+the fill data do, reaches it in about 25 ps, so up to five delay buffers are
+needed on each such input. They are counted in the channel's area. The
+figures that rest on the macros' typical view are estimates.
