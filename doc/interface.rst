@@ -319,7 +319,8 @@ The watchdog counts a cycle when ``rt_pending`` and ``rt_ready`` are high,
 after any other cycle. It counts only once a bundle has been taken since the
 last core-domain reset, because the expected PC is unknown before that. Its
 verdict is loaded at the edge that ends the counting cycle that brings the
-count to the limit.
+count to the limit, plus one. Its restart PC is the next PC after the last
+committed instruction.
 
 The restart count is the number of consecutive restarts at one PC with no
 commit between them. ``vd_fatal`` is loaded together with the restart that
@@ -387,11 +388,13 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` are synchronised by two flops in their own
 clock domain. A core-domain reset alone clears the pipeline, the valid bits,
 the known bits, the counters and ``vd_fatal``, holds ``rt_ready``,
-``l2_fill_ready`` and ``l2_req_valid`` low, and ends with the resync verdict in
-the cycle after the synchronised reset falls. The configuration registers keep
+``l2_fill_ready`` and ``l2_req_valid`` low, and ends with the resync verdict,
+which is on the pins in the second cycle after the synchronised reset falls. The configuration registers keep
 their values. A configuration-domain reset alone returns the configuration
 registers to their defaults, and checking goes on with those limits. The AXI
-ready outputs are low while either synchronised reset is active. Each reset
+ready outputs are low while either synchronised reset is active. They follow
+the core-domain reset one ``clk_cfg`` edge late, so they may stay high for one
+``clk_cfg`` cycle after it rises. Each reset
 must be held low for at least four cycles of its own clock.
 
 Registers
