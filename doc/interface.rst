@@ -338,8 +338,10 @@ its new value as given, and an uncached store writes nothing in the cache. The
 effective address is checked on bits 11:0 only.
 
 Line requests
-  ``l2_req_valid`` rises after a miss and stays high until ``l2_req_ready``.
-  One request is outstanding at a time.
+  ``l2_req_valid`` rises after a miss, once no older store is left in S2 to
+  S5 or in the verdict register, and stays high until ``l2_req_ready``. The
+  wait makes sure that the L2 has seen every older store's verdict before it
+  answers. One request is outstanding at a time.
 
 Fills
   A fill is two beats with ``l2_fill_inval`` low: beat 0 carries doublewords 0
@@ -351,7 +353,7 @@ Fills
 Invalidations
   A message with ``l2_fill_inval`` high clears the valid bits of every way of
   the set ``l2_fill_addr[5:0]``. If it arrives for the set of an outstanding
-  request before beat 1 has been taken, the fill is still written but the
+  request (from the miss until beat 1 has been taken), the fill is still written but the
   line stays invalid, so the waiting sub-bundle misses again and requests the
   line anew.
 
