@@ -1,0 +1,294 @@
+// Lane instruction decode
+
+module chk_decode (
+  input  logic [31:0] insn,
+  output logic        compressed,
+  output logic [4:0]  rs1,
+  output logic [4:0]  rs2,
+  output logic [4:0]  rd,
+  output logic        uses_rs1,
+  output logic        uses_rs2,
+  output logic        writes_rd,
+  output logic        mark_unknown,
+  output logic [63:0] imm_alu,
+  output logic [63:0] imm_pc,
+  output logic [11:0] imm_mem,
+  output logic        alu_use_imm,
+  output logic        alu_word,
+  output logic        alu_sub,
+  output logic [3:0]  alu_function,
+  output logic        is_lui,
+  output logic        is_auipc,
+  output logic        is_jal,
+  output logic        is_jalr,
+  output logic        is_branch,
+  output logic [2:0]  branch_condition,
+  output logic        computes_value,
+  output logic        is_mem,
+  output logic        checks_address,
+  output logic        checks_store_data,
+  output logic        is_multiply,
+  output logic        is_divide,
+  output logic        unchecked,
+  output logic        skip_continuity
+);
+  import chk_pkg::*;
+
+  localparam logic [6:0] OP_LOAD = 7'b0000011;
+  localparam logic [6:0] OP_MISC_MEM = 7'b0001111;
+  localparam logic [6:0] OP_IMM = 7'b0010011;
+  localparam logic [6:0] OP_AUIPC = 7'b0010111;
+  localparam logic [6:0] OP_IMM32 = 7'b0011011;
+  localparam logic [6:0] OP_STORE = 7'b0100011;
+  localparam logic [6:0] OP_STORE_FP = 7'b0100111;
+  localparam logic [6:0] OP_AMO = 7'b0101111;
+  localparam logic [6:0] OP_REG = 7'b0110011;
+  localparam logic [6:0] OP_LUI = 7'b0110111;
+  localparam logic [6:0] OP_REG32 = 7'b0111011;
+  localparam logic [6:0] OP_BRANCH = 7'b1100011;
+  localparam logic [6:0] OP_JALR = 7'b1100111;
+  localparam logic [6:0] OP_JAL = 7'b1101111;
+  localparam logic [6:0] OP_SYSTEM = 7'b1110011;
+
+  localparam logic [6:0] FUNCT7_BASE = 7'b0000000;
+  localparam logic [6:0] FUNCT7_ALT = 7'b0100000;
+  localparam logic [6:0] FUNCT7_MULDIV = 7'b0000001;
+
+  localparam logic [31:0] INSN_ECALL = 32'h0000_0073;
+  localparam logic [31:0] INSN_EBREAK = 32'h0010_0073;
+  localparam logic [31:0] INSN_SRET = 32'h1020_0073;
+  localparam logic [31:0] INSN_MRET = 32'h3020_0073;
+  localparam logic [31:0] INSN_WFI = 32'h1050_0073;
+
+  localparam logic [3:0] FN_ADD = 4'd0;
+  localparam logic [3:0] FN_SLT = 4'd1;
+  localparam logic [3:0] FN_SLTU = 4'd2;
+  localparam logic [3:0] FN_XOR = 4'd3;
+  localparam logic [3:0] FN_OR = 4'd4;
+  localparam logic [3:0] FN_AND = 4'd5;
+  localparam logic [3:0] FN_SLL = 4'd6;
+  localparam logic [3:0] FN_SRL = 4'd7;
+  localparam logic [3:0] FN_SRA = 4'd8;
+
+  // Expand compressed encodings
+  logic [31:0] expanded;
+  logic        rvc_supported;
+  logic        rvc_writes_memory;
+
+  chk_rvc_expand u_rvc_expand (
+    .insn16       (insn[15:0]),
+    .insn32       (expanded),
+    .supported    (rvc_supported),
+    .writes_memory(rvc_writes_memory)
+  );
+
+  logic [31:0] full;
+
+  assign compressed = (insn[1:0] != 2'b11);
+  assign full = compressed ? expanded : insn;
+
+  // Split the fields
+  logic [6:0] opcode;
+  logic [2:0] funct3;
+  logic [6:0] funct7;
+  logic [4:0] funct5;
+
+  assign opcode = full[6:0];
+  assign funct3 = full[14:12];
+  assign funct7 = full[31:25];
+  assign funct5 = full[31:27];
+  assign rd = full[11:7];
+  assign rs1 = full[19:15];
+  assign rs2 = full[24:20];
+
+  // Form the immediates
+  logic [63:0] imm_i;
+  logic [63:0] imm_s;
+  logic [63:0] imm_b;
+  logic [63:0] imm_u;
+  logic [63:0] imm_j;
+
+  assign imm_i = {{52{full[31]}}, full[31:20]};
+  assign imm_s = {{52{full[31]}}, full[31:25], full[11:7]};
+  assign imm_b = {{51{full[31]}}, full[31], full[7], full[30:25], full[11:8], 1'b0};
+  assign imm_u = {{32{full[31]}}, full[31:12], 12'h000};
+  assign imm_j = {{43{full[31]}}, full[31], full[19:12], full[20], full[30:21], 1'b0};
+
+  // Classify the opcode
+  logic op_load;
+  logic op_misc_mem;
+  logic op_imm;
+  logic op_auipc;
+  logic op_imm32;
+  logic op_store;
+  logic op_store_fp;
+  logic op_amo;
+  logic op_reg;
+  logic op_lui;
+  logic op_reg32;
+  logic op_branch;
+  logic op_jalr;
+  logic op_jal;
+  logic op_system;
+
+  assign op_load = (opcode == OP_LOAD);
+  assign op_misc_mem = (opcode == OP_MISC_MEM);
+  assign op_imm = (opcode == OP_IMM);
+  assign op_auipc = (opcode == OP_AUIPC);
+  assign op_imm32 = (opcode == OP_IMM32);
+  assign op_store = (opcode == OP_STORE);
+  assign op_store_fp = (opcode == OP_STORE_FP);
+  assign op_amo = (opcode == OP_AMO);
+  assign op_reg = (opcode == OP_REG);
+  assign op_lui = (opcode == OP_LUI);
+  assign op_reg32 = (opcode == OP_REG32);
+  assign op_branch = (opcode == OP_BRANCH);
+  assign op_jalr = (opcode == OP_JALR);
+  assign op_jal = (opcode == OP_JAL);
+  assign op_system = (opcode == OP_SYSTEM);
+
+  // Check the minor fields
+  logic valid_load;
+  logic valid_store;
+  logic valid_imm;
+  logic valid_imm32;
+  logic valid_reg;
+  logic valid_reg32;
+  logic valid_branch;
+  logic valid_jalr;
+  logic valid_amo;
+  logic valid_fence;
+  logic valid_csr;
+  logic is_trap_return;
+  logic is_wfi;
+  logic m_reg;
+  logic m_reg32;
+  logic amo_lr;
+  logic amo_sc;
+
+  assign valid_load = op_load && (funct3 != 3'b111);
+  assign valid_store = op_store && !funct3[2];
+  assign valid_branch = op_branch && (funct3[2:1] != 2'b01);
+  assign valid_jalr = op_jalr && (funct3 == 3'b000);
+  assign valid_fence = op_misc_mem && (funct3[2:1] == 2'b00);
+  assign valid_csr = op_system && (funct3[1:0] != 2'b00);
+  assign is_trap_return = (full == INSN_ECALL) || (full == INSN_EBREAK) || (full == INSN_SRET) || (full == INSN_MRET);
+  assign is_wfi = (full == INSN_WFI);
+
+  always_comb begin
+    unique case (funct3)
+      3'b001: valid_imm = (full[31:26] == 6'b000000);
+      3'b101: valid_imm = (full[31:26] == 6'b000000) || (full[31:26] == 6'b010000);
+      default: valid_imm = 1'b1;
+    endcase
+    valid_imm = valid_imm && op_imm;
+  end
+
+  always_comb begin
+    unique case (funct3)
+      3'b000: valid_imm32 = 1'b1;
+      3'b001: valid_imm32 = (funct7 == FUNCT7_BASE);
+      3'b101: valid_imm32 = (funct7 == FUNCT7_BASE) || (funct7 == FUNCT7_ALT);
+      default: valid_imm32 = 1'b0;
+    endcase
+    valid_imm32 = valid_imm32 && op_imm32;
+  end
+
+  assign m_reg = op_reg && (funct7 == FUNCT7_MULDIV);
+  assign m_reg32 = op_reg32 && (funct7 == FUNCT7_MULDIV) && (funct3 != 3'b001) && (funct3 != 3'b010) && (funct3 != 3'b011);
+
+  always_comb begin
+    valid_reg = (funct7 == FUNCT7_BASE) || ((funct7 == FUNCT7_ALT) && ((funct3 == 3'b000) || (funct3 == 3'b101)));
+    valid_reg = valid_reg && op_reg;
+  end
+
+  always_comb begin
+    valid_reg32 = ((funct7 == FUNCT7_BASE) && ((funct3 == 3'b000) || (funct3 == 3'b001) || (funct3 == 3'b101)))
+               || ((funct7 == FUNCT7_ALT) && ((funct3 == 3'b000) || (funct3 == 3'b101)));
+    valid_reg32 = valid_reg32 && op_reg32;
+  end
+
+  assign amo_lr = (funct5 == 5'b00010);
+  assign amo_sc = (funct5 == 5'b00011);
+
+  always_comb begin
+    unique case (funct5)
+      5'b00000, 5'b00001, 5'b00011, 5'b00100, 5'b01000, 5'b01100, 5'b10000, 5'b10100, 5'b11000, 5'b11100:
+        valid_amo = 1'b1;
+      5'b00010:
+        valid_amo = (rs2 == 5'd0);
+      default:
+        valid_amo = 1'b0;
+    endcase
+    valid_amo = valid_amo && op_amo && (funct3[2:1] == 2'b01);
+  end
+
+  // Group the recognised instructions
+  logic known;
+  logic alu_class;
+  logic reads_rs1;
+  logic reads_rs2;
+  logic has_rd;
+
+  assign alu_class = valid_imm || valid_imm32 || valid_reg || valid_reg32 || op_lui;
+  assign known = (alu_class || m_reg || m_reg32 || op_auipc || op_jal || valid_jalr || valid_branch
+               || valid_load || valid_store || valid_amo || valid_fence || valid_csr || is_trap_return || is_wfi)
+              && (!compressed || rvc_supported);
+
+  assign reads_rs1 = valid_jalr || valid_branch || valid_load || valid_store || valid_imm || valid_imm32
+                  || valid_reg || valid_reg32 || m_reg || m_reg32 || valid_amo || (valid_csr && !funct3[2]);
+  assign reads_rs2 = valid_branch || valid_store || valid_reg || valid_reg32 || m_reg || m_reg32
+                  || (valid_amo && !amo_lr);
+  assign has_rd = alu_class || m_reg || m_reg32 || op_auipc || op_jal || valid_jalr || valid_load || valid_amo
+               || valid_csr;
+
+  assign uses_rs1 = known && reads_rs1 && (rs1 != 5'd0);
+  assign uses_rs2 = known && reads_rs2 && (rs2 != 5'd0);
+  assign writes_rd = known && has_rd && (rd != 5'd0);
+  assign mark_unknown = !known && !compressed && (rd != 5'd0);
+
+  // Decode the ALU controls from opcode bits alone, to keep them short. They
+  // matter only when the lane computes a value, and they leave JALR an add.
+  assign imm_alu = imm_i;
+  assign alu_use_imm = !(opcode[5] && opcode[4]);
+  assign alu_word = opcode[3];
+  assign alu_sub = opcode[4] && ((opcode[5] && funct7[5] && (funct3 == 3'b000)) || (funct3[2:1] == 2'b01));
+
+  always_comb begin
+    unique case (funct3)
+      3'b001: alu_function = FN_SLL;
+      3'b010: alu_function = FN_SLT;
+      3'b011: alu_function = FN_SLTU;
+      3'b100: alu_function = FN_XOR;
+      3'b101: alu_function = full[30] ? FN_SRA : FN_SRL;
+      3'b110: alu_function = FN_OR;
+      3'b111: alu_function = FN_AND;
+      default: alu_function = FN_ADD;
+    endcase
+  end
+
+  // Flag control transfers
+  assign imm_pc = op_jal ? imm_j : (op_branch ? imm_b : imm_u);
+  assign is_lui = known && op_lui;
+  assign is_auipc = known && op_auipc;
+  assign is_jal = known && op_jal;
+  assign is_jalr = known && valid_jalr;
+  assign is_branch = known && valid_branch;
+  assign branch_condition = funct3;
+  assign computes_value = known && (alu_class || op_auipc || op_jal || valid_jalr);
+
+  // Flag memory accesses
+  assign imm_mem = op_store ? imm_s[11:0] : (op_load ? imm_i[11:0] : 12'h000);
+  assign checks_address = known && (valid_load || valid_store || valid_amo);
+  assign checks_store_data = known && (valid_store || (valid_amo && amo_sc));
+  assign is_mem = checks_address || (compressed ? rvc_writes_memory : op_store_fp);
+
+  // Flag multiply and divide
+  assign is_multiply = known && (m_reg || m_reg32) && !funct3[2];
+  assign is_divide = known && (m_reg || m_reg32) && funct3[2];
+
+  // Flag results and PCs taken as given
+  assign unchecked = !known || valid_csr;
+  assign skip_continuity = !known || is_trap_return;
+
+endmodule

@@ -1,0 +1,429 @@
+// Compute-check lane
+
+module chk_lane (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                kill,
+  // S1
+  input  logic                in_take,
+  input  chk_pkg::lane_t      in_lane,
+  // S2
+  input  logic                s2_valid,
+  input  logic [63:0]         s2_expected_pc,
+  input  logic                s2_expected_known,
+  output logic [63:0]         s2_next_pc,
+  output logic                s2_skip_continuity,
+  // S3
+  output chk_pkg::lane_res_t  s3_res
+);
+  import chk_pkg::*;
+
+  // Decode the instruction
+  logic        compressed;
+  logic [4:0]  rs1;
+  logic [4:0]  rs2;
+  logic [4:0]  rd;
+  logic        uses_rs1;
+  logic        uses_rs2;
+  logic        writes_rd;
+  logic        mark_unknown;
+  logic [63:0] imm_alu;
+  logic [63:0] imm_pc;
+  logic [11:0] imm_mem;
+  logic        alu_use_imm;
+  logic        alu_word;
+  logic        alu_sub;
+  logic [3:0]  alu_function;
+  logic        is_lui;
+  logic        is_auipc;
+  logic        is_jal;
+  logic        is_jalr;
+  logic        is_branch;
+  logic [2:0]  branch_condition;
+  logic        computes_value;
+  logic        is_mem;
+  logic        checks_address;
+  logic        checks_store_data;
+  logic        is_multiply;
+  logic        is_divide;
+  logic        unchecked;
+  logic        skip_continuity;
+
+  chk_decode u_decode (
+    .insn             (in_lane.insn),
+    .compressed       (compressed),
+    .rs1              (rs1),
+    .rs2              (rs2),
+    .rd               (rd),
+    .uses_rs1         (uses_rs1),
+    .uses_rs2         (uses_rs2),
+    .writes_rd        (writes_rd),
+    .mark_unknown     (mark_unknown),
+    .imm_alu          (imm_alu),
+    .imm_pc           (imm_pc),
+    .imm_mem          (imm_mem),
+    .alu_use_imm      (alu_use_imm),
+    .alu_word         (alu_word),
+    .alu_sub          (alu_sub),
+    .alu_function     (alu_function),
+    .is_lui           (is_lui),
+    .is_auipc         (is_auipc),
+    .is_jal           (is_jal),
+    .is_jalr          (is_jalr),
+    .is_branch        (is_branch),
+    .branch_condition (branch_condition),
+    .computes_value   (computes_value),
+    .is_mem           (is_mem),
+    .checks_address   (checks_address),
+    .checks_store_data(checks_store_data),
+    .is_multiply      (is_multiply),
+    .is_divide        (is_divide),
+    .unchecked        (unchecked),
+    .skip_continuity  (skip_continuity)
+  );
+
+  // Read x0 as zero, whatever the core sent. The register fields alone
+  // select this, to keep the full decode off the adder inputs.
+  logic [63:0] operand_a;
+  logic [63:0] operand_b;
+  logic [63:0] m_operand_a;
+  logic [63:0] m_operand_b;
+
+  assign operand_a = (rs1 != 5'd0) ? in_lane.src1 : 64'd0;
+  assign operand_b = (rs2 != 5'd0) ? in_lane.src2 : 64'd0;
+
+  // Multiply and divide have no compressed form, so their operands come
+  // straight from the 32-bit fields
+  assign m_operand_a = (in_lane.insn[19:15] != 5'd0) ? in_lane.src1 : 64'd0;
+  assign m_operand_b = (in_lane.insn[24:20] != 5'd0) ? in_lane.src2 : 64'd0;
+
+  // Compute the ALU result
+  logic [63:0] alu_sum;
+  logic [63:0] alu_result;
+
+  chk_alu u_alu (
+    .operand_a   (operand_a),
+    .operand_b   (alu_use_imm ? imm_alu : operand_b),
+    .subtract    (alu_sub),
+    .word        (alu_word),
+    .alu_function(alu_function),
+    .sum         (alu_sum),
+    .result      (alu_result)
+  );
+
+  // Form sequential and target PCs
+  logic [63:0] sequential_pc;
+  logic [63:0] target_pc;
+
+  assign sequential_pc = in_lane.pc + (compressed ? 64'd2 : 64'd4);
+  assign target_pc = in_lane.pc + imm_pc;
+
+  // Resolve the branch
+  logic operands_equal;
+  logic less_signed;
+  logic less_unsigned;
+  logic taken;
+
+  assign operands_equal = (operand_a == operand_b);
+  assign less_unsigned = (operand_a < operand_b);
+  assign less_signed = less_unsigned ^ operand_a[63] ^ operand_b[63];
+
+  always_comb begin
+    unique case (branch_condition)
+      3'b000: taken = operands_equal;
+      3'b001: taken = !operands_equal;
+      3'b100: taken = less_signed;
+      3'b101: taken = !less_signed;
+      3'b110: taken = less_unsigned;
+      default: taken = !less_unsigned;
+    endcase
+  end
+
+  // Select the next PC
+  logic [63:0] next_pc;
+
+  always_comb begin
+    if (is_jal || (is_branch && taken)) begin
+      next_pc = target_pc;
+    end else if (is_jalr) begin
+      next_pc = {alu_sum[63:1], 1'b0};
+    end else begin
+      next_pc = sequential_pc;
+    end
+  end
+
+  // Select the checker's value for rd
+  logic [63:0] value;
+
+  always_comb begin
+    if (is_lui) begin
+      value = imm_pc;
+    end else if (is_auipc) begin
+      value = target_pc;
+    end else if (is_jal || is_jalr) begin
+      value = sequential_pc;
+    end else begin
+      value = alu_result;
+    end
+  end
+
+  // Add the page offset of the address
+  logic [11:0] address;
+
+  assign address = operand_a[11:0] + imm_mem;
+
+  // Register S2 in four gated groups
+  logic        gclk_s2_pc;
+  logic        gclk_s2_operand;
+  logic        gclk_s2_value;
+  logic        gclk_s2_control;
+  logic [63:0] s2_pc;
+  logic [63:0] s2_src1;
+  logic [63:0] s2_src2;
+  logic [63:0] s2_result;
+  logic [63:0] s2_value;
+  logic [63:0] s2_sdata;
+  logic [11:0] s2_address;
+  logic [11:0] s2_core_address;
+  logic [4:0]  s2_rs1;
+  logic [4:0]  s2_rs2;
+  logic [4:0]  s2_rd;
+  logic        s2_uses_rs1;
+  logic        s2_uses_rs2;
+  logic        s2_writes_rd;
+  logic        s2_mark_unknown;
+  logic        s2_computes_value;
+  logic        s2_is_mem;
+  logic        s2_checks_address;
+  logic        s2_checks_store_data;
+  logic        s2_unchecked;
+  logic        s2_redirect;
+
+  chk_clock_gate u_cg_s2_pc (
+    .clk        (clk),
+    .enable     (in_take),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s2_pc)
+  );
+
+  chk_clock_gate u_cg_s2_operand (
+    .clk        (clk),
+    .enable     (in_take),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s2_operand)
+  );
+
+  chk_clock_gate u_cg_s2_value (
+    .clk        (clk),
+    .enable     (in_take),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s2_value)
+  );
+
+  chk_clock_gate u_cg_s2_control (
+    .clk        (clk),
+    .enable     (in_take),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s2_control)
+  );
+
+  always_ff @(posedge gclk_s2_pc) begin
+    s2_pc <= in_lane.pc;
+    s2_next_pc <= next_pc;
+  end
+
+  always_ff @(posedge gclk_s2_operand) begin
+    s2_src1 <= in_lane.src1;
+    s2_src2 <= in_lane.src2;
+  end
+
+  always_ff @(posedge gclk_s2_value) begin
+    s2_result <= in_lane.result;
+    s2_value <= value;
+  end
+
+  always_ff @(posedge gclk_s2_control) begin
+    s2_sdata <= in_lane.sdata;
+    s2_address <= address;
+    s2_core_address <= in_lane.addr[11:0];
+    s2_rs1 <= rs1;
+    s2_rs2 <= rs2;
+    s2_rd <= rd;
+    s2_uses_rs1 <= uses_rs1;
+    s2_uses_rs2 <= uses_rs2;
+    s2_writes_rd <= writes_rd;
+    s2_mark_unknown <= mark_unknown;
+    s2_computes_value <= computes_value;
+    s2_is_mem <= is_mem;
+    s2_checks_address <= checks_address;
+    s2_checks_store_data <= checks_store_data;
+    s2_unchecked <= unchecked;
+    s2_skip_continuity <= skip_continuity;
+    s2_redirect <= in_lane.redirect;
+  end
+
+  // Check multiply and divide
+  logic s2_operand_fail;
+
+  chk_residue u_residue (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .load        (in_take),
+    .is_multiply (is_multiply),
+    .is_divide   (is_divide),
+    .m_word      (in_lane.insn[3]),
+    .m_function  (in_lane.insn[14:12]),
+    .operand_a   (m_operand_a),
+    .operand_b   (m_operand_b),
+    .result      (in_lane.result),
+    .sdata       (in_lane.sdata),
+    .s2_operand_a(s2_uses_rs1 ? s2_src1 : 64'd0),
+    .s2_result   (s2_result),
+    .s2_sdata    (s2_sdata),
+    .s2_fail     (s2_operand_fail)
+  );
+
+  // Compare the value
+  logic value_fail;
+
+  assign value_fail = s2_valid && s2_writes_rd && s2_computes_value && (s2_value != s2_result);
+
+  // Compare address and store data
+  logic address_fail;
+  logic store_data_fail;
+  logic check_fail;
+
+  assign address_fail = s2_checks_address && (s2_address != s2_core_address);
+  assign store_data_fail = s2_checks_store_data && (s2_sdata != (s2_uses_rs2 ? s2_src2 : 64'd0));
+  assign check_fail = s2_valid && (address_fail || store_data_fail || s2_operand_fail);
+
+  // Check PC continuity
+  logic continuity_checked;
+  logic pc_fail;
+
+  assign continuity_checked = s2_expected_known && !s2_redirect;
+  assign pc_fail = s2_valid && continuity_checked && (s2_pc != s2_expected_pc);
+
+  // Register S3 in four gated groups
+  logic        s3_valid;
+  logic [63:0] s3_result;
+  logic [4:0]  s3_rs1;
+  logic        s3_uses_rs1;
+  logic [4:0]  s3_rs2;
+  logic        s3_uses_rs2;
+  logic [4:0]  s3_rd;
+  logic        s3_writes_rd;
+  logic        s3_mark_unknown;
+  logic        s3_value_fail;
+  logic        s3_check_fail;
+  logic        s3_pc_fail;
+  logic        s3_is_mem;
+  logic        s3_unchecked;
+  logic        s3_skip_continuity;
+  logic [63:0] s3_src1;
+  logic [63:0] s3_src2;
+  logic [63:0] s3_pc;
+  logic [63:0] s3_expected_pc;
+  logic [63:0] s3_value;
+  logic [63:0] s3_next_pc;
+  logic        s3_load;
+  logic        gclk_s3_control;
+  logic        gclk_s3_operand;
+  logic        gclk_s3_pc;
+  logic        gclk_s3_value;
+
+  assign s3_load = s2_valid || s3_valid || rst || kill;
+
+  chk_clock_gate u_cg_s3_control (
+    .clk        (clk),
+    .enable     (s3_load),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s3_control)
+  );
+
+  chk_clock_gate u_cg_s3_operand (
+    .clk        (clk),
+    .enable     (s2_valid),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s3_operand)
+  );
+
+  chk_clock_gate u_cg_s3_pc (
+    .clk        (clk),
+    .enable     (s2_valid),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s3_pc)
+  );
+
+  chk_clock_gate u_cg_s3_value (
+    .clk        (clk),
+    .enable     (s2_valid),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s3_value)
+  );
+
+  // Clear the flags of an empty slot, so that they are never unknown after reset
+  always_ff @(posedge gclk_s3_control) begin
+    if (rst || kill) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+    s3_result <= s2_result;
+    s3_rs1 <= s2_rs1;
+    s3_uses_rs1 <= s2_valid && s2_uses_rs1;
+    s3_rs2 <= s2_rs2;
+    s3_uses_rs2 <= s2_valid && s2_uses_rs2;
+    s3_rd <= s2_rd;
+    s3_writes_rd <= s2_valid && s2_writes_rd;
+    s3_mark_unknown <= s2_valid && s2_mark_unknown;
+    s3_value_fail <= value_fail;
+    s3_check_fail <= check_fail;
+    s3_pc_fail <= pc_fail;
+    s3_is_mem <= s2_valid && s2_is_mem;
+    s3_unchecked <= s2_valid && (s2_unchecked || !continuity_checked);
+    s3_skip_continuity <= s2_valid && s2_skip_continuity;
+  end
+
+  always_ff @(posedge gclk_s3_operand) begin
+    s3_src1 <= s2_src1;
+    s3_src2 <= s2_src2;
+  end
+
+  always_ff @(posedge gclk_s3_pc) begin
+    s3_pc <= s2_pc;
+    s3_expected_pc <= s2_expected_pc;
+  end
+
+  always_ff @(posedge gclk_s3_value) begin
+    s3_value <= s2_computes_value ? s2_value : s2_result;
+    s3_next_pc <= s2_next_pc;
+  end
+
+  // Drive the result record
+  always_comb begin
+    s3_res.valid = s3_valid;
+    s3_res.src1 = s3_src1;
+    s3_res.src2 = s3_src2;
+    s3_res.result = s3_result;
+    s3_res.rs1 = s3_rs1;
+    s3_res.uses_rs1 = s3_uses_rs1;
+    s3_res.rs2 = s3_rs2;
+    s3_res.uses_rs2 = s3_uses_rs2;
+    s3_res.rd = s3_rd;
+    s3_res.writes_rd = s3_writes_rd;
+    s3_res.mark_unknown = s3_mark_unknown;
+    s3_res.value = s3_value;
+    s3_res.value_fail = s3_value_fail;
+    s3_res.check_fail = s3_check_fail;
+    s3_res.pc_fail = s3_pc_fail;
+    s3_res.pc = s3_pc;
+    s3_res.expected_pc = s3_expected_pc;
+    s3_res.next_pc = s3_next_pc;
+    s3_res.is_mem = s3_is_mem;
+    s3_res.unchecked = s3_unchecked;
+    s3_res.skip_continuity = s3_skip_continuity;
+  end
+
+endmodule
