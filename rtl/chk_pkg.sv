@@ -71,4 +71,44 @@ package chk_pkg;
     logic        io;
   } mem_res_t;
 
+  // Lane state held in S5
+  typedef struct packed {
+    logic [4:0]  rd;
+    logic        writes_rd;
+    logic        mark_unknown;
+    logic [63:0] value;
+    logic        value_fail;
+    logic        check_fail;
+    logic        pc_fail;
+    logic        operand_fail;
+    logic [63:0] pc;
+    logic [63:0] expected_pc;
+    logic [63:0] next_pc;
+    logic        unchecked;
+    logic        io;
+  } wb_lane_t;
+
+  // Register-file write port, one per lane
+  typedef struct packed {
+    logic        write;
+    logic        mark_unknown;
+    logic [4:0]  rd;
+    logic [63:0] data;
+  } rf_write_t;
+
+  // Verdict and correction outputs, with the PC expected after them
+  typedef struct packed {
+    logic             valid;
+    logic [LANES-1:0] commit;
+    logic             last;
+    logic             flush;
+    cause_t           cause;
+    logic             fix_valid;
+    logic [4:0]       fix_rd;
+    logic [63:0]      fix_data;
+    logic             restart_valid;
+    logic [63:0]      restart_pc;
+    logic [63:0]      resume_pc;
+  } verdict_t;
+
 endpackage

@@ -1,0 +1,243 @@
+// Recovery control
+
+module chk_recovery
+  import chk_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  // retire bus
+  input  logic             rt_valid,
+  input  logic             rt_ready,
+  input  logic             rt_epoch,
+  input  logic             rt_pending,
+  input  logic [63:0]      rt_pc_first,
+  input  logic             miss_outstanding,
+  // verdicts
+  input  logic             s5_busy,
+  input  verdict_t         verdict_next,
+  output verdict_t         control_verdict,
+  // register restore
+  input  logic [31:0]      known,
+  input  logic [63:0]      restore_data,
+  output logic             restore_active,
+  output logic [4:0]       restore_addr,
+  // configuration
+  input  logic [15:0]      watchdog_limit,
+  input  logic [3:0]       retry_limit,
+  // pipeline control
+  output logic             kill,
+  output logic [63:0]      kill_pc,
+  output logic [LANES-1:0] kill_commit,
+  output logic             epoch,
+  output logic             epoch_any,
+  output logic             block_input,
+  // status
+  output logic             retry,
+  output logic             vd_fatal
+);
+
+  logic        flushing;
+  logic        bundle_taken;
+  logic        resync_pending;
+  logic        restoring;
+  logic [4:0]  restore_last;
+  logic [31:0] restore_left;
+  logic        restore_found;
+  logic        expected_load;
+  logic [63:0] expected_next;
+  logic [63:0] expected_pc;
+  logic [15:0] watchdog_count;
+  logic [16:0] watchdog_count_next;
+  logic        watchdog_idle;
+  logic        watchdog_clear;
+  logic        watchdog_due;
+  logic        watchdog_fire;
+  logic        restart_seen;
+  logic        commit_seen;
+  logic [63:0] last_restart_pc;
+  logic [3:0]  retry_count;
+  logic [4:0]  retry_count_next;
+  logic        retry_now;
+
+  assign flushing = verdict_next.valid && verdict_next.flush && verdict_next.cause != CAUSE_RESYNC;
+  assign bundle_taken = rt_valid && rt_ready;
+
+  // Kill the younger sub-bundles after a flush
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kill <= 1'b0;
+      kill_commit <= '0;
+    end else begin
+      kill <= flushing;
+      kill_commit <= verdict_next.commit;
+    end
+  end
+
+  chk_ctl_gated_reg #(
+    .WIDTH(64)
+  ) u_kill_pc (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(flushing),
+    .d(verdict_next.resume_pc),
+    .q(kill_pc)
+  );
+
+  // Track the epoch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch <= 1'b0;
+      epoch_any <= 1'b1;
+    end else if (epoch_any && bundle_taken) begin
+      epoch <= rt_epoch;
+      epoch_any <= 1'b0;
+    end else if (flushing) begin
+      epoch <= ~epoch;
+    end
+  end
+
+  // Track the PC expected after the last commit. An operand flush sets it to
+  // the failing lane's PC, which is also where the restore sequence restarts.
+  assign expected_load = (epoch_any && bundle_taken) || (verdict_next.valid && verdict_next.cause != CAUSE_RESYNC);
+  assign expected_next = epoch_any ? rt_pc_first : verdict_next.resume_pc;
+
+  chk_ctl_gated_reg #(
+    .WIDTH(64)
+  ) u_expected_pc (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(expected_load),
+    .d(expected_next),
+    .q(expected_pc)
+  );
+
+  // Hold the resync verdict until the cycle after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resync_pending <= 1'b1;
+    end else begin
+      resync_pending <= 1'b0;
+    end
+  end
+
+  // Find the next known register above the last one restored
+  always_comb begin
+    restore_left = known & ~((32'd2 << restore_last) - 32'd1);
+    restore_found = |restore_left;
+    restore_addr = 5'd0;
+    for (int r = 31; r >= 1; r--) begin
+      if (restore_left[r]) begin
+        restore_addr = 5'(r);
+      end
+    end
+  end
+
+  assign restore_active = restoring;
+
+  // Step the restore sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restoring <= 1'b0;
+      restore_last <= 5'd0;
+    end else if (verdict_next.valid && verdict_next.cause == CAUSE_OPERAND) begin
+      restoring <= 1'b1;
+      restore_last <= 5'd0;
+    end else if (restoring) begin
+      restoring <= restore_found;
+      restore_last <= restore_addr;
+    end
+  end
+
+  assign block_input = restoring || resync_pending;
+
+  // Count idle cycles while the core holds work
+  assign watchdog_idle = rt_pending && rt_ready && !rt_valid && !miss_outstanding;
+  assign watchdog_clear = epoch_any || resync_pending || restoring || kill || s5_busy || rt_valid || !rt_pending;
+  assign watchdog_count_next = {1'b0, watchdog_count} + 17'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst || watchdog_clear || watchdog_due) begin
+      watchdog_count <= 16'd0;
+    end else if (watchdog_idle && watchdog_count_next[16] == 1'b0) begin
+      watchdog_count <= watchdog_count_next[15:0];
+    end
+  end
+
+  // Fire one cycle after the limit is reached, which keeps the retire pins off the verdict path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      watchdog_due <= 1'b0;
+    end else begin
+      watchdog_due <= !watchdog_clear && !watchdog_due && watchdog_idle && watchdog_limit != 16'd0 && watchdog_count_next >= {1'b0, watchdog_limit};
+    end
+  end
+
+  assign watchdog_fire = watchdog_due && !s5_busy && !kill && !restoring;
+
+  // Request verdicts of recovery control
+  always_comb begin
+    control_verdict = '0;
+    control_verdict.fix_rd = restore_addr;
+    control_verdict.fix_data = restore_data;
+    control_verdict.restart_pc = expected_pc;
+    control_verdict.resume_pc = control_verdict.restart_pc;
+    if (resync_pending && !rst) begin
+      control_verdict.valid = 1'b1;
+      control_verdict.last = 1'b1;
+      control_verdict.flush = 1'b1;
+      control_verdict.cause = CAUSE_RESYNC;
+    end else if (restoring) begin
+      control_verdict.fix_valid = restore_found;
+      control_verdict.restart_valid = !restore_found;
+    end else if (watchdog_fire) begin
+      control_verdict.valid = 1'b1;
+      control_verdict.last = 1'b1;
+      control_verdict.flush = 1'b1;
+      control_verdict.cause = CAUSE_WATCHDOG;
+      control_verdict.restart_valid = 1'b1;
+    end
+  end
+
+  // Count restarts at one PC without a commit between them
+  assign retry_now = verdict_next.restart_valid && restart_seen && !commit_seen && verdict_next.commit == '0 && verdict_next.restart_pc == last_restart_pc;
+  assign retry_count_next = {1'b0, retry_count} + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_seen <= 1'b0;
+      commit_seen <= 1'b0;
+      retry_count <= 4'd0;
+      retry <= 1'b0;
+      vd_fatal <= 1'b0;
+    end else begin
+      retry <= retry_now;
+      if (verdict_next.restart_valid) begin
+        restart_seen <= 1'b1;
+        commit_seen <= 1'b0;
+        if (retry_now) begin
+          retry_count <= (retry_count == 4'hf) ? retry_count : retry_count_next[3:0];
+          if (retry_limit != 4'd0 && retry_count_next >= {1'b0, retry_limit}) begin
+            vd_fatal <= 1'b1;
+          end
+        end else begin
+          retry_count <= 4'd0;
+        end
+      end else if (verdict_next.valid && verdict_next.commit != '0) begin
+        commit_seen <= 1'b1;
+        retry_count <= 4'd0;
+      end
+    end
+  end
+
+  chk_ctl_gated_reg #(
+    .WIDTH(64)
+  ) u_last_restart_pc (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(verdict_next.restart_valid),
+    .d(verdict_next.restart_pc),
+    .q(last_restart_pc)
+  );
+
+endmodule
