@@ -137,7 +137,7 @@ module chk_cache_ctrl
         req_pending <= 1'b1;
         miss_outstanding <= 1'b1;
       end else begin
-        if (l2_req_ready) begin
+        if (l2_req_ready && !store_in_flight) begin
           req_pending <= 1'b0;
         end
         if (fill_done) begin
@@ -147,7 +147,10 @@ module chk_cache_ctrl
     end
   end
 
-  assign l2_req_valid = req_pending & !rst;
+  // Hold the request until every older store's verdict has left, so that the L2 answers with it
+  logic                 store_in_flight;
+
+  assign l2_req_valid = req_pending & !rst & !store_in_flight;
   assign l2_req_addr = miss_line;
 
   // Fill register
@@ -248,6 +251,14 @@ module chk_cache_ctrl
       written_s4 <= written_s3;
       written_s5 <= written_s4;
       written_vd <= written_s5;
+    end
+  end
+
+  always_comb begin
+    store_in_flight = 1'b0;
+    for (int p = 0; p < PIPES; p++) begin
+      store_in_flight = store_in_flight | written_s2[p].written | written_s3[p].written;
+      store_in_flight = store_in_flight | written_s4[p].written | written_s5[p].written | written_vd[p].written;
     end
   end
 
