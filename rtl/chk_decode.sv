@@ -289,6 +289,6 @@ module chk_decode (
 
   // Flag results and PCs taken as given
   assign unchecked = !known || valid_csr;
-  assign skip_continuity = !known || is_trap_return;
+  assign skip_continuity = is_trap_return;
 
 endmodule
