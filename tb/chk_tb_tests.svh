@@ -1,0 +1,1069 @@
+// Thaw-CHK bench runs
+
+  // Power-on: both domains in reset, then the resync verdict
+  task automatic start_run();
+    for (int r = 0; r < 32; r++) begin
+      g.xreg[r] = (r == 0) ? 64'd0 : rnd_value();
+      g.xknown[r] = 0;
+    end
+    g.gen_pc = 64'h0000_0000_8000_1000;
+    g.gen_cont = 0;
+    g.last_unchecked = 0;
+    core_epoch = 1'(urand(2));
+    for (int k = 0; k < 8; k++) cnt_err[k] = 0;
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    repeat (12) tick();
+    cfg_rst_req = 2;
+    tick();
+    core_rst_req = 2;
+    tick();
+    wait_idle();
+    taken_exact = 0;
+  endtask
+
+  task automatic finish_run();
+    wait_idle();
+    check_counters("at the end");
+    $display("[%0d] %0d verdicts, %0d with hits (latency max %0d), %0d with misses, %0d flushes", cyc, verdicts,
+             hit_verdicts, hit_latency_max, miss_verdicts, flushes);
+    $display("FIGURE cycles %0d", cyc);
+    if (hit_verdicts == 0) fail("no verdict with hits was timed");
+  endtask
+
+  function automatic void expect_request(logic [33:0] line, int from, string what);
+    for (int k = 0; k < req_log_cycle.size(); k++) begin
+      if (req_log_cycle[k] >= from && req_log_line[k] == line) return;
+    end
+    fail($sformatf("%s: no line request for %h since cycle %0d", what, line, from));
+  endfunction
+
+  function automatic int count_requests(logic [33:0] line, int from);
+    int n;
+    n = 0;
+    for (int k = 0; k < req_log_cycle.size(); k++) if (req_log_cycle[k] >= from && req_log_line[k] == line) n++;
+    return n;
+  endfunction
+
+  function automatic logic [39:0] pa_of(int page, int set, int dw, int byte_offset);
+    return DATA_BASE + {page[27:0], 12'd0} + {set[5:0], 6'd0} + {dw[2:0], 3'd0} + 40'(byte_offset);
+  endfunction
+
+  // Workload: bundles of four with two hitting memory operations
+  function automatic void workload_bundle(int kind, int page, ref int phase);
+    tb_lane_t q[$];
+    int b0, b1, b2, p0, p1, nmem;
+    logic [39:0] pa;
+    b0 = urand(8);
+    b1 = (b0 + 1 + urand(7)) % 8;
+    b2 = (b1 + 1 + urand(6)) % 8;
+    if (b2 == b0) b2 = (b2 + 1) % 8;
+    if (kind == 1) begin
+      b0 = urand(8);
+      b1 = urand(8);
+    end
+    nmem = 2;
+    if (kind == 2) begin
+      nmem = (phase % 2 == 0) ? 3 : 1;
+      phase++;
+    end
+    p0 = urand(L);
+    p1 = (p0 + 1 + urand(L - 1)) % L;
+    for (int j = 0; j < L; j++) begin
+      if ((nmem == 2 && (j == p0 || j == p1)) || (nmem == 1 && j == p0) || (nmem == 3 && j != (p0 + 1) % L)) begin
+        pa = pa_of(page, urand(64), (nmem == 3 && j == (p0 + 2) % L) ? b2 : (j == p0) ? b0 : b1, 0);
+        if (chance(60)) q.push_back(lane_load(OP_LD, rand_rd(), pa));
+        else q.push_back(lane_store(OP_SD, pa));
+      end else begin
+        if (chance(85)) q.push_back(lane_alu());
+        else q.push_back(lane_branch());
+      end
+    end
+    send_lanes(q);
+  endfunction
+
+  task automatic run_window(int kind, int cycles, output int retired, output int memops);
+    int phase;
+    phase = 0;
+    win_retired = 0;
+    win_memops = 0;
+    win_start = cyc + 40;
+    win_end = win_start + cycles;
+    while (cyc < win_end + 10) begin
+      while (txq.size() < 3) workload_bundle(kind, 0, phase);
+      tick();
+    end
+    retired = win_retired * 1000 / cycles;
+    memops = win_memops * 1000 / cycles;
+    win_start = -1;
+    win_end = -1;
+    wait_idle();
+  endtask
+
+  task automatic test_workload();
+    tb_lane_t q[$];
+    int retired, memops, r2, m2, r3, m3;
+    start_run();
+    write_all_registers();
+    react_lag_max = 0;
+
+    // Warm the working page outside the measured window
+    $display("[%0d] warming 64 lines", cyc);
+    for (int s = 0; s < 64; s += 2) begin
+      q.push_back(lane_load(OP_LD, rand_rd(), pa_of(0, s, 0, 0)));
+      q.push_back(lane_alu());
+      q.push_back(lane_load(OP_LD, rand_rd(), pa_of(0, s + 1, 1, 0)));
+      send_lanes(q);
+    end
+    wait_idle();
+
+    $display("[%0d] sustained stream, two memory operations on distinct banks", cyc);
+    run_window(0, 2000, retired, memops);
+    $display("FIGURE retired_per_kcycle %0d", retired);
+    $display("FIGURE memops_per_kcycle %0d", memops);
+    if (retired < L * 1000 - 10 || memops < 1995) fail($sformatf("throughput %0d retired and %0d memory operations per kcycle", retired, memops));
+
+    $display("[%0d] random doubleword offsets", cyc);
+    run_window(1, 1000, r2, m2);
+    $display("FIGURE random_offset_memops_per_kcycle %0d", m2);
+    $display("FIGURE random_offset_retired_per_kcycle %0d", r2);
+
+    $display("[%0d] alternating bundles of three and one memory operations", cyc);
+    run_window(2, 1000, r3, m3);
+    $display("FIGURE mixed_3_1_memops_per_kcycle %0d", m3);
+    $display("FIGURE mixed_3_1_retired_per_kcycle %0d", r3);
+    $display("FIGURE hit_latency_max %0d", hit_latency_max);
+    finish_run();
+  endtask
+
+  // Random traffic with every feature the settings allow
+  task automatic run_random(int bundles);
+    int start;
+    start = next_bid;
+    gen_random_on = 1;
+    while (next_bid - start < bundles) begin
+      tick();
+      if ((next_bid - start) % 200 == 0 && txq.size() == 0)
+        $display("[%0d] %0d bundles sent, %0d verdicts, %0d flushes", cyc, next_bid - start, verdicts, flushes);
+    end
+    gen_random_on = 0;
+    wait_idle();
+    $display("[%0d] random traffic done: %0d verdicts, %0d flushes, %0d line requests", cyc, verdicts, flushes, cnt_misses);
+  endtask
+
+  task automatic test_random(bit heavy_memory);
+    start_run();
+    write_all_registers();
+    react_lag_max = urand(3);
+    idle_pct = urand(20);
+    fault_pct = 25;
+    redirect_pct = 2;
+    junk_pct = 3;
+    junk_after_flush_pct = 40;
+    sys_pct = 2;
+    unchk_pct = 1;
+    io_pct = 4;
+    rvc_pct = 30;
+    l2_delay_min = 1;
+    l2_delay_max = 30;
+    l2_gap_max = 3;
+    l2_req_ready_pct = 70;
+    l2_inval_pct = 1;
+    if (heavy_memory) begin
+      mem_pct = 60;
+      npages = 8;
+      hot_pct = 50;
+      narrow_pct = 60;
+      fault_pct = 15;
+      l2_inval_pct = 2;
+      l2_delay_max = 8;
+    end
+    $display("[%0d] random traffic: lag %0d idle %0d%% memory %0d%%", cyc, react_lag_max, idle_pct, mem_pct);
+    run_random(heavy_memory ? 1200 : 1500);
+    finish_run();
+  endtask
+
+  // Directed memory cases
+  task automatic test_memory();
+    tb_lane_t q[$];
+    logic [39:0] a, b;
+    logic [33:0] line;
+    int t0, n;
+    start_run();
+    write_all_registers();
+    rd_limit = 27;
+
+    $display("[%0d] misses and fills at several L2 delays", cyc);
+    for (int d = 0; d < 4; d++) begin
+      l2_delay_min = (d == 0) ? 0 : d * 15;
+      l2_delay_max = l2_delay_min;
+      l2_gap_max = d;
+      t0 = cyc;
+      q.push_back(lane_load(OP_LD, rand_rd(), pa_of(1, d, 2, 0)));
+      q.push_back(lane_alu());
+      q.push_back(lane_load(OP_LW, rand_rd(), pa_of(1, d + 8, 5, 4)));
+      send_lanes(q);
+      q.push_back(lane_load(OP_LD, rand_rd(), pa_of(1, d, 3, 0)));
+      send_lanes(q);
+      wait_idle();
+      expect_request(pa_of(1, d, 0, 0) >> 6, t0, "cold load");
+      expect_request(pa_of(1, d + 8, 0, 0) >> 6, t0, "cold load");
+    end
+    l2_delay_min = 2;
+    l2_delay_max = 6;
+
+    $display("[%0d] four lines in one set, then a fifth", cyc);
+    for (int p = 2; p < 7; p++) begin
+      q.push_back(lane_load(OP_LD, rand_rd(), pa_of(p, 20, 0, 0)));
+      send_lanes(q);
+    end
+    wait_idle();
+    for (int p = 2; p < 7; p++) begin
+      q.push_back(lane_load(OP_LD, rand_rd(), pa_of(p, 20, 1, 0)));
+      send_lanes(q);
+    end
+    wait_idle();
+
+    $display("[%0d] invalidation of a valid line", cyc);
+    a = pa_of(1, 30, 4, 0);
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    send_lanes(q);
+    wait_idle();
+    t0 = cyc;
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    send_lanes(q);
+    wait_idle();
+    if (count_requests(a[39:6], t0) != 0) fail("a load of a filled line sent a request");
+    // Another core writes the line; the L2 invalidates the set
+    g.mem[a[39:3]] = {$urandom, $urandom};
+    g.mem[a[39:3] + 1] = {$urandom, $urandom};
+    l2_inval_q.push_back(a[39:6]);
+    wait_idle();
+    t0 = cyc;
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    q.push_back(lane_load(OP_LW, rand_rd(), a + 12));
+    send_lanes(q);
+    wait_idle();
+    expect_request(a[39:6], t0, "load after invalidation");
+
+    $display("[%0d] invalidation of the set while its fill is in flight", cyc);
+    a = pa_of(1, 31, 6, 0);
+    l2_inval_mid_fill = 1;
+    l2_delay_min = 4;
+    l2_delay_max = 4;
+    l2_gap_max = 4;
+    t0 = cyc;
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    q.push_back(lane_alu());
+    send_lanes(q);
+    q.push_back(lane_load(OP_LD, rand_rd(), a + 8));
+    send_lanes(q);
+    wait_idle();
+    n = count_requests(a[39:6], t0);
+    if (n < 2) fail($sformatf("fill met by an invalidation: %0d requests for the line, expected 2", n));
+    l2_delay_min = 2;
+    l2_delay_max = 6;
+    l2_gap_max = 1;
+
+    $display("[%0d] a fill beat with no request outstanding", cyc);
+    a = pa_of(1, 40, 0, 0);
+    begin
+      l2_job_t j;
+      j.line = a[39:6];
+      j.ready_at = cyc;
+      j.beat = 0;
+      j.spurious = 1;
+      l2_jobs.push_back(j);
+    end
+    wait_idle();
+    t0 = cyc;
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    send_lanes(q);
+    wait_idle();
+    expect_request(a[39:6], t0, "load after a dropped fill");
+
+    $display("[%0d] two memory operations of one bundle on one bank", cyc);
+    a = pa_of(2, 1, 3, 0);
+    b = pa_of(3, 9, 3, 0);
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    q.push_back(lane_load(OP_LD, rand_rd(), b));
+    q.push_back(lane_alu());
+    q.push_back(lane_store(OP_SD, pa_of(2, 1, 4, 0)));
+    send_lanes(q);
+    q.push_back(lane_store(OP_SD, a));
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    send_lanes(q);
+    wait_idle();
+
+    $display("[%0d] narrow stores and loads on one doubleword, both orders", cyc);
+    for (int order = 0; order < 8; order++) begin
+      a = pa_of(2, 2 + order, 5, 0);
+      q.push_back(lane_load(OP_LD, rand_rd(), a));
+      send_lanes(q);
+      wait_idle();
+      case (order)
+        0: begin
+          q.push_back(lane_store(OP_SW, a));
+          q.push_back(lane_load(OP_LD, rand_rd(), a));
+          send_lanes(q);
+        end
+        1: begin
+          q.push_back(lane_load(OP_LW, rand_rd(), a + 4));
+          q.push_back(lane_store(OP_SH, a + 4));
+          send_lanes(q);
+          q.push_back(lane_load(OP_LWU, rand_rd(), a + 4));
+          send_lanes(q);
+        end
+        2: begin
+          q.push_back(lane_store(OP_SB, a + 3));
+          q.push_back(lane_alu());
+          send_lanes(q);
+          q.push_back(lane_load(OP_LD, rand_rd(), a));
+          q.push_back(lane_alu());
+          send_lanes(q);
+        end
+        3: begin
+          q.push_back(lane_load(OP_LD, rand_rd(), a));
+          send_lanes(q);
+          q.push_back(lane_store(OP_SW, a + 4));
+          send_lanes(q);
+          q.push_back(lane_load(OP_LH, rand_rd(), a + 6));
+          send_lanes(q);
+        end
+        4: begin
+          q.push_back(lane_store(OP_SW, a));
+          q.push_back(lane_store(OP_SW, a + 4));
+          q.push_back(lane_load(OP_LD, rand_rd(), a));
+          send_lanes(q);
+        end
+        5: begin
+          q.push_back(lane_store(OP_SH, a + 2));
+          send_lanes(q);
+          q.push_back(lane_store(OP_SB, a + 7));
+          send_lanes(q);
+          q.push_back(lane_load(OP_LD, rand_rd(), a));
+          send_lanes(q);
+        end
+        6: begin
+          q.push_back(lane_store(OP_SW, a));
+          q.push_back(lane_load(OP_LD, rand_rd(), pa_of(2, 2 + order, 6, 0)));
+          send_lanes(q);
+          q.push_back(lane_load(OP_LW, rand_rd(), a));
+          q.push_back(lane_load(OP_LD, rand_rd(), pa_of(2, 2 + order, 6, 0)));
+          send_lanes(q);
+        end
+        default: begin
+          q.push_back(lane_store(OP_SB, a + 1));
+          q.push_back(lane_store(OP_SD, pa_of(2, 2 + order, 0, 0)));
+          send_lanes(q);
+          q.push_back(lane_store(OP_SH, a + 6));
+          send_lanes(q);
+          q.push_back(lane_load(OP_LBU, rand_rd(), a + 1));
+          q.push_back(lane_load(OP_LD, rand_rd(), pa_of(2, 2 + order, 0, 0)));
+          send_lanes(q);
+        end
+      endcase
+      wait_idle();
+    end
+
+    $display("[%0d] three and four memory operations in a bundle", cyc);
+    for (int k = 0; k < 6; k++) begin
+      for (int j = 0; j < L; j++) begin
+        if (k < 3 && j == L - 1) q.push_back(lane_alu());
+        else if (k == 5) q.push_back(lane_load(OP_LD, rand_rd(), pa_of(2, 12 + j, 2, 0)));
+        else if (j % 2 == 0) q.push_back(lane_load(OP_LD, rand_rd(), pa_of(2, 12 + j, (j + k) % 8, 0)));
+        else q.push_back(lane_store((k % 2) ? OP_SW : OP_SD, pa_of(2, 12 + j, (j + 2 * k) % 8, 0)));
+      end
+      send_lanes(q);
+    end
+    wait_idle();
+
+    $display("[%0d] AMO then load, SC then load, failed SC, LR", cyc);
+    a = pa_of(2, 20, 1, 0);
+    for (int k = 0; k < 9; k++) begin
+      q.push_back(lane_ptr(28, a));
+      q.push_back(lane_amo(k, k % 2, a, 28));
+      q.push_back(lane_load((k % 2) ? OP_LW : OP_LD, rand_rd(), a));
+      send_lanes(q);
+      q.push_back(lane_load(OP_LD, rand_rd(), a));
+      send_lanes(q);
+    end
+    wait_idle();
+    b = pa_of(2, 21, 2, 0);
+    q.push_back(lane_ptr(28, b));
+    q.push_back(g.build(OP_LRD, rand_rd(), 28, 0, 0, b, 0, 0));
+    q.push_back(g.build(OP_SCD, rand_rd(), 28, 5, 0, b, 0, 0));
+    q.push_back(lane_load(OP_LD, rand_rd(), b));
+    send_lanes(q);
+    q.push_back(g.build(OP_LRW, rand_rd(), 28, 0, 0, b, 0, 0));
+    q.push_back(g.build(OP_SCW, rand_rd(), 28, 6, 0, b, 1, 0));
+    q.push_back(lane_load(OP_LD, rand_rd(), b));
+    send_lanes(q);
+    q.push_back(g.build(OP_SCW, rand_rd(), 28, 7, 0, b, 0, 0));
+    send_lanes(q);
+    q.push_back(lane_load(OP_LW, rand_rd(), b));
+    q.push_back(g.build(OP_SCD, rand_rd(), 28, 9, 0, b, 1, 0));
+    q.push_back(lane_load(OP_LD, rand_rd(), b));
+    send_lanes(q);
+    wait_idle();
+
+    $display("[%0d] uncached I/O", cyc);
+    for (int k = 0; k < 4; k++) begin
+      q.push_back(lane_load(OP_LD, rand_rd(), io_pa(8)));
+      q.push_back(lane_store(OP_SW, io_pa(4)));
+      q.push_back(lane_load(OP_LBU, rand_rd(), io_pa(1)));
+      send_lanes(q);
+    end
+    wait_idle();
+
+    $display("[%0d] mapped page, and a wrong page offset", cyc);
+    begin
+      tb_lane_t w;
+      a = pa_of(5, 3, 3, 0);
+      q.push_back(g.build(OP_LUI, 27, 0, 0, 64'h7_6543, 0, 0, 0));
+      q.push_back(g.build(OP_LD, rand_rd(), 27, 0, 0, a, 0, 0));
+      q.push_back(g.build(OP_SD, 0, 27, 9, 0, a + 8, 0, 0));
+      send_lanes(q);
+      wait_idle();
+      w = g.build(OP_LD, rand_rd(), 27, 0, 0, pa_of(5, 3, 4, 0), 0, 0);
+      void'(inject(w, F_ADDR));
+      q.push_back(w);
+      send_lanes(q);
+      wait_idle();
+    end
+
+    $display("[%0d] a store with a wrong address writes the cache and is squashed", cyc);
+    a = pa_of(3, 40, 2, 0);
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    q.push_back(lane_load(OP_LD, rand_rd(), a + 16));
+    send_lanes(q);
+    wait_idle();
+    begin
+      tb_lane_t w;
+      w = lane_store(OP_SD, a + 16);
+      w.addr = a;
+      w.cause = 2;
+      w.restart_pc = w.pc;
+      q.push_back(w);
+      send_lanes(q);
+    end
+    wait_idle();
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    send_lanes(q);
+    wait_idle();
+
+    $display("[%0d] a flush while a miss is outstanding, with a squashed store", cyc);
+    a = pa_of(6, 7, 0, 0);
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    send_lanes(q);
+    wait_idle();
+    l2_delay_min = 30;
+    l2_delay_max = 30;
+    q.push_back(lane_alu());
+    q.push_back(lane_alu());
+    void'(inject_at(q, 0, F_VALUE));
+    send_lanes(q);
+    q.push_back(lane_store(OP_SD, a));
+    q.push_back(lane_load(OP_LD, rand_rd(), pa_of(6, 8, 1, 0)));
+    send_lanes(q);
+    wait_idle();
+    l2_delay_min = 2;
+    l2_delay_max = 6;
+    t0 = cyc;
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    q.push_back(lane_load(OP_LD, rand_rd(), pa_of(6, 8, 1, 0)));
+    send_lanes(q);
+    wait_idle();
+
+    $display("[%0d] an unchecked store encoding", cyc);
+    a = pa_of(3, 50, 0, 0);
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    send_lanes(q);
+    wait_idle();
+    q.push_back(g.build(OP_FSD, 0, 3, 4, 0, a, 0, {$urandom, $urandom}));
+    send_lanes(q);
+    wait_idle();
+    q.push_back(lane_load(OP_LD, rand_rd(), a));
+    send_lanes(q);
+    wait_idle();
+
+    $display("[%0d] random memory traffic with offsets on few lines", cyc);
+    mem_pct = 70;
+    npages = 2;
+    hot_pct = 80;
+    narrow_pct = 60;
+    io_pct = 3;
+    l2_inval_pct = 1;
+    run_random(400);
+    finish_run();
+  endtask
+
+  // Every failure class in every lane position
+  function automatic tb_lane_t lane_for_fault(int cls, int k);
+    logic [39:0] pa;
+    pa = pa_of(4, 8 * k + urand(8), urand(8), 0);
+    case (cls)
+      F_VALUE: begin
+        case (k % 4)
+          0: return lane_alu();
+          1: return lane_load(OP_LD, rand_rd(), pa);
+          2: return g.build(OP_JAL, 1 + urand(27), 0, 0, 64'h40, 0, 0, 0);
+          default: return g.build(OP_CADDI, 1 + urand(27), 0, 0, 64'h5, 0, 0, 0);
+        endcase
+      end
+      F_RES_RESULT, F_RES_SDATA: return lane_muldiv(OP_MUL + (4 * k + cls) % 13, 28 + (k % 2));
+      F_ADDR: begin
+        case (k % 3)
+          0: return lane_load(OP_LW, rand_rd(), pa);
+          1: return lane_store(OP_SD, pa);
+          default: return g.build(OP_CLD, 8 + urand(8), 8, 0, 64'h10, pa, 0, 0);
+        endcase
+      end
+      F_SDATA: begin
+        if (k % 2) return lane_store(OP_SB + k, pa);
+        return g.build(OP_SCD, rand_rd(), 26, urand(27), 0, pa, 0, 0);
+      end
+      F_AMO: return g.build(((k % 2) ? OP_AMOW : OP_AMOD) + urand(9), rand_rd(), 26, urand(27), 0, pa, 0, 0);
+      F_OP1, F_OP2: return g.build(OP_ADD + urand(15), rand_rd(), 1 + urand(27), 1 + urand(27), 0, 0, 0, 0);
+      default: return lane_alu();
+    endcase
+  endfunction
+
+  task automatic test_faults();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    int last;
+    logic [63:0] p;
+    logic [31:0] d;
+    start_run();
+    rd_limit = 25;
+    write_all_registers();
+    react_lag_max = 1;
+
+    // Divisors that the residue check can see through, and an aligned base
+    q.push_back(g.build(OP_ADDI, 28, 0, 0, 64'd7, 0, 0, 0));
+    q.push_back(g.build(OP_ADDI, 29, 0, 0, sext12(12'hF85), 0, 0, 0));
+    q.push_back(g.build(OP_ADDI, 8, 0, 0, 64'h100, 0, 0, 0));
+    send_lanes(q);
+    wait_idle();
+
+    for (int cls = F_VALUE; cls <= F_PC; cls++) begin
+      $display("[%0d] fault class: %s, lanes 0 to %0d", cyc, fault_name(cls), L - 1);
+      for (int k = 0; k < L; k++) begin
+        // Keep an aligned base for SC and AMO in x26, and divisors in x28 and x29
+        q.push_back(lane_ptr(26, pa_of(4, 8 * k + 3, k, 0)));
+        q.push_back(g.build(OP_ADDI, 28, 0, 0, 64'd7, 0, 0, 0));
+        q.push_back(g.build(OP_ADDI, 29, 0, 0, sext12(12'hF85), 0, 0, 0));
+        q.push_back(g.build(OP_ADDI, 8, 0, 0, 64'h100, 0, 0, 0));
+        send_lanes(q);
+        wait_idle();
+        for (int j = 0; j < L; j++) begin
+          if (j == k) q.push_back(lane_for_fault(cls, k));
+          else if (j % 2) q.push_back(lane_load(OP_LD, rand_rd(), pa_of(4, 8 * j + 1, j, 0)));
+          else q.push_back(lane_alu());
+        end
+        if (!inject_at(q, k, cls)) fail($sformatf("bench: fault %s not applicable in lane %0d", fault_name(cls), k));
+        send_lanes(q);
+        wait_idle();
+        write_all_registers();
+      end
+    end
+
+    $display("[%0d] stale epoch in every lane count", cyc);
+    for (int k = 1; k <= L; k++) begin
+      txq.push_back(junk_bundle());
+      txq[txq.size() - 1].valid = 4'((1 << k) - 1);
+      q.push_back(lane_alu());
+      send_lanes(q);
+      wait_idle();
+    end
+
+    $display("[%0d] cause priority and the oldest failing lane", cyc);
+    last = L - 1;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < L; j++) begin
+        if (j % 2) q.push_back(lane_load(OP_LD, rand_rd(), pa_of(4, 40 + j, j, 0)));
+        else q.push_back(lane_alu());
+      end
+      case (k)
+        0: begin
+          void'(inject_at(q, 1, F_VALUE));
+          void'(inject_at(q, 1, F_PC));
+        end
+        1: begin
+          void'(inject_at(q, 1, F_ADDR));
+          void'(inject_at(q, 1, F_OP1));
+        end
+        2: begin
+          void'(inject_at(q, 1, F_VALUE));
+          void'(inject_at(q, 1, F_ADDR));
+        end
+        default: begin
+          void'(inject_at(q, last, F_PC));
+          void'(inject_at(q, 1, F_VALUE));
+        end
+      endcase
+      send_lanes(q);
+      wait_idle();
+    end
+
+    $display("[%0d] stale bundles after every flush", cyc);
+    junk_after_flush_pct = 100;
+    fault_pct = 30;
+    run_random(150);
+    junk_after_flush_pct = 0;
+    fault_pct = 0;
+
+    $display("[%0d] restarts at one PC up to the retry limit", cyc);
+    write_all_registers();
+    p = g.gen_pc;
+    for (int t = 0; t <= retry_limit; t++) begin
+      g.gen_pc = p;
+      w = lane_load(OP_LD, rand_rd(), pa_of(4, 50, 1, 0));
+      void'(inject(w, F_ADDR));
+      q.push_back(w);
+      q.push_back(lane_alu());
+      send_lanes(q);
+      wait_idle();
+    end
+    if (!fatal_expected) fail("bench: retry limit not reached");
+    tick(4);
+    if (!vd_fatal) fail("vd_fatal low at the retry limit");
+    axi_read(12'h00C, d);
+    if (!d[0]) fail("STATUS bit 0 low with vd_fatal");
+    check_counters("at vd_fatal");
+
+    // A commit does not clear vd_fatal; only a core-domain reset does
+    q.push_back(lane_alu());
+    send_lanes(q);
+    wait_idle();
+    core_rst_req = 1;
+    tick(6);
+    core_rst_req = 2;
+    tick();
+    wait_idle();
+    if (vd_fatal) fail("vd_fatal still high after the core-domain reset");
+
+    $display("[%0d] unknown registers after the reset are not compared", cyc);
+    // The core's x5 and x6 changed while the checker was in reset
+    g.xreg[5] ^= 64'h10;
+    g.xreg[6] ^= 64'h1;
+    q.push_back(g.build(OP_ADD, 3, 5, 6, 0, 0, 0, 0));
+    q.push_back(g.build(OP_ADDI, 7, 0, 0, 64'h12, 0, 0, 0));
+    q.push_back(g.build(OP_ADDI, 9, 0, 0, 64'h34, 0, 0, 0));
+    send_lanes(q);
+    wait_idle();
+    q.push_back(g.build(OP_SUB, 11, 9, 7, 0, 0, 0, 0));
+    w = g.build(OP_ADD, 10, 7, 3, 0, 0, 0, 0);
+    void'(inject(w, F_OP1));
+    q.push_back(w);
+    send_lanes(q);
+    wait_idle();
+
+    $display("[%0d] retry limit 2 from the configuration port", cyc);
+    axi_write(12'h008, 32'h2);
+    retry_limit = 2;
+    q.push_back(lane_alu());
+    send_lanes(q);
+    wait_idle();
+    p = g.gen_pc;
+    for (int t = 0; t <= 2; t++) begin
+      g.gen_pc = p;
+      w = lane_muldiv(OP_MULH, 28);
+      void'(inject(w, F_RES_SDATA));
+      q.push_back(w);
+      send_lanes(q);
+      wait_idle();
+    end
+    tick(4);
+    if (!vd_fatal) fail("vd_fatal low at retry limit 2");
+    finish_run();
+  endtask
+
+  // Control flow: xRET, ECALL, EBREAK, redirects, compressed code, CSRs, watchdog
+  task automatic test_control();
+    tb_lane_t q[$];
+    int t0;
+    start_run();
+    write_all_registers();
+    clear_counters();
+
+    $display("[%0d] ECALL and EBREAK in each lane position", cyc);
+    for (int k = 0; k < L; k++) begin
+      for (int op = OP_ECALL; op <= OP_EBREAK; op++) begin
+        for (int j = 0; j < L; j++) begin
+          if (j == k) q.push_back(g.build(op, 0, 0, 0, 0, 0, 0, handler_pc()));
+          else q.push_back(lane_alu());
+        end
+        send_lanes(q);
+        q.push_back(lane_alu());
+        q.push_back(g.build(OP_CSRRS + urand(2), rand_rd(), urand(32), 0, 64'h341, 0, 0, {$urandom, $urandom}));
+        send_lanes(q);
+      end
+    end
+    wait_idle();
+
+    $display("[%0d] rt_redirect in each lane position", cyc);
+    for (int k = 0; k < L; k++) begin
+      for (int j = 0; j < L; j++) begin
+        if (j == k) begin
+          g.gen_pc = handler_pc();
+          g.gen_cont = 0;
+          q.push_back(lane_alu());
+          q[j].redirect = 1;
+        end else q.push_back(lane_alu());
+      end
+      send_lanes(q);
+    end
+    wait_idle();
+
+    $display("[%0d] CSR accesses and unchecked encodings", cyc);
+    for (int k = 0; k < 6; k++) begin
+      q.push_back(g.build(OP_CSRRW + k, rand_rd(), urand(32), 0, 64'h300 + k, 0, 0, {$urandom, $urandom}));
+      q.push_back(g.build(OP_FADDD, urand(32), urand(32), urand(32), 0, 0, 0, 0));
+      q.push_back(lane_alu());
+      send_lanes(q);
+    end
+    wait_idle();
+    check_counters("after ECALL, EBREAK, redirects, CSRs");
+
+    // The interface lists no continuity exception after an unchecked encoding
+    $display("[%0d] a wrong PC after an unchecked encoding", cyc);
+    pc_fault_after_unchecked = 1;
+    for (int k = 0; k < L - 1; k++) begin
+      for (int j = 0; j < L; j++) begin
+        if (j == k) q.push_back(g.build(OP_FADDD, urand(32), urand(32), urand(32), 0, 0, 0, 0));
+        else q.push_back(lane_alu());
+      end
+      if (!inject_at(q, k + 1, F_PC)) fail("bench: PC fault not applicable after an unchecked encoding");
+      send_lanes(q);
+      wait_idle();
+    end
+    pc_fault_after_unchecked = 0;
+
+    $display("[%0d] MRET and SRET in each lane position", cyc);
+    for (int k = 0; k < L; k++) begin
+      for (int op = OP_MRET; op <= OP_SRET; op++) begin
+        for (int j = 0; j < L; j++) begin
+          if (j == k) q.push_back(g.build(op, 0, 0, 0, 0, 0, 0, handler_pc()));
+          else q.push_back(lane_alu());
+        end
+        send_lanes(q);
+      end
+    end
+    q.push_back(lane_alu());
+    q.push_back(lane_alu());
+    if (!inject_at(q, 1, F_PC)) fail("bench: PC fault not applicable");
+    send_lanes(q);
+    wait_idle();
+
+    $display("[%0d] mixed 16- and 32-bit code", cyc);
+    rvc_pct = 60;
+    ctrl_pct = 20;
+    mem_pct = 25;
+    run_random(300);
+    fault_pct = 20;
+    run_random(200);
+    fault_pct = 0;
+    rvc_pct = 20;
+
+    $display("[%0d] watchdog: long idle with rt_pending low", cyc);
+    axi_write(12'h004, 32'd40);
+    watchdog_limit = 40;
+    pending_low = 1;
+    tick(300);
+    pending_low = 0;
+
+    $display("[%0d] watchdog: a fill delayed past the limit", cyc);
+    l2_delay_min = 150;
+    l2_delay_max = 150;
+    pending_force = 1;
+    t0 = cyc;
+    q.push_back(lane_load(OP_LD, rand_rd(), pa_of(7, 9, 0, 0)));
+    send_lanes(q);
+    tick(20);
+    begin
+      logic [31:0] d;
+      axi_read(12'h00C, d);
+      if (!d[1]) fail($sformatf("STATUS %h: miss outstanding bit low during a fill", d));
+    end
+    while (sbq.size() > 0 || txq.size() > 0) tick();
+    pending_force = 0;
+    wait_idle();
+    if (cyc - t0 < 150) fail("bench: delayed fill returned early");
+    l2_delay_min = 2;
+    l2_delay_max = 8;
+
+    $display("[%0d] watchdog: a hang with rt_pending high", cyc);
+    q.push_back(lane_alu());
+    send_lanes(q);
+    wait_idle();
+    pending_force = 1;
+    wd_armed = 1;
+    wd_earliest = cyc + 38;
+    wd_latest = cyc + 40 + 10;
+    while (wd_armed) tick();
+    pending_force = 0;
+    wait_idle();
+    q.push_back(lane_alu());
+    send_lanes(q);
+    wait_idle();
+
+    $display("[%0d] watchdog disabled with limit 0", cyc);
+    axi_write(12'h004, 32'd0);
+    pending_force = 1;
+    tick(200);
+    pending_force = 0;
+    axi_write(12'h004, 32'h400);
+    finish_run();
+  endtask
+
+  // Configuration port
+  task automatic test_axi();
+    logic [31:0] d;
+    start_run();
+    write_all_registers();
+
+    $display("[%0d] identification and reset values", cyc);
+    axi_expect(12'h000, 32'h7C4B_0001, "ID");
+    axi_expect(12'h004, 32'h0000_0400, "WATCHDOG_LIMIT");
+    axi_expect(12'h008, 32'h0000_0004, "RETRY_LIMIT");
+
+    $display("[%0d] writes in either channel order", cyc);
+    axi_write(12'h004, 32'h0000_1234, 2'b00, 1);
+    axi_expect(12'h004, 32'h0000_1234, "WATCHDOG_LIMIT");
+    axi_write(12'h008, 32'h0000_0009, 2'b00, 2);
+    axi_expect(12'h008, 32'h0000_0009, "RETRY_LIMIT");
+    retry_limit = 9;
+    axi_write(12'h004, 32'h0000_0400, 2'b00, 0);
+
+    $display("[%0d] unmapped addresses", cyc);
+    for (int k = 0; k < 5; k++) begin
+      logic [11:0] a;
+      a = (k == 0) ? 12'h038 : (k == 1) ? 12'h03C : (k == 2) ? 12'h100 : (k == 3) ? 12'h800 : 12'hFFC;
+      axi_read(a, d, 2'b10);
+      if (d != 0) fail($sformatf("unmapped %h reads %h", a, d));
+      axi_write(a, $urandom, 2'b10);
+    end
+
+    $display("[%0d] counters after random traffic", cyc);
+    fault_pct = 25;
+    io_pct = 5;
+    sys_pct = 0;
+    redirect_pct = 0;
+    mem_pct = 40;
+    npages = 6;
+    run_random(400);
+    fault_pct = 0;
+    wait_idle();
+    check_counters("after traffic");
+
+    $display("[%0d] a write to each counter clears it", cyc);
+    clear_counters();
+    check_counters("after clearing");
+
+    $display("[%0d] a read and a write at once, and slow ready signals", cyc);
+    ax_ready_pct = 30;
+    axi_read_start(12'h000);
+    axi_write(12'h004, 32'h0000_0222, 2'b00, 2);
+    axi_read_finish(d, 2'b00, 12'h000);
+    if (d != 32'h7C4B_0001) fail($sformatf("ID read beside a write: %h", d));
+    axi_expect(12'h004, 32'h0000_0222, "WATCHDOG_LIMIT");
+    ax_ready_pct = 100;
+    fault_pct = 20;
+    run_random(200);
+    fault_pct = 0;
+    finish_run();
+  endtask
+
+  // Core-domain reset alone, in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] d;
+    start_run();
+    write_all_registers();
+    axi_write(12'h004, 32'h0000_0321);
+    watchdog_limit = 32'h321;
+    l2_delay_min = 4;
+    l2_delay_max = 25;
+    npages = 6;
+    mem_pct = 40;
+    fault_pct = 10;
+
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0d] traffic before core-domain reset %0d", cyc, round);
+      gen_random_on = 1;
+      repeat (400 + urand(200)) tick();
+      if (round == 0) while (!l2_busy) tick();
+      if (round == 1) while (sbq.size() < 2) tick();
+      core_rst_req = 1;
+      tick(12);
+      $display("[%0d] AXI read while the core domain is in reset", cyc);
+      axi_read_start(12'h004);
+      tick(10 + urand(10));
+      if (axr_ar_done) fail("AXI read accepted during a core-domain reset");
+      core_rst_req = 2;
+      tick();
+      axi_read_finish(d, 2'b00, 12'h004);
+      if (d != 32'h321) fail($sformatf("WATCHDOG_LIMIT after a core-domain reset: %h, expected 321", d));
+      repeat (300) tick();
+      gen_random_on = 0;
+      wait_idle();
+      check_counters("after the core-domain reset");
+    end
+
+    $display("[%0d] known registers restored after the reset", cyc);
+    begin
+      tb_lane_t q[$];
+      tb_lane_t w;
+      core_rst_req = 1;
+      tick(5);
+      core_rst_req = 2;
+      tick();
+      wait_idle();
+      for (int r = 1; r <= L; r++) q.push_back(g.build(OP_ADDI, r, 0, 0, 64'(r * 3), 0, 0, 0));
+      send_lanes(q);
+      w = g.build(OP_ADD, 12, 2, 3, 0, 0, 0, 0);
+      void'(inject(w, F_OP2));
+      q.push_back(w);
+      send_lanes(q);
+      wait_idle();
+    end
+    fault_pct = 0;
+    finish_run();
+  endtask
+
+  // Configuration-domain reset alone, in mid-traffic
+  task automatic test_cfg_reset();
+    logic [31:0] d;
+    start_run();
+    write_all_registers();
+    fault_pct = 15;
+    mem_pct = 40;
+    npages = 6;
+    for (int round = 0; round < 2; round++) begin
+      axi_write(12'h004, 32'h0000_0055);
+      axi_write(12'h008, 32'h0000_0009);
+      watchdog_limit = 32'h55;
+      retry_limit = 9;
+      $display("[%0d] traffic before configuration-domain reset %0d", cyc, round);
+      gen_random_on = 1;
+      repeat (300) tick();
+      cfg_rst_req = 1;
+      tick(12);
+      $display("[%0d] AXI accesses while the configuration domain is in reset", cyc);
+      if (round == 0) axi_read_start(12'h004);
+      else begin
+        axw_addr = 12'h008;
+        axw_data = 32'h3;
+        axw_aw_done = 0;
+        axw_w_done = 0;
+        axw_aw_wait = 0;
+        axw_w_wait = 0;
+        axw_done = 0;
+        axw_started = cyc;
+        axw_active = 1;
+      end
+      tick(16);
+      if (round == 0 && axr_ar_done) fail("AXI read accepted during a configuration-domain reset");
+      if (round == 1 && (axw_aw_done || axw_w_done)) fail("AXI write accepted during a configuration-domain reset");
+      cfg_rst_req = 2;
+      tick();
+      if (round == 0) begin
+        axi_read_finish(d, 2'b00, 12'h004);
+        if (d != 32'h400) fail($sformatf("WATCHDOG_LIMIT after a configuration-domain reset: %h, expected 400", d));
+        axi_expect(12'h008, 32'h4, "RETRY_LIMIT");
+      end else begin
+        while (axw_active) tick();
+        if (axw_resp != 0) fail("write after the configuration-domain reset not OKAY");
+        retry_limit = 3;
+        axi_expect(12'h008, 32'h3, "RETRY_LIMIT");
+        axi_expect(12'h004, 32'h400, "WATCHDOG_LIMIT");
+      end
+      repeat (300) tick();
+      gen_random_on = 0;
+      wait_idle();
+      check_counters("after the configuration-domain reset");
+    end
+
+    $display("[%0d] watchdog at the default limit", cyc);
+    fault_pct = 0;
+    begin
+      tb_lane_t q[$];
+      q.push_back(lane_alu());
+      send_lanes(q);
+      wait_idle();
+    end
+    pending_force = 1;
+    wd_armed = 1;
+    wd_earliest = cyc + 1020;
+    wd_latest = cyc + 1024 + 12;
+    while (wd_armed) tick();
+    pending_force = 0;
+    wait_idle();
+    finish_run();
+  endtask
+
+  // Encodings and golden results, printed for an outside disassembler
+  task automatic test_encodings();
+    tb_lane_t ln;
+    bit ok;
+    for (int r = 1; r < 32; r++) g.xreg[r] = rnd_value();
+    for (int op = 1; op <= OP_LAST; op++) begin
+      if (op == 99) continue;
+      for (int n = 0; n < 24; n++) begin
+        if (n % 6 == 0) for (int r = 1; r < 32; r++) g.xreg[r] = (n % 12 == 0) ? rnd_value() : (rnd_value() & ~64'h7);
+        g.gen_pc = 64'h8000_0000 + {urand(4096), 1'b0};
+        if (op >= OP_CLW && op <= OP_CSDSP) begin
+          ok = lane_rvc_mem(ln);
+          if (!ok) continue;
+        end else if (op >= OP_LRW && op < OP_AMOD + 9) begin
+          int r;
+          r = find_aligned(1, 31, op_size(op));
+          if (r < 0) continue;
+          ln = g.build(op, rand_rd(), r, urand(32), 0, pick_pa(op_size(op)), urand(2), 0);
+        end else if (op_is_mem(op)) begin
+          ln = g.build(op, urand(32), urand(32), urand(32), 0, pick_pa(op_size(op)), 0, {$urandom, $urandom});
+        end else if (op >= OP_CADDI) begin
+          ln = lane_rvc_alu();
+          if (n > 14) ln = lane_branch();
+        end else if (op >= OP_BEQ && op <= OP_BGEU) begin
+          logic [63:0] imm;
+          imm = {simm(11), 1'b0};
+          ln = g.build(op, 0, urand(32), urand(32), {{52{imm[11]}}, imm[11:0]}, 0, 0, 0);
+        end else if (op == OP_JAL) begin
+          ln = g.build(op, urand(32), 0, 0, {simm(16), 4'd0}, 0, 0, 0);
+        end else begin
+          ln = g.build(op, urand(32), urand(32), urand(32), simm(20), 0, 0, {$urandom, $urandom});
+        end
+        $display("ENC %0d %h %h %h %h %h %h %h %h %0d %h %0d %0d %0d", ln.op, ln.insn, ln.pc, ln.next_pc, ln.src1, ln.src2,
+                 ln.result, ln.sdata, ln.addr, ln.rd_write, ln.rd_value, ln.rd, ln.rs1, ln.rs2);
+      end
+    end
+  endtask
+
+  // Main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("thaw_chk_tb: test %s seed %0d period %0.3f ns lanes %0d", test_name, seed, period_ns, L);
+    @(step_done);
+    #(period_ns / 4.0);
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random(0);
+      "random_mem": test_random(1);
+      "memory": test_memory();
+      "faults": test_faults();
+      "control": test_control();
+      "axi": test_axi();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "encodings": test_encodings();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
