@@ -3,7 +3,7 @@
 package chk_pkg;
 
   // Sizing
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int PIPES = 2;
   localparam int XLEN = 64;
   localparam int PA_BITS = 40;

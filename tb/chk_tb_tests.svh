@@ -49,7 +49,7 @@
     return DATA_BASE + {page[27:0], 12'd0} + {set[5:0], 6'd0} + {dw[2:0], 3'd0} + 40'(byte_offset);
   endfunction
 
-  // Workload: bundles of four with two hitting memory operations
+  // Workload: full bundles with two hitting memory operations
   function automatic void workload_bundle(int kind, int page, ref int phase);
     tb_lane_t q[$];
     int b0, b1, b2, p0, p1, nmem;
@@ -70,7 +70,7 @@
     p0 = urand(L);
     p1 = (p0 + 1 + urand(L - 1)) % L;
     for (int j = 0; j < L; j++) begin
-      if ((nmem == 2 && (j == p0 || j == p1)) || (nmem == 1 && j == p0) || (nmem == 3 && j != (p0 + 1) % L)) begin
+      if ((nmem == 2 && (j == p0 || j == p1)) || (nmem == 1 && j == p0) || (nmem == 3 && (L == 3 || j != (p0 + 1) % L))) begin
         pa = pa_of(page, urand(64), (nmem == 3 && j == (p0 + 2) % L) ? b2 : (j == p0) ? b0 : b1, 0);
         if (chance(60)) q.push_back(lane_load(OP_LD, rand_rd(), pa));
         else q.push_back(lane_store(OP_SD, pa));

@@ -523,13 +523,17 @@ module thaw_chk_tb;
     return jb;
   endfunction
 
-  // Hand a list of built lanes to the core as one bundle
+  // Hand a list of built lanes to the core, in bundles of at most L lanes
+  // Every built lane has already advanced the golden PC and registers, so a list longer than L
+  // continues in the next bundle rather than losing its tail.
   function automatic void send_lanes(ref tb_lane_t q[$]);
     tb_bundle_t b;
     tb_lane_t w;
+    int j;
     b = '0;
-    for (int j = 0; j < q.size() && j < L; j++) begin
-      w = q[j];
+    j = 0;
+    for (int k = 0; k < q.size(); k++) begin
+      w = q[k];
       w.uid = next_uid;
       next_uid = next_uid + 1;
       if (w.cause == 0) w.restart_pc = 0;
@@ -538,10 +542,15 @@ module thaw_chk_tb;
       b.uid[j] = w.uid;
       b.valid[j] = 1;
       pend.push_back(w);
+      j++;
+      if (j == L || k == q.size() - 1) begin
+        b.epoch = core_epoch;
+        b.bid = next_bid++;
+        txq.push_back(b);
+        b = '0;
+        j = 0;
+      end
     end
-    b.epoch = core_epoch;
-    b.bid = next_bid++;
-    txq.push_back(b);
     q.delete();
   endfunction
 
