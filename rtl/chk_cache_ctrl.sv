@@ -111,6 +111,7 @@ module chk_cache_ctrl
   logic [LINE_BITS-1:0] miss_line;
   logic [1:0]           miss_way;
   logic                 req_pending;
+  logic                 store_in_flight;
   logic                 poisoned;
   logic                 fill_done;
 
@@ -148,8 +149,6 @@ module chk_cache_ctrl
   end
 
   // Hold the request until every older store's verdict has left, so that the L2 answers with it
-  logic                 store_in_flight;
-
   assign l2_req_valid = req_pending & !rst & !store_in_flight;
   assign l2_req_addr = miss_line;
 
