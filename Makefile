@@ -1,0 +1,206 @@
+# Thaw-CHK build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.ONESHELL:
+.DEFAULT_GOAL := place
+
+include flow/settings.mk
+
+# Stage environment, read by every flow script
+export DESIGN KIT_DIR FLOW_DIR REPORT_DIR LOG_DIR THREADS ASAP7_USE_VT
+export NETLIST SDC_FUNC SDC_SCAN
+export TECH_LEF SC_LEFS MACRO_LEFS SC_GDS MACROS
+export CELL_LIBS_SLOW MACRO_LIBS LIB_SLOW LIB_TYPICAL LIB_FAST
+export FLOORPLAN_ODB SWAP_ODB GPL_ODB SCAN_ODB PLACE_ODB CTS_ODB ROUTE_ODB FINAL_ODB FINAL_GDS
+
+# Keep the flow's Python from writing caches into the tree
+export PYTHONDONTWRITEBYTECODE := 1
+
+# RTL files in design.json's order
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Take a build copy of the package when LANES is given
+LANES ?=
+PACKAGE = $(if $(LANES),$(FLOW_DIR)/src/chk_pkg.sv,rtl/chk_pkg.sv)
+SYNTH_FILES = $(patsubst rtl/chk_clock_gate.sv,flow/cells/chk_clock_gate.v,$(patsubst rtl/chk_pkg.sv,$(PACKAGE),$(DESIGN_FILES)))
+
+# Skip a stage whose stamp holds the hash of its input files $(2) and settings $(3)
+define stage_begin
+mkdir -p $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
+key=$$( { printf '%s\n' '$(3)'; sha256sum /dev/null $(2); } | sha256sum | cut -c1-16 )
+if [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$key" ]; then
+  echo "$(1): up to date (key $$key)"
+  exit 0
+fi
+rm -f $(STAMP_DIR)/$(1)
+echo "$(1): building (key $$key)"
+SECONDS=0
+set -x
+endef
+
+define stage_end
+{ set +x; } 2> /dev/null
+echo "$$key" > $(STAMP_DIR)/$(1)
+echo "$(1): done in $$SECONDS s"
+endef
+
+# Fail with a clear message when a stage's script is missing
+define need_files
+for file in $(1); do
+  [ -f "$$file" ] || { echo "missing $$file" >&2; exit 1; }
+done
+endef
+
+.PHONY: kit synth floorplan gpl place cts route final model bench early floorplan-check withdrawn check-cases ci signoff clean
+
+kit:
+	scripts/kit_setup.sh
+
+# Synthesis
+
+SYNTH_INPUTS = $(DESIGN_FILES) flow/cells/chk_clock_gate.v flow/synth.tcl flow/settings.mk design.json $(KIT_DIR)/.kit_key $(ABC_SCRIPT)
+SYNTH_WORDS = LANES=$(LANES) ABC_SCRIPT=$(ABC_SCRIPT) SLANG_ARGS=$(SLANG_ARGS) $(DONT_USE) $(CLOCK_PERIOD_PS) $(VT_NAMES)
+
+synth: kit
+	@$(call stage_begin,synth,$(SYNTH_INPUTS),$(SYNTH_WORDS))
+	case " $(DESIGN_FILES) " in
+	  *" rtl/chk_clock_gate.sv "*) ;;
+	  *) echo "synth: design.json does not list rtl/chk_clock_gate.sv" >&2; exit 1 ;;
+	esac
+	if [ -n "$(LANES)" ]; then
+	  mkdir -p $(FLOW_DIR)/src
+	  sed -E 's/^(\s*localparam int LANES = )[0-9]+;/\1$(LANES);/' rtl/chk_pkg.sv > $(PACKAGE)
+	  [ "$$(grep -cE '^\s*localparam int LANES = $(LANES);' $(PACKAGE))" = 1 ] || { echo "synth: LANES not set in $(PACKAGE)" >&2; exit 1; }
+	  echo "synth: LANES = $(LANES) from $(PACKAGE)"
+	fi
+	rm -f $(NETLIST)
+	SYNTH_FILES="$(SYNTH_FILES)" SLANG_ARGS="$(SLANG_ARGS)" DFF_LIB="$(DFF_LIB)" DONT_USE="$(DONT_USE)" \
+	CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) ABC_SCRIPT="$(ABC_SCRIPT)" ABC_DRIVER=$(ABC_DRIVER) ABC_LOAD_FF=$(ABC_LOAD_FF) \
+	TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" BUFFER_CELL="$(BUFFER_CELL)" \
+	  $(YOSYS) -q -t -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) scripts/count_cells.py $(NETLIST) --top $(DESIGN) --json $(REPORT_DIR)/synth_cells.json | tee $(REPORT_DIR)/synth_cells.txt
+	$(call stage_end,synth)
+
+# Floorplan, macros, pins and power grid
+
+FLOORPLAN_INPUTS = $(NETLIST) $(STAMP_DIR)/synth flow/floorplan.py flow/floorplan.tcl flow/common.tcl flow/pdn.tcl \
+  $(wildcard flow/*.py) $(SDC_FUNC) $(SDC_SCAN) constraints/common.sdc flow/settings.mk
+
+floorplan: synth
+	@$(call need_files,flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl)
+	$(call stage_begin,floorplan,$(FLOORPLAN_INPUTS),$(THREADS))
+	rm -f $(FLOORPLAN_ODB)
+	$(OPENROAD) -python -no_splash -exit flow/floorplan.py 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+	$(call need_files,$(FLOORPLAN_ODB))
+	$(call stage_end,floorplan)
+
+# Scan swap, global placement and scan stitching
+
+GPL_INPUTS = $(FLOORPLAN_ODB) $(STAMP_DIR)/floorplan flow/place.tcl flow/common.tcl $(wildcard flow/*.py) \
+  $(SDC_FUNC) $(SDC_SCAN) constraints/common.sdc flow/settings.mk
+
+gpl: floorplan
+	@$(call need_files,flow/scan_swap.py flow/place.tcl flow/scan_stitch.py)
+	$(call stage_begin,gpl,$(GPL_INPUTS),$(THREADS))
+	rm -f $(SWAP_ODB) $(GPL_ODB) $(SCAN_ODB)
+	$(OPENROAD) -python -no_splash -exit flow/scan_swap.py $(notdir $(FLOORPLAN_ODB)) $(notdir $(SWAP_ODB)) 2>&1 | tee $(LOG_DIR)/3_0_swap.log
+	PLACE_STEP=gpl $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_1_gpl.log
+	$(OPENROAD) -python -no_splash -exit flow/scan_stitch.py $(notdir $(GPL_ODB)) $(notdir $(SCAN_ODB)) 2>&1 | tee $(LOG_DIR)/3_2_scan.log
+	$(call need_files,$(SCAN_ODB))
+	$(call stage_end,gpl)
+
+# Repair and legal placement
+
+PLACE_INPUTS = $(SCAN_ODB) $(STAMP_DIR)/gpl flow/place.tcl flow/common.tcl \
+  $(SDC_FUNC) $(SDC_SCAN) constraints/common.sdc flow/settings.mk
+
+place: gpl
+	@$(call stage_begin,place,$(PLACE_INPUTS),$(THREADS))
+	rm -f $(PLACE_ODB)
+	PLACE_STEP=repair $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_4_place.log
+	$(call need_files,$(PLACE_ODB))
+	$(call stage_end,place)
+
+# Clock tree, routing and final views
+
+CTS_INPUTS = $(PLACE_ODB) $(STAMP_DIR)/place flow/cts.tcl $(SDC_FUNC) $(SDC_SCAN) constraints/common.sdc flow/settings.mk
+
+cts: place
+	@$(call need_files,flow/cts.tcl)
+	$(call stage_begin,cts,$(CTS_INPUTS),$(THREADS))
+	rm -f $(CTS_ODB)
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+	$(call need_files,$(CTS_ODB))
+	$(call stage_end,cts)
+
+ROUTE_INPUTS = $(CTS_ODB) $(STAMP_DIR)/cts flow/route.tcl flow/settings.mk
+
+route: cts
+	@$(call need_files,flow/route.tcl)
+	$(call stage_begin,route,$(ROUTE_INPUTS),$(THREADS))
+	rm -f $(ROUTE_ODB)
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+	$(call need_files,$(ROUTE_ODB))
+	$(call stage_end,route)
+
+FINAL_INPUTS = $(ROUTE_ODB) $(STAMP_DIR)/route flow/final.tcl flow/settings.mk
+
+final: route
+	@$(call need_files,flow/final.tcl)
+	$(call stage_begin,final,$(FINAL_INPUTS),$(THREADS))
+	rm -f $(FINAL_ODB) $(FINAL_GDS)
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+	$(call need_files,$(FINAL_ODB) $(FINAL_GDS))
+	$(call stage_end,final)
+
+# Protocol models, outside CI
+
+model:
+	bash formal/run.sh
+
+# Sign-off runs
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/thaw_chk.bench -j $(THREADS)
+
+# CI judges the stitched database after global placement; EARLY_ODB=$(PLACE_ODB) takes the legal one
+EARLY_ODB ?= $(SCAN_ODB)
+
+early: gpl
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) --out build/signoff/thaw_chk.early -j $(THREADS)
+
+floorplan-check: gpl
+	@$(call need_files,scripts/check_floorplan.py)
+	set -x
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(EARLY_ODB)
+
+# Withdrawn shape, in the netlist, the placed database and the view lists
+
+withdrawn: synth
+	printf '%s\n' $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) > $(FLOW_DIR)/lef.list
+	printf '%s\n' $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) > $(FLOW_DIR)/lib.list
+	$(PYTHON) scripts/check_withdrawn.py $(NETLIST) $(FLOW_DIR)/lef.list $(FLOW_DIR)/lib.list $(wildcard $(EARLY_ODB))
+
+# Show that the project's own checks reject their bad inputs
+check-cases:
+	@if $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_macro.v; then
+	  echo "check-cases: check_withdrawn.py passed a netlist with the withdrawn macro" >&2; exit 1
+	fi
+	if $(PYTHON) scripts/count_cells.py tests/cases/unparsed_netlist.v; then
+	  echo "check-cases: count_cells.py passed a netlist with an unparsed line" >&2; exit 1
+	fi
+	echo "check-cases: both checks failed on their bad inputs, as they must"
+
+# CI builds the same netlist as a full run, in a folder of its own
+CI_FLOW_DIR := build/ci
+
+ci: check-cases
+	$(MAKE) --no-print-directory FLOW_DIR=$(CI_FLOW_DIR) gpl early floorplan-check withdrawn
+	$(MAKE) --no-print-directory bench
+
+signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(FLOW_DIR) $(CI_FLOW_DIR) build/signoff/thaw_chk.bench build/signoff/thaw_chk.early
