@@ -350,6 +350,16 @@ Fills
   sub-bundle reads its tags again. A beat with no request outstanding is
   dropped.
 
+Replacement
+  A fill takes the lowest-numbered invalid way of its set. With all four
+  ways valid it takes the way that the set's tree pseudo-LRU bits point to:
+  bit 0 chooses the pair (1 for ways 2 and 3), bit 1 the way within ways 0
+  and 1, and bit 2 the way within ways 2 and 3. Every hit that leaves ``IN``
+  and every completed fill points the bits away from its way: bit 0 becomes
+  the inverse of way bit 1, and the pair's own bit becomes the inverse of way
+  bit 0. Pipe 1's hit is applied after pipe 0's, and a fill after both. The
+  bits are 0 after a core-domain reset.
+
 Invalidations
   A message with ``l2_fill_inval`` high clears the valid bits of every way of
   the set ``l2_fill_addr[5:0]``. If it arrives for the set of an outstanding
