@@ -6,8 +6,9 @@ it step by step: ordinary operation, limits, errors and mode changes, and
 the budgets for area, pins, timing, clock and power. Each finding below was
 shown with a failing case. The fix is now part of *Thaw-CHK specification*
 and *Thaw-CHK interface*, and the last column names the testbench run
-(``+test=NAME``) or the flow run that must show it. Nine findings are serious
-and six minor.
+(``+test=NAME``) or the flow run that must show it. The testbench runs are the
+twelve runs of the sign-off command's bench check, and each passes at three
+and at four lanes. Nine findings are serious and six minor.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +31,11 @@ and six minor.
        bundle after its second memory operation and before a second access to
        one bank. Each lane has its own load register.
      - The five-cycle bound is asserted on every verdict whose own
-       operations hit, in every run. ``test=workload`` and ``test=cache``
-       add misses, same-bank pairs and bundles of three and four memory
-       operations.
+       operations hit, in every run. ``test=memory`` adds misses, same-bank
+       pairs and bundles of three memory operations, and the mixed stream of
+       ``test=workload`` sends bundles of three hitting ones. No run sends a
+       bundle of four memory operations at three lanes, where none can occur.
+       The four-lane build of ``test=memory`` sends them.
    * - 2
      - Two word stores to the two halves of one doubleword, or a narrow store
        followed in the next bundle by any access to its doubleword. The S2
@@ -42,8 +45,10 @@ and six minor.
      - The S2 write of a narrow store, word SC or AMO counts as an access.
        A sub-bundle that needs that bank in that cycle waits one cycle in the
        skid register.
-     - ``test=cache``: both orders, within a bundle and across bundles.
-       Random offsets in every random run.
+     - ``test=memory``: both orders, within a bundle and across bundles.
+       Random byte offsets in ``test=random`` (seeds 8, 9 and 11),
+       ``test=random_mem`` (seeds 10 and 12) and the last part of
+       ``test=memory``.
    * - 3
      - ``amoswap.w`` sets a lock word, the checker cache keeps the old word,
        and a later ``lw`` is corrected to the stale value.
@@ -52,7 +57,9 @@ and six minor.
        checker's new value is written. LR is a load, and a successful SC
        stores its data. Any other unchecked encoding that writes memory
        clears the valid bits of its set.
-     - ``test=cache``: AMO then load, SC then load, and a failed SC.
+     - ``test=memory``: AMO then load, SC then load, a failed SC, LR, and an
+       unchecked store encoding followed by a load of its line.
+       ``test=faults``: a wrong AMO value in every lane position.
    * - 4
      - After ``sret`` the next PC comes from ``sepc``, so PC continuity fails
        on every return from a trap. With compressed code every 16-bit
@@ -61,8 +68,10 @@ and six minor.
      - Continuity is taken as given, and counted, after MRET, SRET, ECALL and
        EBREAK, and into a lane marked by ``rt_redirect``. The length comes
        from ``insn[1:0]``, and RV64C is decoded.
-     - ``test=review``: ``sret`` in each lane position, and mixed 16-bit and
-       32-bit code.
+     - ``test=control``: MRET, SRET, ECALL and EBREAK in each lane position,
+       ``rt_redirect`` in each lane position, mixed 16-bit and 32-bit code,
+       and a wrong PC after an unchecked encoding, which must fail because
+       continuity is still checked there.
    * - 5
      - Under Sv39, ``ld a0, 8(sp)`` forms a virtual sum that never equals the
        physical ``rt_addr``. The lane restarts at the same PC until
@@ -70,8 +79,9 @@ and six minor.
      - Serious
      - The effective address is checked on bits 11 to 0 only. Translation is
        trusted, and the specification says so.
-     - ``test=review``: a mapped page whose virtual and physical page numbers
-       differ. ``test=errors``: a wrong page offset, which must fail.
+     - ``test=memory``: a mapped page whose virtual and physical page numbers
+       differ, and a wrong page offset, which must fail. ``test=faults``: a
+       wrong effective address in every lane position.
    * - 6
      - A core-domain reset alone in mid-traffic discards bundles that the
        core is still waiting on, so the next verdict is applied to the wrong
@@ -82,9 +92,13 @@ and six minor.
        from its oldest uncommitted instruction, whose PC and epoch are taken
        unchecked, and the watchdog arms at that bundle. A restore sends only
        known registers.
-     - ``test=resets``: a core-domain reset alone in mid-traffic, and a
-       bundle in the first cycle after it ends. ``test=restore``: a restore
-       after a reset with registers still unknown.
+     - ``test=core_reset``: three core-domain resets alone in mid-traffic,
+       one with a line request outstanding and one with sub-bundles awaiting
+       their verdicts, with the core offering bundles from the first cycle
+       after each reset ends, and a restore after a reset with only the
+       registers written since known. ``test=faults``: registers that the
+       core changed during a reset are not compared, and a later operand
+       failure restores only the known ones.
    * - 7
      - The core waits in WFI for an interrupt. The watchdog restarts it at
        the WFI again and again and raises ``vd_fatal`` on a healthy core. A
@@ -93,15 +107,24 @@ and six minor.
      - New input ``rt_pending``. The watchdog counts only while
        ``rt_pending`` is high, ``rt_ready`` is high and no miss is
        outstanding.
-     - ``test=watchdog``: a long idle with ``rt_pending`` low, a fill delayed
-       beyond the limit, and a real hang, which must fire.
+     - ``test=control``: a long idle with ``rt_pending`` low, a fill delayed
+       beyond the limit, a real hang, which must fire, and the watchdog
+       disabled with limit 0. ``test=cfg_reset``: a hang at the default limit
+       after a configuration-domain reset.
    * - 8
      - At four lanes the units add up to 58,000 to 61,000 cells, and at three
-       to 46,000 to 47,000, so the rule of the nearer size may choose three.
+       to 46,000 to 47,000, so the rule of the nearer size may choose three,
+       which caps retirement below the goal of four instructions per
+       cycle.
      - Serious
      - ``LANES`` is set from the first synthesis at both values (logic cells,
        buffers aside), and the pins, outline and throughput limit follow it.
-     - Flow run: both first syntheses, recorded in ``runs/``.
+       The synthesis gave 104,606 logic cells at four lanes and 83,584 at
+       three, so ``LANES`` is 3 and the goal of 3,990 retired instructions
+       per 1,000 cycles is not met by design.
+     - Flow run: both first syntheses, recorded in the run record *First
+       synthesis at four and three lanes*. ``test=workload`` measures 3,000
+       retired instructions per 1,000 cycles at three lanes.
    * - 9
      - ``IN`` behind one clock gate needs three buffer levels under the gate,
        a register's gate only one. The branches differ by 70 to 100 ps at SS
@@ -110,27 +133,32 @@ and six minor.
      - Every gate drives 64 to 128 flops, cloned per lane and field group,
        and all gates sit at one level of the tree. Shallow branches are
        padded after the tree is built.
-     - Flow run: clock tree, with the skew and insertion report.
+     - Flow run: clock tree, with the skew and insertion report. No such run
+       is recorded yet, so the finding is not yet covered.
    * - 10
      - An AXI read of an error counter is accepted while the core domain is
        in reset.
      - Minor
      - The AXI ready outputs are low while either reset is active.
-     - ``test=axi`` and ``test=resets``: an access during each reset and in
-       the first ``clk_cfg`` cycle after each ends.
+     - ``test=core_reset`` and ``test=cfg_reset``: an access started during
+       each reset, which must wait and then complete after the reset ends.
+       In every run the bench fails an AXI ready output that is high during
+       either reset, once the reset has passed its synchroniser.
    * - 11
      - The farthest data macro of a column lies 80 um from the load
        registers, not 40 um.
      - Minor
      - The load registers sit at the middle of the channel, and the S2
        budget uses 80 um.
-     - Flow run: placed timing of the data read path.
+     - Flow run: placed timing of the data read path. No such run is
+       recorded yet, so the finding is not yet covered.
    * - 12
      - The data macros' supply stripes run east to west on M4, parallel to
        M8, so only an M9 strap that crosses a macro reaches them.
      - Minor
      - Each macro column gets its own M9 straps.
-     - Flow run: static IR drop at each macro.
+     - Flow run: static IR drop at each macro. No such run is recorded yet,
+       so the finding is not yet covered.
    * - 13
      - With random doubleword offsets, two memory operations per cycle fall
        to about 1.78.

@@ -16,5 +16,8 @@ These documents describe it:
 * `Thaw-CHK integration notes <integration.rst>`_ say what the core, the L2
   and software must do, and how the block is clocked, reset, placed and
   handed over.
+* `Checker cache protocol models <cache_protocol.rst>`_ describe the two
+  Murphi models that check the checker cache's ordering and replay rules,
+  and how you run them.
 * `Thaw-CHK design review <design_review.rst>`_ lists the faults found in
   the plan, their fixes and the runs that cover them.

@@ -32,6 +32,31 @@ must meet the following rules.
 * ``vd_fatal`` is treated as an uncorrectable error of the core. The checker
   keeps it high until its core-domain reset.
 
+This release has three lanes (``LANES`` = 3), so the core retires at most
+three instructions per cycle into the checker. The lane fields have the
+widths below, with lane 0 in the low bits of each field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Bits per lane
+     - Width
+   * - ``rt_lane_valid``, ``rt_redirect``, ``vd_commit``
+     - 1
+     - 3
+   * - ``rt_insn``
+     - 32
+     - 96
+   * - ``rt_addr``
+     - 40
+     - 120
+   * - ``rt_pc``, ``rt_src1``, ``rt_src2``, ``rt_result``, ``rt_sdata``
+     - 64
+     - 192
+
+The retire input has 1,185 pins and the ready and verdict outputs 146.
+
 The core's registers that drive the retire pins may take 470 ps from their
 clock edge to the pins, and the registers that capture ``rt_ready`` and the
 verdict may take 590 ps from the pins, wire and setup included. Both budgets
@@ -66,8 +91,8 @@ usable defaults, so you only need to write them to change the policy. After a
 configuration-domain reset they return to their defaults and must be written
 again.
 
-The counters are 32 bits wide and wrap. At four instructions per cycle
-``COMMITTED`` wraps every 2^32 / (4 x 850 MHz) = 1.26 s, so software that
+The counters are 32 bits wide and wrap. At three instructions per cycle
+``COMMITTED`` wraps every 2^32 / (3 x 850 MHz) = 1.68 s, so software that
 needs totals must read it more often than that. Writing a counter clears it.
 ``STATUS`` bit 0 shows ``vd_fatal``, which only a core-domain reset clears.
 
@@ -116,9 +141,10 @@ Placement and pins
 ------------------
 
 The block's core is a 1.6:1 rectangle with its long edge running north to
-south, and the die, with its margins, measures 140.724 x 222.48 um. These
-sizes follow the synthesised area until they are fixed at RTL freeze. The
-edges face the block's neighbours as follows.
+south. The core measures 148.23 x 237.06 um and the die, with its margins
+of 2.16 um, 152.55 x 241.38 um. These sizes follow the synthesised area until
+they are fixed at RTL freeze. The edges face the block's neighbours as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +154,15 @@ edges face the block's neighbours as follows.
      - Neighbour
    * - West
      - Retire bus and verdict, grouped by lane with lane 0 at the north, and
-       the verdict between lanes 1 and 2
+       the common retire and verdict pins between lanes 0 and 1, on M4 and
+       M6
      - The core's reorder buffer and commit logic
    * - North
-     - L2 request and fill, toward the east end
+     - L2 request and fill, toward the east end, on M5 and M7
      - The L2
    * - South
-     - AXI4-Lite, scan and resets, with the two clock pins at the east end
+     - AXI4-Lite, scan and resets on M5 and M7, with the two clock pins on
+       M7 at the east end
      - Configuration bus, test and the clock spine
 
 Signals use M1 to M7 and power uses M8 and M9, so no layer is left for tile
@@ -199,9 +227,10 @@ Known limits
 * A load that the core performed before another core's or device's write,
   but that the checker checks after the invalidation, is corrected to the
   newer value and costs the core a restart.
-* If the first synthesis sets ``LANES`` to 3, the retire and verdict lane
-  fields shrink to three lanes and retirement is capped at three
-  instructions per cycle.
+* ``LANES`` is 3, so retirement is capped at three instructions per cycle
+  and the specification's goal of four is not met by design. The first
+  synthesis gave 104,606 logic cells at four lanes and 83,584 at three, and
+  three lies nearer the planned 50,000.
 * The macros have only typical timing views and project-written models, and
   their power is the specification's assumption, so their timing and the
   static drop are estimates.

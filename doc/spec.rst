@@ -2,7 +2,7 @@ Thaw-CHK specification
 ======================
 
 Thaw-CHK checks the instruction stream that one RV64 core retires. The core
-sends every retired bundle of up to four integer instructions to the checker,
+sends every retired bundle of up to three integer instructions to the checker,
 which executes each instruction again, in order, and lets it commit only when
 its own result agrees with the core's. The checker takes the core's operands
 and results as predictions, so no stage waits for an older instruction's
@@ -16,9 +16,9 @@ The block is one flat level named ``thaw_chk``, built on ASAP7 for an 850 MHz
 ``clk_core`` at the slow corner (SS, 0.63 V, 100 C). It contains the retire
 port, a 31 x 64 register file in flops, ``LANES`` compute-check lanes, two
 memory-check pipes on a 16 KB checker cache, the recovery control and an
-AXI4-Lite configuration port. ``LANES`` is set in ``chk_pkg`` and is 4 in this
-release. The exact behaviour at the pins and registers is given in the
-document *Thaw-CHK interface*, which you should read beside this one.
+AXI4-Lite configuration port. ``LANES`` is set in ``chk_pkg`` and is 3 in this
+release (see Size). The exact behaviour at the pins and registers is given in
+the document *Thaw-CHK interface*, which you should read beside this one.
 
 Operation
 ---------
@@ -77,13 +77,13 @@ A sub-bundle that enters ``IN`` at edge *e* is in S1 during the cycle after
 
 Register stage
   Each bundle reads what the bundle ahead of it writes in the same cycle,
-  because bundle N + 1 is in S4 while bundle N is in S5. Each of the eight
+  because bundle N + 1 is in S4 while bundle N is in S5. Each of the six
   read ports takes, in order of priority, an older lane of its own bundle that
   writes the register, then the youngest lane of bundle N that writes it, and
   then the register file. The bypass carries the core's results, not the
   corrected ones. That is safe because any failure in bundle N flushes bundle
   N + 1 anyway, and it keeps the verdict logic off the bypass path. Since the
-  operand compare is registered in S4, S5 holds only a four-lane priority and
+  operand compare is registered in S4, S5 holds only a three-lane priority and
   the write enables.
 
 Skid register and sub-bundles
@@ -216,8 +216,10 @@ from ``insn[1:0]``.
 
 The continuity check is skipped into a lane whose ``rt_redirect`` bit marks a
 trap or interrupt entry, and after MRET, SRET, ECALL and EBREAK, whose next PC
-comes from a CSR. Registers are unknown after a core-domain reset and become
-known when written. An unknown register is neither compared nor restored.
+comes from a CSR. It is still made after an unchecked encoding, because such
+an instruction takes its next PC from its own length like any other.
+Registers are unknown after a core-domain reset and become known when
+written. An unknown register is neither compared nor restored.
 
 A failing lane is handled in one of four ways, chosen by the kind of failure.
 A wrong value that the checker can compute itself is corrected and the lane
@@ -237,30 +239,42 @@ them are counted, and ``vd_fatal`` is raised at the retry limit.
 Performance
 -----------
 
-The checker sustains four instructions and two memory operations per cycle
-when every bundle holds at most two cached memory operations, on distinct
-banks, that hit, and no bundle uses the bank of a narrow store, word SC or AMO
-in the bundle just ahead of it. Throughput with three lanes is capped at three
-instructions per cycle.
+The checker sustains three instructions, one per lane, and two memory
+operations per cycle when every bundle holds at most two cached memory
+operations, on distinct banks, that hit, and no bundle uses the bank of a
+narrow store, word SC or AMO in the bundle just ahead of it.
 
-The testbench's sustained workload is such a stream. It must show the figures
-below, and it also reports the same figures for a stream with random
-doubleword offsets and for a mixed stream of bundles with three and one
-memory operations, which fall below two memory operations per cycle by
-design.
+The specification's goal of four instructions per cycle (3,990 retired per
+1,000 cycles) is not met by design. Retirement is capped at ``LANES``
+instructions per cycle, and ``LANES`` is 3 because the first synthesis gave
+83,584 logic cells at three lanes against 104,606 at four, and three lies
+nearer the planned 50,000 (see Size). The retire limit below is therefore
+three instructions per cycle, less the same ten per 1,000 cycles of allowance
+as the goal.
+
+The testbench's sustained workload is such a stream, with every bundle full.
+It must show the figures below, and it also reports the same figures for a
+stream with random doubleword offsets and for a mixed stream of bundles with
+three and one memory operations, which fall below two memory operations per
+cycle by design. The measured column is the sign-off command's bench check,
+run ``test=workload``, at three lanes.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
+     - Measured
    * - Retired instructions per 1,000 cycles
-     - at least 3,990
+     - at least 2,990 (goal 3,990, not met by design)
+     - 3,000
    * - Memory operations per 1,000 cycles
      - at least 1,990
+     - 2,000
    * - Cycles from entering ``IN`` to the verdict, over every verdict whose
        own operations hit
      - at most 5
+     - 5
 
 Clocks, resets and test
 -----------------------
@@ -298,9 +312,9 @@ the logic behind it is in reset.
 The block has two modes, ``func`` and ``scan_shift``. Full scan uses the
 kit's ``SDFHx1`` flops, which are swapped in on the database, and 16 chains
 that are stitched by placement. Each chain stays within one clock domain and
-never ends on the first stage of a synchroniser. With about 13,000 flops
-(see Size), one chain serves the configuration domain and 15 chains of
-about 850 flops serve the core domain, so one load takes about 8.5 us at
+never ends on the first stage of a synchroniser. With 12,692 flops at
+synthesis (see Size), one chain serves the configuration domain and 15 chains
+of about 840 flops serve the core domain, so one load takes about 8.4 us at
 100 MHz. Because ``SDFHx1`` has only an inverting output, the chains invert.
 In ``scan_shift`` both clock pins run at 100 MHz and ``scan_en`` opens every
 clock gate through its test enable.
@@ -323,11 +337,11 @@ delays are 0.
      - Edge
      - External delay
    * - Retire input (``rt_*``)
-     - 1,579
+     - 1,185
      - West
      - Input 470 ps
    * - Retire ready and verdict (``rt_ready``, ``vd_*``)
-     - 147
+     - 146
      - West
      - Output 590 ps
    * - L2 request and fill (``l2_*``)
@@ -351,8 +365,13 @@ delays are 0.
      - South
      - Bounded to 1.176 ns by ``set_max_delay``
 
+At three lanes the block has 1,804 signal pins. Each lane brings 394 retire
+pins and one ``vd_commit`` pin.
+
 Size
 ----
+
+The estimate by unit below was made before the RTL was written, for four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -377,18 +396,46 @@ Size
    * - Total at three lanes
      - about 47,000
 
-The first synthesis is made with ``LANES`` at 4 and at 3. ``LANES`` takes the
-value whose logic-cell count, buffers aside, lies nearer the planned 50,000,
-and the pins, the outline and the throughput limit follow that choice. The
-figures in the following sections are for four lanes.
+The first synthesis was made with ``LANES`` at 4 and at 3 (Yosys on the slow
+LVT and SLVT Liberty, ABC speed script, 1,176 ps target). ``LANES`` takes the
+value whose logic-cell count, buffers aside, lies nearer the planned 50,000.
+Both counts lie far above the estimate, and three lanes is the nearer, so
+``LANES`` is 3 and the pins, the outline and the throughput limit follow that
+choice. Every figure in the following sections is for three lanes.
 
-Of these cells about 13,000 are flops. The skid register and ``IN`` hold
-about 1,580 each, the lane pipeline about 5,000, the register file 1,984 with
-its 31 known bits, the memory pipes and cache control about 1,600, and the
-verdict, recovery, counters and configuration about 900. At 0.29 um2 for
-``DFFHQNx1`` the flops take about 3,800 um2, and the other cells at about
-0.11 um2 each bring the standard-cell area to about 9,000 um2 at synthesis.
-The scan swap to ``SDFHx1`` (0.36 um2) adds about 950 um2.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``LANES = 4``
+     - ``LANES = 3``
+   * - Logic cells
+     - 104,606
+     - 83,584
+   * - Standard cells
+     - 116,485
+     - 92,388
+   * - Flops
+     - 15,329
+     - 12,692
+   * - Clock gates
+     - 154
+     - 129
+   * - SLVT share of cells
+     - 14.5%
+     - 14.5%
+   * - Area reported by Yosys, macros included (um2)
+     - 20,960
+     - 17,909
+
+The area that Yosys reports includes the 24 macros at 6,106 um2, taken from
+their Liberty views, which exist only at the typical corner, so that total is
+an estimate. At three lanes the standard cells alone take 11,803 um2, the
+figure that the floorplan measures from the cells' LEF and that sizes the
+outline. Every flop is a ``DFFHQNx1`` (0.2916 um2), so the 12,692 flops take
+3,701 um2 and the other 79,696 cells average about 0.10 um2. The skid register
+and ``IN`` hold about 1,190 flops each and the register file 1,984 with its 31
+known bits. The scan swap to ``SDFHx1`` (0.3645 um2) adds 925 um2.
 
 Floorplan
 ---------
@@ -398,20 +445,22 @@ Outline
   for 52% utilisation at the floorplan, where utilisation counts the
   synthesised cells and the macros over the core area. The macros take
   16 x 361.2 um2 + 8 x 87.8 um2 = 6,480.7 um2 (16.72 x 21.6 um and
-  14.63 x 6.0 um from their LEF). With 9,000 um2 of cells the core needs
-  15,481 um2 / 0.52 = 29,770 um2, which gives a width of
-  sqrt(29,770 / 1.6) = 136.4 um and a height of 218.2 um. Rounded to whole
-  sites and rows, the core is 136.404 x 218.16 um. The die adds a margin of
-  2.16 um on every side for the pins, so it measures 140.724 x 222.48 um. The
-  outline is fixed from the first synthesis at RTL freeze by the same
-  formula, and the core must stay at least 190.08 um tall, which the macro
-  columns need with their halos and channel mouths.
+  14.63 x 6.0 um from their LEF). With the 11,803.4 um2 of standard cells
+  measured at synthesis (see Size), the core needs
+  18,284.1 um2 / 0.52 = 35,162 um2, which gives a width of
+  sqrt(35,162 / 1.6) = 148.24 um and a height of 237.17 um. Rounded to whole
+  sites (0.054 um) and rows (0.27 um), the core is 148.23 x 237.06 um, or
+  35,139 um2, and the utilisation that OpenROAD reports is 52.03%. The die
+  adds a margin of 2.16 um on every side for the pins, so it measures
+  152.55 x 241.38 um. The outline is recomputed by the same formula from the
+  synthesis at RTL freeze, and the core must stay at least 190.08 um tall,
+  which the macro columns need with their halos and channel mouths.
 
 Margins
-  The rows outside the macros cover 23,277 um2. The synthesised cells fill
-  39% of them, about 43% after the scan swap. Hold buffers at the macro
-  inputs, the clock tree and timing repair are expected to add about
-  2,000 um2, which leaves the rows at about half of their area.
+  The rows outside the macros cover at most 28,659 um2, less the halos. The
+  synthesised cells fill 41% of them, 44% after the scan swap. Hold buffers
+  at the macro inputs, the clock tree and timing repair are expected to add
+  about 2,000 um2, which brings the rows to about 51% of their area.
 
 Data macros
   The sixteen data macros stand in two columns of eight on the east side,
@@ -430,16 +479,16 @@ Data macros
 
 Channel
   The 24 um channel between the columns holds the read selects, the write-data
-  multiplexers, the two AMO units and the hold buffers, with the four lanes'
+  multiplexers, the two AMO units and the hold buffers, with the three lanes'
   load registers at its middle. Its width is set by the wiring. Just north of
   the middle about 600 vertical wires pass: 256 of fill data from the north
   end, 128 of read data from the two pipes, 128 of store data and about 40 of
   address and control. At half use of M5 (0.048 um pitch) and M7 (0.064 um
   pitch), the channel offers 437 tracks and the tops of the two columns, which
   the macros leave free above M4, another 610. The cells need much less room.
-  About 5,600 logic cells (560 um2), the 256 load-register flops (93 um2) and
+  About 5,600 logic cells (560 um2), the 192 load-register flops (70 um2) and
   up to 4,100 hold buffers on the write data (300 um2) fill the channel's
-  rows, 19.68 x 172.8 um between the halos, to about 28%. Placement is thinned
+  rows, 19.68 x 172.8 um between the halos, to about 27%. Placement is thinned
   for 6.48 um beyond both ends of the channel, where its wires leave.
 
 Tag macros
@@ -452,22 +501,23 @@ Tag macros
 Standard-cell regions
   A strip along the west edge holds the skid register, ``IN``, the port logic
   and the verdict registers next to their pins. The register file, register
-  stage and write-back sit at the centre of the west part, between lanes 1
-  and 2, with the logic of lanes 0 and 1 to the north and lanes 2 and 3 to the
-  south. The fill register and the request logic sit under the L2 pins at the
-  north end of the channel. The AXI slave and the configuration registers sit
-  in the south band. Tap cells stand at most 25 um apart in every row.
+  stage and write-back sit in the west part beside the common retire and
+  verdict pins, between lanes 0 and 1, with the logic of lane 0 to the north
+  and lanes 1 and 2 to the south. The fill register and the request logic sit
+  under the L2 pins at the north end of the channel. The AXI slave and the
+  configuration registers sit in the south band. Tap cells stand at most 25 um
+  apart in every row.
 
 Pins
-  The retire and verdict pins are on the west edge, in lane groups with lane
-  0 at the north. Each group carries that lane's retire fields and its
-  ``vd_commit`` bit, and the common retire and verdict pins sit between lanes
-  1 and 2, next to the write-back. The 1,726 pins are spread evenly over the
-  whole edge and alternate between M4 and M6, so pins on one layer stand
-  about 0.25 um apart, five M4 or four M6 tracks. The 330 L2 pins are on the
-  north edge, centred over the channel at a pitch of 0.192 um, alternating
-  between M5 and M7, which takes 63.4 um. The AXI, scan and reset pins are
-  on the south edge on M5 and M7. The two clock pins are on M7 in the
+  The retire and verdict pins are on the west edge, in lane groups with lane 0
+  at the north. Each group carries that lane's 394 retire pins and its
+  ``vd_commit`` bit, and the 146 common retire and verdict pins sit between
+  lanes 0 and 1, next to the write-back. The 1,331 pins are spread evenly over
+  the core's height and alternate between M4 and M6, so pins on one layer
+  stand about 0.36 um apart, seven M4 or five M6 tracks. The 330 L2 pins are
+  on the north edge, centred over the channel at a pitch of 0.192 um,
+  alternating between M5 and M7, which takes 63.4 um. The AXI, scan and reset
+  pins are on the south edge on M5 and M7. The two clock pins are on M7 in the
   easternmost 4.32 um of the south edge, with ``clk_core`` at the corner.
 
 Layers
@@ -492,9 +542,10 @@ The static drop must stay within 3% of the supply on each rail, which is
 21 mV at the typical corner where it is analysed. The budget assumes 3 mW for
 each data macro and 1 mW for each tag macro, as the specification states, and
 30 mW for the logic until the workload run gives its figure. The macros then
-draw 4.3 mA and 1.4 mA each at 0.7 V, and the logic about 1.0 uA per micron
-of rail on average. The derivation below takes three times that average for
-the densest regions, such as the register file.
+draw 4.3 mA and 1.4 mA each at 0.7 V, and the logic about 0.8 uA per micron
+of rail on average over the 28,659 um2 of rows. The derivation below takes
+3.0 uA/um, nearly four times that average, for the densest regions, such as
+the register file.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +575,7 @@ the densest regions, such as the register file.
      - 21
 
 A data column draws 34 mA from a strip 16.72 um wide, about 8 W/mm2 against
-about 1.3 W/mm2 for the logic, so the grid above the block must feed the
+about 1.0 W/mm2 for the logic, so the grid above the block must feed the
 column straps densely (see *Thaw-CHK integration notes*). The macro figures
 rest on the assumed macro power and are estimates.
 
@@ -533,7 +584,7 @@ Clock structure
 
 ``clk_core`` enters at the southeast corner. A placed trunk of large buffers
 on M6 and M7 runs west along the south band and north to the centre of the
-core, about 177 um, and a balanced tree spreads from there. All clock gates
+core, about 193 um, and a balanced tree spreads from there. All clock gates
 sit at one level of the tree, and each drives 64 to 128 flops through one
 level of buffers, cloned per lane and field group so that gated and free
 branches have the same depth. Branches that are still shallow are padded
@@ -547,7 +598,7 @@ the south band, padded to the mean insertion of ``clk_core``.
 
    * - Insertion at SS
      - Budget (ps)
-   * - Trunk, corner pin to the centre, about 177 um in three segments
+   * - Trunk, corner pin to the centre, about 193 um in three segments
      - 110
    * - Balanced tree from the centre to 64 leaf regions, three levels
      - 120
@@ -589,7 +640,8 @@ Flops, clock buffers, clock gates, hold buffers and most logic are LVT. SLVT
 cells are placed only on paths that miss their budget in LVT, and are limited
 to 35% of all cells. The design is expected to need no more than 25%, which
 keeps ten points in reserve for the paths in the next section with the least
-margin.
+margin. At synthesis ABC put 14.5% of the cells in SLVT, before placement and
+repair.
 
 Timing budgets
 --------------
@@ -624,14 +676,14 @@ The budgets are recomputed at the slow corner from the kit's Liberty views.
      - 10 levels + 60 = 378
      - 55 + 35 + 30
      - 968
-     - 208
+     - 208 (estimate)
    * - S1: tag macro to the data macros' address (compare, way, address
        select, fan-out to 16 macros over 100 um)
      - 240
      - 12 levels + 70 = 452
      - 55 + 35 + 40
      - 822
-     - 354
+     - 354 (estimate)
    * - S1: ``IN`` to the S2 register (expansion, decode, operand select,
        64-bit add or shift, result select)
      - 72
@@ -645,26 +697,26 @@ The budgets are recomputed at the slow corner from the kit's Liberty views.
      - 12 levels + 80 = 462
      - 44 + 40 + 35 + 40
      - 861
-     - 315
+     - 315 (estimate)
    * - S2: data macro to the load registers (pair select, doubleword select,
        80 um of channel)
      - 240
      - 6 levels + 60 = 252
      - 26 + 35 + 40
      - 593
-     - 583
+     - 583 (estimate)
    * - S2: AMO, data macro through the AMO unit back to the data macro
      - 240
      - 16 levels + 40 = 546
      - 55 + 35 + 40
      - 916
-     - 260
+     - 260 (estimate)
    * - S2: narrow store merge, data macro to data macro
      - 240
      - 5 levels + 40 = 200
      - 55 + 35 + 40
      - 570
-     - 606
+     - 606 (estimate)
    * - S3: load alignment, extension and compare
      - 72
      - 11 levels + 30 = 378
@@ -704,6 +756,7 @@ The budgets are recomputed at the slow corner from the kit's Liberty views.
      - 382
 
 All figures are in picoseconds, and the margin is what remains of 1,176 ps.
+Margins marked as estimates rest on the macros' typical-only Liberty view.
 The AMO write path has the least margin and is the first candidate for SLVT.
 The AXI paths of ``clk_cfg`` have 2,352 ps, less 1,060 ps outside, and carry
 little logic. Every path between the two clock domains is timed at 1,176 ps.
@@ -712,4 +765,4 @@ Hold at the fast corner binds at the macro inputs, which need 55 ps after
 the derate. A flop that drives a macro input directly, as the write data and
 the fill data do, reaches it in about 25 ps, so up to five delay buffers are
 needed on each such input. They are counted in the channel's area. The
-figures that rest on the macros' typical view are estimates.
+hold figures also rest on the macros' typical view and are estimates.

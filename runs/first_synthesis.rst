@@ -8,10 +8,10 @@ less buffers, ties and inverters that serve only as buffers, as counted by
 ``scripts/count_cells.py``.
 
 Both runs used the same RTL and ``flow/synth.tcl``: Yosys with ``read_slang``,
-the clock gate cell in place of its behavioural model, ``synth -noabc`` with no
-adder map, flops mapped to the slow LVT Liberty with ``DFFHQx4`` excluded, and
-one ABC run (the installed flow's speed script) on the slow LVT and SLVT Liberty with a
-1,176 ps target.
+the clock gate cell in place of its behavioural model, ``synth -noabc`` with the
+installed flow's Kogge-Stone carry map and no adder-cell map, flops mapped to
+the slow LVT Liberty with ``DFFHQx4`` excluded, and one ABC run (the installed
+flow's speed script) on the slow LVT and SLVT Liberty with a 1,176 ps target.
 
 Commands
 --------
@@ -57,7 +57,7 @@ Results
    * - SLVT share of cells
      - 14.5%
      - 14.5%
-   * - Cell area (um2)
+   * - Chip area, macros included (um2)
      - 20,960
      - 17,909
    * - SRAM macros
@@ -75,22 +75,29 @@ Lines from the four-lane reports::
         154   42.661   ICGx2_ASAP7_75t_L
    Chip area for module '\thaw_chk': 20960.000380
 
+Yosys counts the 24 macros in its chip area at 6,106 um2 (5,503.8 um2 for the
+data macros and 602.0 um2 for the tag macros), from their Liberty views, which
+exist only at the typical corner. The standard cells alone take 14,854 um2 at
+four lanes and 11,803 um2 at three, and the floorplan measures the same
+11,803.4 um2 from the cells' LEF.
+
 Findings
 --------
 
 Both counts lie far above the planned 50,000 cells. Three lanes is the nearer
 value, 33,584 cells over the plan against 54,606 at four lanes. Both stay within
 the specification's ceiling of 150,000 synthesised cells (1.5 times the 100,000
-of the sign-off limits). The cell area at four lanes is 20,960 um2 against the
-plan's 9,000 um2, so an outline sized from the plan would hold less than half of
-the logic.
+of the sign-off limits). The standard cells at four lanes take 14,854 um2
+against the plan's 9,000 um2, and 11,803 um2 at three, so the outline is sized
+from the synthesis instead of the plan.
 
 The flops alone are 15,329 at four lanes. Every flop maps to ``DFFHQNx1``, whose
 only output is inverted, and 5,979 of them take their data through an inverter
-that ABC could not absorb. ABC's delay script adds most of the 11,878 buffers.
-On an RTL a few edits older, ABC's own delay script (the one that CI uses) gave
-94,968 logic cells at four lanes against 104,258 with the speed script, 9% fewer,
-in a third of the time (218 s against 695 s).
+that ABC could not absorb. ABC adds most of the 11,878 buffers. On an RTL a few
+edits older, ABC's own delay script gave 94,968 logic cells at four lanes
+against 104,258 with the speed script, 9% fewer, in a third of the time (218 s
+against 695 s). CI builds the same netlist as a full run, with the speed script,
+in a folder of its own.
 
 Two earlier pairs of runs were made while the RTL was still being edited. The
 first gave 123,225 and 99,713 logic cells. The second stopped in elaboration,
