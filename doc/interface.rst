@@ -2,7 +2,7 @@ Thaw-CHK interface
 ==================
 
 Thaw-CHK sits between one core's reorder buffer and its commit logic. The
-core sends every retired bundle of up to ``LANES`` instructions (four in this
+core sends every retired bundle of up to ``LANES`` instructions (three in this
 release) on the retire bus, and commits only the lanes that a verdict marks.
 All pins are registered inside the block unless a table says otherwise. Times
 are given in ``clk_core`` cycles, and an edge numbered *e* is the rising edge
