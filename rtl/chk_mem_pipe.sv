@@ -309,39 +309,79 @@ module chk_mem_pipe
     endcase
   end
 
-  // Compute the AMO's new value from the old one
+  // Check the AMO's new value against the old one
+  // The sum is checked bit by bit through its carries, and a minimum or maximum
+  // by comparing the store data with both inputs while the order is found, so
+  // that no carry chain lies in series with a 64-bit compare.
   logic [63:0] operand;
-  logic [63:0] sum;
+  logic [63:0] sum_carry;
+  logic [63:0] sum_bit_ok;
   logic [64:0] difference;
   logic        less_signed;
   logic        less_unsigned;
-  logic [63:0] amo_value;
+  logic [63:0] logic_value;
+  logic        logic_match;
+  logic        sum_match;
+  logic        loaded_match;
+  logic        operand_match;
+  logic        take_loaded;
   logic        amo_new_match;
   logic        old_match;
 
   assign operand = (s3_ctl.size == 2'd2) ? {{32{s3_ctl.src2[31]}}, s3_ctl.src2[31:0]} : s3_ctl.src2;
-  assign sum = loaded + operand;
   assign difference = {1'b0, loaded} - {1'b0, operand};
   assign less_unsigned = difference[64];
   assign less_signed = (loaded[63] ^ operand[63]) ? loaded[63] : difference[64];
 
+  // Carry into each bit, from the claimed sum
+  assign sum_carry[0] = 1'b0;
+  for (genvar b = 1; b < 64; b++) begin : gen_sum_carry
+    assign sum_carry[b] = (loaded[b - 1] & operand[b - 1])
+                        | ((loaded[b - 1] | operand[b - 1]) & !s3_store_data[b - 1]);
+  end
+  assign sum_bit_ok = ~(loaded ^ operand ^ s3_store_data ^ sum_carry);
+
   always_comb begin
     case (s3_ctl.amo_fn)
-      5'b00001: amo_value = operand;
-      5'b00100: amo_value = loaded ^ operand;
-      5'b01100: amo_value = loaded & operand;
-      5'b01000: amo_value = loaded | operand;
-      5'b10000: amo_value = less_signed ? loaded : operand;
-      5'b10100: amo_value = less_signed ? operand : loaded;
-      5'b11000: amo_value = less_unsigned ? loaded : operand;
-      5'b11100: amo_value = less_unsigned ? operand : loaded;
-      default: amo_value = sum;
+      5'b00100: logic_value = loaded ^ operand;
+      5'b01100: logic_value = loaded & operand;
+      5'b01000: logic_value = loaded | operand;
+      default: logic_value = operand;
     endcase
   end
 
   // The W forms are compared on the word the store writes
-  assign amo_new_match = (amo_value[31:0] == s3_store_data[31:0])
-                       & ((s3_ctl.size == 2'd2) | (amo_value[63:32] == s3_store_data[63:32]));
+  always_comb begin
+    if (s3_ctl.size == 2'd2) begin
+      logic_match = (logic_value[31:0] == s3_store_data[31:0]);
+      sum_match = &sum_bit_ok[31:0];
+      loaded_match = (loaded[31:0] == s3_store_data[31:0]);
+      operand_match = (operand[31:0] == s3_store_data[31:0]);
+    end else begin
+      logic_match = (logic_value == s3_store_data);
+      sum_match = &sum_bit_ok;
+      loaded_match = (loaded == s3_store_data);
+      operand_match = (operand == s3_store_data);
+    end
+  end
+
+  always_comb begin
+    case (s3_ctl.amo_fn)
+      5'b10000: take_loaded = less_signed;
+      5'b10100: take_loaded = !less_signed;
+      5'b11000: take_loaded = less_unsigned;
+      default: take_loaded = !less_unsigned;
+    endcase
+  end
+
+  always_comb begin
+    case (s3_ctl.amo_fn)
+      5'b00001, 5'b00100, 5'b01100, 5'b01000: amo_new_match = logic_match;
+      5'b10000, 5'b10100, 5'b11000, 5'b11100: amo_new_match = take_loaded ? loaded_match : operand_match;
+      default: amo_new_match = sum_match;
+    endcase
+  end
+
   assign old_match = s3_ctl.rd_zero | (loaded == s3_result);
 
   // Form the result
