@@ -102,7 +102,7 @@ GPL_INPUTS = $(FLOORPLAN_ODB) $(STAMP_DIR)/floorplan flow/place.tcl flow/common.
 
 gpl: floorplan
 	@$(call need_files,flow/scan_swap.py flow/place.tcl flow/scan_stitch.py)
-	$(call stage_begin,gpl,$(GPL_INPUTS),$(THREADS))
+	$(call stage_begin,gpl,$(GPL_INPUTS),$(THREADS) timing_driven=$(GPL_TIMING_DRIVEN))
 	rm -f $(SWAP_ODB) $(GPL_ODB) $(SCAN_ODB)
 	$(OPENROAD) -python -no_splash -exit flow/scan_swap.py $(notdir $(FLOORPLAN_ODB)) $(notdir $(SWAP_ODB)) 2>&1 | tee $(LOG_DIR)/3_0_swap.log
 	PLACE_STEP=gpl $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_1_gpl.log
@@ -192,11 +192,12 @@ check-cases:
 	fi
 	echo "check-cases: both checks failed on their bad inputs, as they must"
 
-# CI builds the same netlist as a full run, in a folder of its own
+# CI builds the same netlist as a full run, in a folder of its own,
 CI_FLOW_DIR := build/ci
 
+# and places it without the timing-driven passes, which take most of an hour
 ci: check-cases
-	$(MAKE) --no-print-directory FLOW_DIR=$(CI_FLOW_DIR) gpl early floorplan-check withdrawn
+	GPL_TIMING_DRIVEN=0 $(MAKE) --no-print-directory FLOW_DIR=$(CI_FLOW_DIR) gpl early floorplan-check withdrawn
 	$(MAKE) --no-print-directory bench
 
 signoff: final

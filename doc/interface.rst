@@ -417,7 +417,9 @@ address and data may arrive in either order. Address bits 1:0 are ignored.
 Unmapped addresses answer SLVERR and read as 0. A write to a read-only
 register answers OKAY and changes nothing. ``wstrb`` selects the bytes written
 in read-write registers, and reserved bits read as 0. A write to a counter
-clears it, whatever the data and strobes.
+clears it, whatever the data and strobes. The clear takes effect at the
+``clk_core`` edge that ends the first cycle in which ``cfg_bvalid`` is high,
+and events after that edge are counted.
 Counters are 32 bits, wrap, and live in the core domain.
 
 .. list-table::

@@ -364,6 +364,7 @@
 
   function automatic bit is_idle();
     return txq.size() == 0 && sbq.size() == 0 && rs_state == 0 && !hold_restore && !l2_busy && !l2_msg_valid
+           && l2_inval_q.size() == 0
            && l2_jobs.size() == 0 && !resync_expected && !l2_req_valid && !l2_req_pending && cyc >= hold_until;
   endfunction
 
@@ -450,13 +451,7 @@
              cnt_misses, cnt_retries);
   endtask
 
+  // The write response clears the bench's own count, in axi_step
   task automatic clear_counters();
     for (int a = 12'h010; a <= 12'h034; a += 4) axi_write(12'(a), $urandom);
-    cnt_committed = 0;
-    for (int k = 0; k < 8; k++) cnt_err[k] = 0;
-    cnt_taken = 0;
-    taken_exact = 1;
-    cnt_io = 0;
-    cnt_misses = 0;
-    cnt_retries = 0;
   endtask

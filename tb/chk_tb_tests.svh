@@ -45,6 +45,20 @@
     return n;
   endfunction
 
+  // Count line requests exactly where the test knows what must happen
+  function automatic void expect_requests(logic [33:0] line, int from, int n, string what);
+    int seen;
+    seen = count_requests(line, from);
+    if (seen != n) fail($sformatf("%s: %0d line requests for %h since cycle %0d, expected %0d", what, seen, line, from, n));
+  endfunction
+
+  function automatic void expect_total_requests(int from, int n, string what);
+    int seen;
+    seen = 0;
+    for (int k = 0; k < req_log_cycle.size(); k++) if (req_log_cycle[k] >= from) seen++;
+    if (seen != n) fail($sformatf("%s: %0d line requests since cycle %0d, expected %0d", what, seen, from, n));
+  endfunction
+
   function automatic logic [39:0] pa_of(int page, int set, int dw, int byte_offset);
     return DATA_BASE + {page[27:0], 12'd0} + {set[5:0], 6'd0} + {dw[2:0], 3'd0} + 40'(byte_offset);
   endfunction
@@ -183,6 +197,280 @@
     finish_run();
   endtask
 
+  // Line of page 12 used for set s, on bank s mod 8
+  function automatic logic [39:0] set_line(int s);
+    return pa_of(12, s % 64, s % 8, 0);
+  endfunction
+
+  // Send loads two to a bundle
+  task automatic load_lines(logic [39:0] pa[$]);
+    tb_lane_t q[$];
+    foreach (pa[k]) begin
+      q.push_back(lane_load(OP_LD, rand_rd(), pa[k]));
+      if (q.size() == 2 || k == pa.size() - 1) send_lanes(q);
+    end
+  endtask
+
+  // Every set, through every decoder: an L2 invalidation, a wipe from each pipe, and squashed
+  // stores from each pipe at each distance from the flushing verdict
+  task automatic memory_every_set();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    logic [39:0] a;
+    logic [39:0] lines[$];
+    int t0;
+    int squashed[10];
+    int inval_set, wipe0_set, wipe1_set, hit_set;
+
+    $display("[%0d] every set: a line in way 0 of each set", cyc);
+    for (int s = 0; s < 64; s++) begin
+      a = pa_of(13, s, 0, 0);
+      l2_inval_q.push_back(a[39:6]);
+    end
+    wait_idle();
+    t0 = cyc;
+    for (int s = 0; s < 64; s++) lines.push_back(set_line(s));
+    load_lines(lines);
+    wait_idle();
+    expect_total_requests(t0, 64, "first load of each set");
+    foreach (lines[k]) expect_requests(lines[k][39:6], t0, 1, "first load of each set");
+
+    $display("[%0d] every set: invalidations, wipes and squashed stores", cyc);
+    for (int i = 0; i < 64; i++) begin
+      for (int e = 0; e < 10; e++) squashed[e] = (i + 1 + 6 * e) % 64;
+      inval_set = i;
+      wipe0_set = (i + 21) % 64;
+      wipe1_set = (i + 44) % 64;
+      hit_set = (i + 2) % 64;
+      t0 = cyc;
+
+      // Flush at lane 0 of the first bundle, while the four bundles behind it are in S5 to S2
+      w = g.build(OP_ADDI, 1 + urand(27), urand(32), 0, simm(12), 0, 0, 0);
+      if (!inject(w, F_VALUE)) fail("bench: value fault not applicable");
+      q.push_back(w);
+      q.push_back(lane_store(OP_SD, set_line(squashed[0])));
+      q.push_back(lane_store(OP_SD, set_line(squashed[1])));
+      send_lanes(q);
+      for (int k = 1; k < 5; k++) begin
+        q.push_back(lane_store(OP_SD, set_line(squashed[2 * k])));
+        q.push_back(lane_store(OP_SD, set_line(squashed[2 * k + 1])));
+        q.push_back(lane_alu());
+        send_lanes(q);
+      end
+      wait_idle();
+
+      // Let another core write a line of one set, and invalidate that set by another line
+      a = set_line(inval_set);
+      g.mem[a[39:3]] = {$urandom, $urandom};
+      a = pa_of(13, inval_set, 0, 0);
+      l2_inval_q.push_back(a[39:6]);
+
+      // Wipe one set from pipe 0 and another from pipe 1
+      q.push_back(g.build(OP_FSD, 0, 3, 4, 0, set_line(wipe0_set), 0, {$urandom, $urandom}));
+      q.push_back(lane_alu());
+      send_lanes(q);
+      q.push_back(lane_load(OP_LD, rand_rd(), set_line(hit_set)));
+      q.push_back(g.build(OP_FSD, 0, 5, 6, 0, set_line(wipe1_set), 0, {$urandom, $urandom}));
+      send_lanes(q);
+      wait_idle();
+      expect_total_requests(t0, 0, $sformatf("set pass %0d: stores and loads on valid lines", i));
+
+      // Reload the cleared lines, which alone request and return memory's values
+      t0 = cyc;
+      lines.delete();
+      for (int e = 0; e < 10; e++) lines.push_back(set_line(squashed[e]));
+      lines.push_back(set_line(inval_set));
+      lines.push_back(set_line(wipe0_set));
+      lines.push_back(set_line(wipe1_set));
+      load_lines(lines);
+      wait_idle();
+      expect_total_requests(t0, 13, $sformatf("set pass %0d: reload of the cleared lines", i));
+      foreach (lines[k]) expect_requests(lines[k][39:6], t0, 1, $sformatf("set pass %0d: reload", i));
+    end
+
+    $display("[%0d] every set: the line is still valid", cyc);
+    t0 = cyc;
+    lines.delete();
+    for (int s = 0; s < 64; s++) lines.push_back(set_line(s));
+    load_lines(lines);
+    wait_idle();
+    expect_total_requests(t0, 0, "last load of each set");
+  endtask
+
+  // Tree pseudo-LRU as the interface gives it
+  function automatic logic [2:0] plru_touch(logic [2:0] bits, int way);
+    logic [1:0] w;
+    w = 2'(way);
+    bits[0] = !w[1];
+    if (w[1]) bits[2] = !w[0];
+    else bits[1] = !w[0];
+    return bits;
+  endfunction
+
+  function automatic int plru_victim(logic [2:0] bits);
+    return bits[0] ? (bits[2] ? 3 : 2) : (bits[1] ? 1 : 0);
+  endfunction
+
+  // Touch steps: a way from pipe 0 alone, from pipe 1 behind a hit in another set, or two ways at once
+  localparam int TOUCH_P1 = 16, TOUCH_PAIR = 32, TOUCH_END = -1;
+
+  task automatic memory_replacement();
+    tb_lane_t q[$];
+    logic [39:0] line_pa[5];
+    logic [39:0] lines[$];
+    logic [39:0] park;
+    logic [2:0] bits;
+    int steps[$];
+    int order[$];
+    int set, t0, victim, first, second, trial;
+
+    // Directed orders that decide each tree bit from each pipe, then random ones
+    steps = '{2, TOUCH_P1 + 0, TOUCH_END,
+              TOUCH_P1 + 3, TOUCH_P1 + 2, 3, TOUCH_P1 + 1, TOUCH_END,
+              0, TOUCH_P1 + 3, TOUCH_END,
+              TOUCH_P1 + 1, 0, 3, TOUCH_END,
+              1, TOUCH_P1 + 0, 2, TOUCH_P1 + 3, TOUCH_END,
+              TOUCH_PAIR + 4 * 2 + 0, TOUCH_END,
+              TOUCH_PAIR + 4 * 0 + 2, TOUCH_END,
+              TOUCH_PAIR + 4 * 3 + 1, 2, TOUCH_END,
+              TOUCH_PAIR + 4 * 1 + 3, TOUCH_P1 + 0, TOUCH_END,
+              TOUCH_PAIR + 4 * 2 + 3, TOUCH_END,
+              TOUCH_PAIR + 4 * 1 + 0, 3, TOUCH_END,
+              3, 2, 1, 0, TOUCH_END,
+              TOUCH_P1 + 0, TOUCH_P1 + 1, TOUCH_P1 + 2, TOUCH_P1 + 3, TOUCH_END};
+    for (int r = 0; r < 6; r++) begin
+      trial = 2 + urand(4);
+      for (int k = 0; k < trial; k++) begin
+        first = urand(4);
+        second = (first + 1 + urand(3)) % 4;
+        case (urand(3))
+          0: steps.push_back(first);
+          1: steps.push_back(TOUCH_P1 + first);
+          default: steps.push_back(TOUCH_PAIR + 4 * first + second);
+        endcase
+      end
+      steps.push_back(TOUCH_END);
+    end
+
+    // A resident line on bank 7 takes pipe 0 ahead of a pipe 1 touch
+    park = set_line(63);
+    bits = 3'd0;
+    trial = 0;
+    foreach (steps[k]) begin
+      if (steps[k] != TOUCH_END) begin
+        order.push_back(steps[k]);
+        continue;
+      end
+      set = 40 + trial;
+      for (int w = 0; w < 5; w++) line_pa[w] = pa_of(14 + w, set, w, 0);
+      $display("[%0d] replacement order %0d in set %0d: %0d steps", cyc, trial, set, order.size());
+
+      // Fill ways 0 to 3 of the emptied set
+      l2_inval_q.push_back(line_pa[0][39:6]);
+      wait_idle();
+      t0 = cyc;
+      for (int w = 0; w < 4; w++) begin
+        q.push_back(lane_load(OP_LD, rand_rd(), line_pa[w]));
+        send_lanes(q);
+        bits = plru_touch(bits, w);
+      end
+      wait_idle();
+      expect_total_requests(t0, 4, "replacement: filling four ways");
+
+      // Touch the ways in the chosen order
+      t0 = cyc;
+      foreach (order[j]) begin
+        first = order[j] % 4;
+        second = (order[j] / 4) % 4;
+        if (order[j] >= TOUCH_PAIR) begin
+          q.push_back(lane_load(OP_LD, rand_rd(), line_pa[second]));
+          q.push_back(lane_load(OP_LD, rand_rd(), line_pa[first]));
+          bits = plru_touch(bits, second);
+          bits = plru_touch(bits, first);
+        end else if (order[j] >= TOUCH_P1) begin
+          q.push_back(lane_load(OP_LD, rand_rd(), park));
+          q.push_back(lane_load(OP_LD, rand_rd(), line_pa[first]));
+          bits = plru_touch(bits, first);
+        end else begin
+          q.push_back(lane_load(OP_LD, rand_rd(), line_pa[first]));
+          bits = plru_touch(bits, first);
+        end
+        send_lanes(q);
+      end
+      wait_idle();
+      expect_total_requests(t0, 0, "replacement: touching resident lines");
+
+      // Bring in a fifth line, which takes the way that the tree points to
+      victim = plru_victim(bits);
+      t0 = cyc;
+      q.push_back(lane_load(OP_LD, rand_rd(), line_pa[4]));
+      send_lanes(q);
+      wait_idle();
+      expect_total_requests(t0, 1, "replacement: fifth line");
+      t0 = cyc;
+      for (int w = 0; w < 5; w++) begin
+        if (w == victim) continue;
+        q.push_back(lane_load(OP_LD, rand_rd(), line_pa[w]));
+        send_lanes(q);
+      end
+      wait_idle();
+      expect_total_requests(t0, 0, $sformatf("replacement order %0d: lines other than way %0d kept", trial, victim));
+      t0 = cyc;
+      q.push_back(lane_load(OP_LD, rand_rd(), line_pa[victim]));
+      send_lanes(q);
+      wait_idle();
+      expect_requests(line_pa[victim][39:6], t0, 1, $sformatf("replacement order %0d: line of way %0d evicted", trial, victim));
+      order.delete();
+      trial++;
+    end
+  endtask
+
+  // Lines of one set whose tags differ in one bit each, for every cached tag bit PA[38:12]
+  task automatic memory_tag_bits();
+    tb_lane_t q[$];
+    logic [39:0] base;
+    logic [39:0] line_pa[4];
+    logic [39:0] park;
+    int t0, set, next_bit, prev_bit;
+
+    $display("[%0d] tags that differ in one bit, bits 12 to 38", cyc);
+    park = set_line(63);
+    for (int b = 12; b <= 38; b++) begin
+      set = b - 12;
+      next_bit = (b == 38) ? 12 : b + 1;
+      prev_bit = (b == 12) ? 38 : b - 1;
+      base = pa_of(16, set, 0, 0);
+      line_pa[0] = base;
+      line_pa[1] = (base ^ (40'd1 << next_bit)) + 40'd8;
+      line_pa[2] = (base ^ (40'd1 << b)) + 40'd16;
+      line_pa[3] = (base ^ (40'd1 << prev_bit)) + 40'd24;
+      l2_inval_q.push_back(base[39:6]);
+      wait_idle();
+      t0 = cyc;
+      for (int w = 0; w < 4; w++) begin
+        q.push_back(lane_load(OP_LD, rand_rd(), line_pa[w]));
+        send_lanes(q);
+      end
+      wait_idle();
+      expect_total_requests(t0, 4, $sformatf("tag bit %0d: filling four ways", b));
+      for (int w = 0; w < 4; w++) expect_requests(line_pa[w][39:6], t0, 1, $sformatf("tag bit %0d: fill", b));
+
+      // Read each line from pipe 0 and then from pipe 1
+      t0 = cyc;
+      for (int w = 0; w < 4; w++) begin
+        q.push_back(lane_load(OP_LD, rand_rd(), line_pa[w]));
+        send_lanes(q);
+      end
+      for (int w = 0; w < 4; w++) begin
+        q.push_back(lane_load(OP_LD, rand_rd(), park));
+        q.push_back(lane_load(OP_LD, rand_rd(), line_pa[w]));
+        send_lanes(q);
+      end
+      wait_idle();
+      expect_total_requests(t0, 0, $sformatf("tag bit %0d: hits in four ways", b));
+    end
+  endtask
+
   // Directed memory cases
   task automatic test_memory();
     tb_lane_t q[$];
@@ -206,8 +494,9 @@
       q.push_back(lane_load(OP_LD, rand_rd(), pa_of(1, d, 3, 0)));
       send_lanes(q);
       wait_idle();
-      expect_request(pa_of(1, d, 0, 0) >> 6, t0, "cold load");
-      expect_request(pa_of(1, d + 8, 0, 0) >> 6, t0, "cold load");
+      expect_requests(pa_of(1, d, 0, 0) >> 6, t0, 1, "cold load");
+      expect_requests(pa_of(1, d + 8, 0, 0) >> 6, t0, 1, "cold load");
+      expect_total_requests(t0, 2, "cold loads");
     end
     l2_delay_min = 2;
     l2_delay_max = 6;
@@ -244,7 +533,8 @@
     q.push_back(lane_load(OP_LW, rand_rd(), a + 12));
     send_lanes(q);
     wait_idle();
-    expect_request(a[39:6], t0, "load after invalidation");
+    expect_requests(a[39:6], t0, 1, "load after invalidation");
+    expect_total_requests(t0, 1, "load after invalidation");
 
     $display("[%0d] invalidation of the set while its fill is in flight", cyc);
     a = pa_of(1, 31, 6, 0);
@@ -259,8 +549,8 @@
     q.push_back(lane_load(OP_LD, rand_rd(), a + 8));
     send_lanes(q);
     wait_idle();
-    n = count_requests(a[39:6], t0);
-    if (n < 2) fail($sformatf("fill met by an invalidation: %0d requests for the line, expected 2", n));
+    expect_requests(a[39:6], t0, 2, "fill met by an invalidation");
+    expect_total_requests(t0, 2, "fill met by an invalidation");
     l2_delay_min = 2;
     l2_delay_max = 6;
     l2_gap_max = 1;
@@ -280,7 +570,7 @@
     q.push_back(lane_load(OP_LD, rand_rd(), a));
     send_lanes(q);
     wait_idle();
-    expect_request(a[39:6], t0, "load after a dropped fill");
+    expect_requests(a[39:6], t0, 1, "load after a dropped fill");
 
     $display("[%0d] two memory operations of one bundle on one bank", cyc);
     a = pa_of(2, 1, 3, 0);
@@ -486,6 +776,11 @@
     q.push_back(lane_load(OP_LD, rand_rd(), a));
     send_lanes(q);
     wait_idle();
+
+    memory_every_set();
+    memory_replacement();
+    memory_tag_bits();
+    check_counters("after the set, replacement and tag cases");
 
     $display("[%0d] random memory traffic with offsets on few lines", cyc);
     mem_pct = 70;
@@ -818,6 +1113,67 @@
     finish_run();
   endtask
 
+  // Bundles that commit one lane taken as given and one uncached store each
+  function automatic void counted_bundles(int n);
+    tb_lane_t q[$];
+    for (int k = 0; k < n; k++) begin
+      q.push_back(g.build(OP_CSRRW + urand(6), rand_rd(), urand(32), 0, simm(12), 0, 0, {$urandom, $urandom}));
+      q.push_back(lane_alu());
+      q.push_back(lane_store(OP_SW, io_pa(4)));
+      send_lanes(q);
+    end
+  endfunction
+
+  // Every counter holds a count, then each is written while verdicts leave every cycle
+  task automatic counters_in_traffic();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    int c;
+
+    $display("[%0d] events for every counter", cyc);
+    fault_pct = 25;
+    io_pct = 5;
+    run_random(150);
+    fault_pct = 0;
+    io_pct = 0;
+    for (int t = 0; t < 2; t++) begin
+      w = lane_load(OP_LD, rand_rd(), pa_of(4, 50, 1, 0));
+      void'(inject(w, F_ADDR));
+      q.push_back(w);
+      q.push_back(lane_alu());
+      send_lanes(q);
+      wait_idle();
+    end
+    axi_write(12'h004, 32'd40);
+    watchdog_limit = 40;
+    q.push_back(lane_alu());
+    send_lanes(q);
+    wait_idle();
+    pending_force = 1;
+    wd_armed = 1;
+    wd_earliest = cyc + 38;
+    wd_latest = cyc + 40 + 10;
+    while (wd_armed) tick();
+    pending_force = 0;
+    wait_idle();
+    axi_write(12'h004, 32'h400);
+    watchdog_limit = 1024;
+    counted_bundles(4);
+    wait_idle();
+    check_counters("before the writes in traffic");
+
+    // TAKEN is written three times, at different points of the stream
+    for (int k = 0; k < 12; k++) begin
+      c = (k < 10) ? k : 6;
+      $display("[%0d] write to counter %0d while verdicts leave", cyc, c);
+      counted_bundles(24);
+      tick(4 + urand(6));
+      axi_write(12'h010 + 12'(4 * c), $urandom);
+      wait_idle();
+      check_counters($sformatf("after the write to counter %0d", c));
+    end
+  endtask
+
   // Configuration port
   task automatic test_axi();
     logic [31:0] d;
@@ -861,6 +1217,7 @@
     $display("[%0d] a write to each counter clears it", cyc);
     clear_counters();
     check_counters("after clearing");
+    counters_in_traffic();
 
     $display("[%0d] a read and a write at once, and slow ready signals", cyc);
     ax_ready_pct = 30;

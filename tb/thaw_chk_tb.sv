@@ -243,6 +243,8 @@ module thaw_chk_tb;
   int         cnt_io = 0;
   int         cnt_misses = 0;
   int         cnt_retries = 0;
+  int         cnt_before[10];
+  bit         amb_this_cycle = 0;
 
   // Retry and fatal tracking
   bit         last_restart_valid = 0;
@@ -317,6 +319,7 @@ module thaw_chk_tb;
   logic [31:0] axw_data = 0;
   logic [1:0]  axw_resp = 0;
   bit          axw_done = 0;
+  bit          axw_answered = 0;
   int          axw_started = 0;
   bit          axr_active = 0;
   bit          axr_ar_done = 0;
@@ -445,7 +448,10 @@ module thaw_chk_tb;
     cnt_committed++;
     if (ln.io) cnt_io++;
     if (ln.taken || ln.redirect || !ln.cont_checked) cnt_taken++;
-    if (ln.amb) taken_exact = 0;
+    if (ln.amb) begin
+      taken_exact = 0;
+      amb_this_cycle = 1;
+    end
     commit_since_restart = 1;
     chk_expect_pc = ln.next_pc;
     chk_expect_known = !ln.skip_after;
@@ -453,6 +459,37 @@ module thaw_chk_tb;
       win_retired++;
       if (ln.is_mem) win_memops++;
     end
+  endfunction
+
+  // Counters in register order
+  function automatic int count_model(int k);
+    case (k)
+      0: return cnt_committed;
+      6: return cnt_taken;
+      7: return cnt_io;
+      8: return cnt_misses;
+      9: return cnt_retries;
+      default: return cnt_err[k];
+    endcase
+  endfunction
+
+  // A counter write clears at the core edge that ends the first cycle of the write response,
+  // so only what the second cycle of the response added is kept
+  function automatic void counter_cleared(int k);
+    int v;
+    v = count_model(k) - cnt_before[k];
+    case (k)
+      0: cnt_committed = v;
+      6: begin
+        cnt_taken = v;
+        taken_exact = !amb_this_cycle;
+      end
+      7: cnt_io = v;
+      8: cnt_misses = v;
+      9: cnt_retries = v;
+      default: cnt_err[k] = v;
+    endcase
+    if (trace) $display("[%0d] counter %0d cleared, %0d kept", cyc, k, v);
   endfunction
 
   function automatic void note_restart(logic [63:0] pc);
@@ -975,9 +1012,14 @@ module thaw_chk_tb;
     if (axw_w_wait > 0) axw_w_wait--;
     if (cfg_bvalid) begin
       if (!axw_active || !axw_aw_done || !axw_w_done) fail("cfg_bvalid without a complete write");
-      else if (cfg_bready) begin
+      else if (!axw_answered) begin
+        axw_answered = 1;
+        if (axw_addr[11:2] >= 10'h004 && axw_addr[11:2] <= 10'h00D) counter_cleared(int'(axw_addr[11:2]) - 4);
+      end
+      if (axw_active && axw_aw_done && axw_w_done && cfg_bready) begin
         axw_resp = cfg_bresp;
         axw_active = 0;
+        axw_answered = 0;
         axw_done = 1;
       end
     end
@@ -1002,6 +1044,7 @@ module thaw_chk_tb;
     if (axw_active && cyc - axw_started > 600 && !cfg_in_reset && !core_in_reset) begin
       fail($sformatf("AXI write to %h not answered", axw_addr));
       axw_active = 0;
+      axw_answered = 0;
     end
     if (axr_active && cyc - axr_started > 600 && !cfg_in_reset && !core_in_reset) begin
       fail($sformatf("AXI read of %h not answered", axr_addr));
@@ -1085,6 +1128,8 @@ module thaw_chk_tb;
   // One clk_core cycle, at the falling edge: outputs are stable, inputs are set for the next rising edge
   task automatic step();
     cyc++;
+    for (int k = 0; k < 10; k++) cnt_before[k] = count_model(k);
+    amb_this_cycle = 0;
     reset_step();
     verdict_step();
     if (!core_in_reset) begin
