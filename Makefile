@@ -118,7 +118,8 @@ PLACE_INPUTS = $(SCAN_ODB) $(STAMP_DIR)/gpl flow/place.tcl flow/common.tcl \
 place: gpl
 	@$(call stage_begin,place,$(PLACE_INPUTS),$(THREADS))
 	rm -f $(PLACE_ODB)
-	PLACE_STEP=repair $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_4_place.log
+	PLACE_STEP=repair $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_3_repair.log
+	PLACE_STEP=detail $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_4_place.log
 	$(call need_files,$(PLACE_ODB))
 	$(call stage_end,place)
 

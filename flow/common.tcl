@@ -1,0 +1,111 @@
+# Kit views and corners
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set kit_dir [env_or KIT_DIR ""]
+if {$kit_dir eq "" || ![file isdirectory $kit_dir]} {
+  error "KIT_DIR is not set or is not a directory: '$kit_dir'"
+}
+set flow_dir [env_or FLOW_DIR build/flow]
+file mkdir $flow_dir
+set_thread_count [env_or THREADS 4]
+
+# Threshold flavours in the order synthesis prefers them
+set vt_tags {}
+foreach vt [env_or ASAP7_USE_VT "LVT RVT SLVT"] {
+  lappend vt_tags [string map {VT ""} $vt]
+}
+
+proc kit_file {pattern} {
+  set found [lsort [glob -nocomplain -directory $::kit_dir {*}$pattern]]
+  if {[llength $found] == 0} {
+    error "no file in $::kit_dir matches $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# Macro masters of the design
+set macro_masters {fakeram7_128x64 fakeram7_64x28}
+
+# Read the physical views once per session
+proc read_kit_lefs {} {
+  read_lef [kit_file {lef/asap7_tech_1x_*.lef}]
+  foreach tag $::vt_tags {
+    read_lef [kit_file [list lef/asap7sc7p5t_28_${tag}_1x_*.lef]]
+  }
+  foreach macro $::macro_masters {
+    read_lef [kit_file [list lef/$macro.lef]]
+  }
+}
+
+# Liberty by corner: SS 0.63 V 100 C and FF 0.77 V 25 C
+proc corner_libs {code} {
+  set files {}
+  foreach tag $::vt_tags {
+    foreach family {AO INVBUF OA SIMPLE} {
+      lappend files [kit_file [list lib/NLDM/asap7sc7p5t_${family}_${tag}VT_${code}_nldm_211120.lib* \
+        lib/NLDM/asap7sc7p5t_${family}_${tag}VT_${code}_nldm_220122.lib*]]
+    }
+    lappend files [kit_file [list lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${code}_nldm_220123.lib*]]
+  }
+  return $files
+}
+
+# Macro views: a corner's own view where the kit copy has one, else the single view
+proc macro_lib {macro code} {
+  set corner_view [glob -nocomplain -directory $::kit_dir \
+    lib/NLDM/${macro}_${code}.lib lib/NLDM/${macro}_[string tolower $code].lib lib/${macro}_${code}.lib]
+  if {[llength $corner_view] > 0} {
+    return [lindex $corner_view 0]
+  }
+  return [kit_file [list lib/NLDM/$macro.lib lib/$macro.lib]]
+}
+
+proc read_kit_libs {} {
+  define_corners slow fast
+  foreach {corner code} {slow SS fast FF} {
+    foreach lib [corner_libs $code] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $::macro_masters {
+      read_liberty -corner $corner [macro_lib $macro $code]
+    }
+  }
+}
+
+# Wire parasitics for estimates
+proc set_kit_rc {} {
+  source [kit_file {setRC.tcl}]
+  # Give M8 and M9 the extraction rules' resistance, because the kit leaves them at zero.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  # Estimate clock wires on M5 instead of the kit's 51 ohm/um average.
+  set_wire_rc -clock -layer M5
+}
+
+# Rows and routing tracks
+proc make_kit_tracks {} {
+  source [kit_file {openRoad/make_tracks.tcl}]
+}
+
+# Signal and clock layer range
+set min_route_layer M2
+set max_route_layer M7
+
+# Cells held out of repair
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICGx*DC_ASAP7*}
+
+proc read_stage_db {name} {
+  set path [file join $::flow_dir $name]
+  if {![file exists $path]} {
+    error "missing stage database $path"
+  }
+  read_kit_libs
+  read_db $path
+  set_kit_rc
+}

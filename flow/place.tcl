@@ -1,0 +1,116 @@
+# Placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+set step [env_or PLACE_STEP gpl]
+set sdc_func [env_or SDC_FUNC constraints/func.sdc]
+set sdc_scan [env_or SDC_SCAN constraints/scan_shift.sdc]
+set place_density [env_or PLACE_DENSITY 0.60]
+
+proc write_stage {name} {
+  write_db [file join $::flow_dir $name]
+  puts "place: wrote [file join $::flow_dir $name]"
+}
+
+proc report_mode {mode} {
+  set report [file join $::flow_dir 3_place_$mode.rpt]
+  report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report
+  report_checks -scenes slow -path_delay max -format slack_only >> $report
+  report_checks -scenes slow -path_delay min -group_path_count 2 -digits 1 >> $report
+  set scene [sta::find_scene slow]
+  set worst [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+  set wns [expr {min(0.0, $worst)}]
+  set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+  set file [open $report a]
+  puts $file [format "worst slack %.1f ps\nwns %.1f ps\ntns %.1f ps" $worst $wns $tns]
+  close $file
+  puts [format "place: mode %s, slow corner: worst slack %.1f ps, WNS %.1f ps, TNS %.1f ps (report %s)" \
+    $mode $worst $wns $tns $report]
+}
+
+switch $step {
+  gpl {
+    # Read the swapped netlist and the functional constraints
+    read_stage_db 3_0_swap.odb
+    read_sdc $sdc_func
+    set_dont_use $dont_use_cells
+
+    # Drop synthesis buffers, because they string high-fanout nets through long
+    # buffer chains that the placer's own buffering does better
+    remove_buffers
+
+    # Hold the scan enable out of repair until its tree is built after placement,
+    # because the resizer stalls on a net of thousands of loads
+    [[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 1
+
+    # Buffer the ports, then place for timing at the slow corner
+    buffer_ports
+    set gpl_args [list -density $place_density]
+    if {[env_or GPL_TIMING_DRIVEN 1]} {
+      # Keep the resizer's buffering virtual inside placement, since a real
+      # repair of every net there took longer than the whole stage should.
+      lappend gpl_args -timing_driven -keep_resize_below_overflow 0
+    }
+    global_placement {*}$gpl_args
+    estimate_parasitics -placement
+    report_mode func_gpl
+    write_stage 3_1_gpl.odb
+  }
+
+  repair {
+    # Repair slew, capacitance, fanout and long wires, then setup at the slow corner
+    read_stage_db 3_2_scan.odb
+    read_sdc $sdc_func
+    set_dont_use $dont_use_cells
+    estimate_parasitics -placement
+    repair_design -verbose
+    estimate_parasitics -placement
+    if {[env_or REPAIR_TIMING 1]} {
+      repair_timing -setup -setup_margin 0 -repair_tns [env_or REPAIR_TNS 100] -max_utilization 70 \
+        -max_passes [env_or REPAIR_MAX_PASSES 200]
+    }
+    write_stage 3_3_repair.odb
+  }
+
+  detail {
+    # Legalise
+    read_stage_db 3_3_repair.odb
+    read_sdc $sdc_func
+    detailed_placement
+    optimize_mirroring
+    # Record a failed legality check and go on, so that the stage still writes its views
+    if {[catch {check_placement -verbose} message]} {
+      puts "place: check_placement failed: $message"
+    }
+    estimate_parasitics -placement
+    write_stage 3_4_place.odb
+    write_def [file join $flow_dir 3_4_place.def]
+    report_mode func
+    report_design_area
+
+    # Picture of the placed design, drawn off screen without the supply straps
+    set ::env(QT_QPA_PLATFORM) offscreen
+    set image [file join $flow_dir 3_4_place.png]
+    save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+    puts "place: picture in $image"
+
+    # Report the shift mode in a session of its own, since constraints can't be unread
+    set ::env(PLACE_STEP) report
+    set ::env(PLACE_MODE) scan_shift
+    puts [exec openroad -exit -no_init -threads [env_or THREADS 4] [info script] 2>@1]
+  }
+
+  report {
+    # Report one mode on the placed database
+    set mode [env_or PLACE_MODE func]
+    read_stage_db 3_4_place.odb
+    read_sdc [expr {$mode eq "func" ? $sdc_func : $sdc_scan}]
+    estimate_parasitics -placement
+    report_mode $mode
+  }
+
+  default {
+    error "unknown PLACE_STEP $step (gpl, repair, detail or report)"
+  }
+}
