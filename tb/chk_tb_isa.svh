@@ -634,6 +634,8 @@ package chk_tb_pkg;
         ln.unchecked = 1;
         ln.sdata = given;
         if (!pa[39]) mem_write(ln, pa, 8, given);
+        // The checker cannot tell an unchecked encoding's destination, so insn[11:7] goes unknown
+        set_rd(ln, i12[4:0], 0, 1);
       end else begin
         // Compressed
         case (op)

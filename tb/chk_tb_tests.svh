@@ -824,6 +824,121 @@
     endcase
   endfunction
 
+  // Set a register from a CSR read, which the checker takes as given
+  function automatic tb_lane_t lane_const(int r, logic [63:0] v);
+    return g.build(OP_CSRRS, r, 0, 0, 64'hC00, 0, 0, v);
+  endfunction
+
+  // Spoil one bit of an AMO's new value or old value
+  function automatic void spoil_amo(inout tb_lane_t ln, input bit new_value, input int bit_index);
+    if (new_value) ln.sdata ^= 64'd1 << bit_index;
+    else ln.result ^= 64'd1 << bit_index;
+    ln.cause = 2;
+    ln.restart_pc = ln.pc;
+  endfunction
+
+  // Send one AMO in lane pos between ALU lanes, spoiled as variant asks, and wait for its verdict
+  task automatic send_amo(int kind, bit word, logic [39:0] pa, int pos, int rd, int variant, int low_bit, int high_bit);
+    tb_lane_t q[$];
+    tb_lane_t w;
+    for (int j = 0; j < L; j++) begin
+      if (j != pos) begin
+        q.push_back(lane_alu());
+        continue;
+      end
+      w = g.build((word ? OP_AMOW : OP_AMOD) + kind, rd, 30, 27, 0, pa, 0, 0);
+      case (variant)
+        1: spoil_amo(w, 1, low_bit);
+        2: spoil_amo(w, 1, high_bit);
+        3: spoil_amo(w, 0, high_bit);
+        4: w.result ^= 64'd1 << low_bit;
+        default: ;
+      endcase
+      q.push_back(w);
+    end
+    if (variant == 0) q.push_back(g.build(word ? OP_LW : OP_LD, 25, 30, 0, 0, pa, 0, 0));
+    send_lanes(q);
+    wait_idle();
+  endtask
+
+  // Every AMO function in both widths, with a wrong new value in a low and a high bit
+  task automatic amo_every_function();
+    tb_lane_t q[$];
+    logic [63:0] mem_value [2][2];
+    logic [63:0] rs2_value [2][2];
+    logic [39:0] offset [2][2];
+    logic [39:0] pa;
+    int commits;
+    bit blind;
+    string width_name;
+    // Pick operands of opposite signs, so the signed and unsigned orders disagree, whose sums
+    // carry out of bit 31 and bit 63. The word forms carry junk above the word in rs2.
+    mem_value[0][0] = 64'hC000_0001_8000_0010;
+    rs2_value[0][0] = 64'h4000_0000_8000_0030;
+    offset[0][0] = 0;
+    mem_value[0][1] = 64'h3FFF_FFFF_4000_0030;
+    rs2_value[0][1] = 64'hC000_0000_C000_0010;
+    offset[0][1] = 0;
+    mem_value[1][0] = 64'h1234_5678_C000_0010;
+    rs2_value[1][0] = 64'hFEDC_BA98_4000_0030;
+    offset[1][0] = 0;
+    mem_value[1][1] = 64'h4000_0030_9ABC_DEF0;
+    rs2_value[1][1] = 64'h0000_0001_C000_0010;
+    offset[1][1] = 4;
+    for (int kind = 0; kind < 9; kind++) begin
+      for (int form = 0; form < 2; form++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          if (form) width_name = "word";
+          else width_name = "doubleword";
+          $display("[%0d] AMO function %0d %s, operands %0d", cyc, kind, width_name, pair);
+          pa = pa_of(4, 24 + kind, 2 * form + pair, 0);
+          q.push_back(lane_const(31, mem_value[form][pair]));
+          q.push_back(lane_const(27, rs2_value[form][pair]));
+          q.push_back(lane_ptr(30, pa + offset[form][pair]));
+          q.push_back(g.build(OP_SD, 0, 30, 31, 0, pa, 0, 0));
+          send_lanes(q);
+          wait_idle();
+          // Spoil the new value low and high, and the old value once per width, then send it right
+          for (int variant = 1; variant <= 3; variant++) begin
+            if (variant == 3 && kind != 2 * pair + form) continue;
+            send_amo(kind, form, pa + offset[form][pair], (kind + variant) % L, 24, variant,
+                     4 * pair, (form ? 31 : 63) - pair);
+          end
+          // Send the last AMOMAXU pair to x0 with a wrong old value, which is not compared
+          blind = (kind == 8 && pair == 1);
+          commits = cnt_committed;
+          send_amo(kind, form, pa + offset[form][pair], (kind + pair) % L, blind ? 0 : 24, blind ? 4 : 0, 4 * pair, 0);
+          if (cnt_committed - commits != L + (blind ? 0 : 1))
+            fail($sformatf("AMO function %0d form %0d: %0d lanes committed", kind, form, cnt_committed - commits));
+        end
+      end
+    end
+  endtask
+
+  // An unchecked store, then an operand failure: insn[11:7] of the store is not restored
+  task automatic unchecked_then_restore();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    logic [39:0] pa;
+    int operand_errors;
+    $display("[%0d] an unchecked store, then a restore", cyc);
+    write_all_registers();
+    pa = pa_of(4, 60, 2, 0);
+    q.push_back(lane_ptr(3, pa - 40'd13));
+    send_lanes(q);
+    w = g.build(OP_FSD, 0, 3, 4, 0, pa, 0, {$urandom, $urandom});
+    if (w.insn[11:7] != 5'd13 || g.xknown[13]) fail($sformatf("bench: FSD %h leaves x13 known", w.insn));
+    q.push_back(w);
+    w = g.build(OP_ADD, 10, 7, 9, 0, 0, 0, 0);
+    void'(inject(w, F_OP2));
+    q.push_back(w);
+    operand_errors = cnt_err[3];
+    send_lanes(q);
+    wait_idle();
+    if (cnt_err[3] != operand_errors + 1) fail("bench: no operand failure after the unchecked store");
+    write_all_registers();
+  endtask
+
   task automatic test_faults();
     tb_lane_t q[$];
     tb_lane_t w;
@@ -863,6 +978,10 @@
         write_all_registers();
       end
     end
+
+    amo_every_function();
+    unchecked_then_restore();
+    check_counters("after the AMO and unchecked store cases");
 
     $display("[%0d] stale epoch in every lane count", cyc);
     for (int k = 1; k <= L; k++) begin
