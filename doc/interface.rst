@@ -414,7 +414,7 @@ Registers
 
 The AXI4-Lite slave answers one read and one write at a time; the write
 address and data may arrive in either order. Address bits 1:0 are ignored.
-Unmapped addresses answer SLVERR and read as 0. A write to a read-only
+Unmapped addresses answer DECERR and read as 0. A write to a read-only
 register answers OKAY and changes nothing. ``wstrb`` selects the bytes written
 in read-write registers, and reserved bits read as 0. A write to a counter
 clears it, whatever the data and strobes. The clear takes effect at the

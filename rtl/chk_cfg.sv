@@ -34,7 +34,7 @@ module chk_cfg (
 
   localparam logic [31:0] BLOCK_ID = 32'h7C4B_0001;
   localparam logic [1:0]  RESP_OKAY = 2'b00;
-  localparam logic [1:0]  RESP_SLVERR = 2'b10;
+  localparam logic [1:0]  RESP_DECERR = 2'b11;
 
   logic        core_reset_seen;
   logic        reset_any;
@@ -82,7 +82,7 @@ module chk_cfg (
         aw_held <= 1'b0;
         w_held <= 1'b0;
         cfg_bvalid <= 1'b1;
-        cfg_bresp <= (aw_word <= 10'h00D) ? RESP_OKAY : RESP_SLVERR;
+        cfg_bresp <= (aw_word <= 10'h00D) ? RESP_OKAY : RESP_DECERR;
       end else if (cfg_bvalid && cfg_bready) begin
         cfg_bvalid <= 1'b0;
       end
@@ -160,7 +160,7 @@ module chk_cfg (
       cfg_rdata <= 32'd0;
     end else if (cfg_arvalid && cfg_arready) begin
       cfg_rvalid <= 1'b1;
-      cfg_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      cfg_rresp <= read_mapped ? RESP_OKAY : RESP_DECERR;
       cfg_rdata <= read_value;
     end else if (cfg_rvalid && cfg_rready) begin
       cfg_rvalid <= 1'b0;

@@ -1316,9 +1316,9 @@
     for (int k = 0; k < 5; k++) begin
       logic [11:0] a;
       a = (k == 0) ? 12'h038 : (k == 1) ? 12'h03C : (k == 2) ? 12'h100 : (k == 3) ? 12'h800 : 12'hFFC;
-      axi_read(a, d, 2'b10);
+      axi_read(a, d, 2'b11);
       if (d != 0) fail($sformatf("unmapped %h reads %h", a, d));
-      axi_write(a, $urandom, 2'b10);
+      axi_write(a, $urandom, 2'b11);
     end
 
     $display("[%0d] counters after random traffic", cyc);
