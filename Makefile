@@ -52,7 +52,7 @@ for file in $(1); do
 done
 endef
 
-.PHONY: kit synth floorplan gpl place cts route final model bench early floorplan-check withdrawn check-cases ci signoff clean
+.PHONY: kit synth floorplan gpl place cts route final picture model bench early floorplan-check withdrawn check-cases ci signoff clean
 
 kit:
 	scripts/kit_setup.sh
@@ -116,7 +116,7 @@ PLACE_INPUTS = $(SCAN_ODB) $(STAMP_DIR)/gpl flow/place.tcl flow/common.tcl \
   $(SDC_FUNC) $(SDC_SCAN) constraints/common.sdc flow/settings.mk
 
 place: gpl
-	@$(call stage_begin,place,$(PLACE_INPUTS),$(THREADS))
+	@$(call stage_begin,place,$(PLACE_INPUTS),$(THREADS) repair_timing=$(REPAIR_TIMING))
 	rm -f $(PLACE_ODB)
 	PLACE_STEP=repair $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_3_repair.log
 	PLACE_STEP=detail $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_4_place.log
@@ -155,6 +155,11 @@ final: route
 	$(call need_files,$(FINAL_ODB) $(FINAL_GDS))
 	$(call stage_end,final)
 
+# Picture of the placed design for the README, drawn at 900 pixels and cut to 40%
+picture:
+	$(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl
+	convert runs/pictures/place.png -resize 40% runs/pictures/place.png
+
 # Protocol models, outside CI
 
 model:
@@ -168,13 +173,13 @@ bench:
 # CI judges the stitched database after global placement; EARLY_ODB=$(PLACE_ODB) takes the legal one
 EARLY_ODB ?= $(SCAN_ODB)
 
-early: gpl
+early: gpl $(if $(filter $(PLACE_ODB),$(EARLY_ODB)),place)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) --out build/signoff/thaw_chk.early -j $(THREADS)
 
-floorplan-check: gpl
+floorplan-check: gpl $(if $(filter $(PLACE_ODB),$(EARLY_ODB)),place)
 	@$(call need_files,scripts/check_floorplan.py)
 	set -x
-	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(EARLY_ODB)
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --placed $(notdir $(EARLY_ODB))
 
 # Withdrawn shape, in the netlist, the placed database and the view lists
 
@@ -196,9 +201,11 @@ check-cases:
 # CI builds the same netlist as a full run, in a folder of its own,
 CI_FLOW_DIR := build/ci
 
-# and places it without the timing-driven passes, which take most of an hour
+# and places it without the timing-driven passes and without setup repair, which take most of an hour.
+# The legal placement is what the floorplan check and the early sign-off run judge.
 ci: check-cases
-	GPL_TIMING_DRIVEN=0 $(MAKE) --no-print-directory FLOW_DIR=$(CI_FLOW_DIR) gpl early floorplan-check withdrawn
+	GPL_TIMING_DRIVEN=0 REPAIR_TIMING=0 $(MAKE) --no-print-directory FLOW_DIR=$(CI_FLOW_DIR) \
+	  EARLY_ODB=$(CI_FLOW_DIR)/3_4_place.odb place early floorplan-check withdrawn
 	$(MAKE) --no-print-directory bench
 
 signoff: final
