@@ -19,9 +19,13 @@ module chk_recovery
   output verdict_t         control_verdict,
   // register restore
   input  logic [31:0]      known,
+  input  logic [31:0]      known_next,
   input  logic [63:0]      restore_data,
   output logic             restore_active,
   output logic [4:0]       restore_addr,
+  output logic [3:0]       restore_group,
+  output logic [3:0]       restore_idle,
+  output logic [3:0][31:0] restore_select,
   // configuration
   input  logic [15:0]      watchdog_limit,
   input  logic [3:0]       retry_limit,
@@ -41,8 +45,11 @@ module chk_recovery
   logic        bundle_taken;
   logic        resync_pending;
   logic        restoring;
-  logic [4:0]  restore_last;
+  logic [31:0] restore_done;
   logic [31:0] restore_left;
+  logic [31:0] restore_below;
+  logic        restore_start;
+  logic        restore_step;
   logic        restore_found;
   logic        expected_load;
   logic [63:0] expected_next;
@@ -121,10 +128,14 @@ module chk_recovery
     end
   end
 
-  // Find the next known register above the last one restored
+  // Find the next known register above the last one restored. The restored
+  // registers are kept as a thermometer, so that the search needs no decoder.
   always_comb begin
-    restore_left = known & ~((32'd2 << restore_last) - 32'd1);
+    restore_left = known & ~restore_done;
     restore_found = |restore_left;
+    for (int r = 0; r < 32; r++) begin
+      restore_below[r] = |(restore_left & ~(32'hffff_ffff << r));
+    end
     restore_addr = 5'd0;
     for (int r = 31; r >= 1; r--) begin
       if (restore_left[r]) begin
@@ -134,19 +145,76 @@ module chk_recovery
   end
 
   assign restore_active = restoring;
+  assign restore_start = verdict_next.valid && verdict_next.cause == CAUSE_OPERAND;
+  assign restore_step = rst || restore_start || restoring;
 
   // Step the restore sequence
   always_ff @(posedge clk) begin
     if (rst) begin
       restoring <= 1'b0;
-      restore_last <= 5'd0;
-    end else if (verdict_next.valid && verdict_next.cause == CAUSE_OPERAND) begin
+      restore_done <= 32'd1;
+    end else if (restore_start) begin
       restoring <= 1'b1;
-      restore_last <= 5'd0;
+      restore_done <= 32'd1;
     end else if (restoring) begin
       restoring <= restore_found;
-      restore_last <= restore_addr;
+      restore_done <= restore_found ? ~restore_below : 32'd1;
     end
+  end
+
+  // Clone the sequence per 16-bit group of the read port it drives. Each
+  // copy also registers the next search result, taken from the register
+  // file's next known bits, so that the read select comes from flops. The
+  // inverted copy of the state serves the correction data, which keeps the
+  // read select's load low, and synthesis cannot merge it with the other.
+  for (genvar g = 0; g < 4; g++) begin : gen_restore_group
+    logic        active;
+    logic        idle;
+    logic [31:0] done;
+    logic [31:0] left;
+    logic [31:0] below;
+    logic        found;
+    logic        active_next;
+    logic [31:0] done_next;
+    logic [31:0] left_next;
+    logic [31:0] below_next;
+    logic [31:0] select;
+
+    always_comb begin
+      left = known & ~done;
+      found = |left;
+      for (int r = 0; r < 32; r++) begin
+        below[r] = |(left & ~(32'hffff_ffff << r));
+      end
+      if (rst) begin
+        active_next = 1'b0;
+        done_next = 32'd1;
+      end else if (restore_start) begin
+        active_next = 1'b1;
+        done_next = 32'd1;
+      end else begin
+        active_next = found;
+        done_next = found ? ~below : 32'd1;
+      end
+      left_next = known_next & ~done_next;
+      for (int r = 0; r < 32; r++) begin
+        below_next[r] = |(left_next & ~(32'hffff_ffff << r));
+      end
+    end
+
+    chk_ctl_gated_reg #(
+      .WIDTH(66)
+    ) u_state (
+      .clk(clk),
+      .scan_en(scan_en),
+      .enable(restore_step),
+      .d({active_next, !active_next, done_next, left_next & ~below_next}),
+      .q({active, idle, done, select})
+    );
+
+    assign restore_group[g] = active;
+    assign restore_idle[g] = idle;
+    assign restore_select[g] = select;
   end
 
   assign block_input = restoring || resync_pending;

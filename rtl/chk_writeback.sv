@@ -12,13 +12,23 @@ module chk_writeback
   input  logic                  s5_last,
   input  logic [LANES-1:0]      s5_mask,
   input  wb_lane_t [LANES-1:0]  s5_lane,
+  input  logic [LANES-1:0]      s5_commit,
+  input  logic [3:0]            s5_group_valid,
+  input  logic [3:0][LANES-1:0] s5_group_write,
+  input  logic [3:0][LANES-1:0] s5_group_touch,
+  input  logic [3:0][LANES-1:0] s5_group_first_fail,
+  // register restore data, per 16-bit group while restoring
+  input  logic [3:0]            restore_idle,
+  input  logic [63:0]           restore_data,
   // verdicts from recovery control
   input  verdict_t              control_verdict,
   // verdict loaded at the next edge
   output logic                  s5_busy,
   output verdict_t              verdict_next,
   // register file
-  output rf_write_t [LANES-1:0] write_port,
+  output logic [3:0][LANES-1:0] write_enable,
+  output logic [3:0][LANES-1:0] write_touch,
+  output logic [LANES-1:0][63:0] write_data,
   // verdict and correction outputs
   output logic                  vd_valid,
   output logic [LANES-1:0]      vd_commit,
@@ -37,13 +47,12 @@ module chk_writeback
 
   logic [LANES-1:0] lane_fail;
   logic             any_fail;
-  logic [LANES-1:0] first_fail;
-  logic [LANES-1:0] older_mask;
   wb_lane_t         failing;
   wb_lane_t         youngest;
   cause_t           cause;
   logic [LANES-1:0] commit;
   verdict_t         lane_verdict;
+  logic [63:0]      fix_data;
 
   assign s5_busy = s5_valid && !kill;
 
@@ -56,13 +65,9 @@ module chk_writeback
 
   // Find the oldest failing lane and the youngest lane
   always_comb begin
-    first_fail = '0;
-    older_mask = s5_mask;
     failing = s5_lane[0];
     for (int l = LANES - 1; l >= 0; l--) begin
       if (lane_fail[l]) begin
-        first_fail = LANES'(1) << l;
-        older_mask = s5_mask & ((LANES'(1) << l) - LANES'(1));
         failing = s5_lane[l];
       end
     end
@@ -92,7 +97,8 @@ module chk_writeback
     end
   end
 
-  assign commit = !any_fail ? s5_mask : (cause == CAUSE_VALUE) ? (older_mask | first_fail) : older_mask;
+  // Take the commit mask decided at the end of S4
+  assign commit = s5_commit;
 
   // Form the sub-bundle's verdict
   always_comb begin
@@ -118,10 +124,28 @@ module chk_writeback
 
   // Write committed lanes
   for (genvar l = 0; l < LANES; l++) begin : gen_write
-    assign write_port[l].write = s5_busy && commit[l] && s5_lane[l].writes_rd;
-    assign write_port[l].mark_unknown = s5_busy && commit[l] && s5_lane[l].mark_unknown;
-    assign write_port[l].rd = s5_lane[l].rd;
-    assign write_port[l].data = s5_lane[l].value;
+    assign write_data[l] = s5_lane[l].value;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : gen_group
+    logic             busy;
+    logic [LANES-1:0] fix_lane;
+    logic             fix_restore;
+
+    assign busy = s5_group_valid[g] && !kill;
+    assign write_enable[g] = s5_group_write[g] & {LANES{!kill}};
+    assign write_touch[g] = s5_group_touch[g] & {LANES{!kill}};
+
+    // Pick the correction data per group from the registered oldest failure
+    assign fix_lane = s5_group_first_fail[g] & {LANES{!kill}};
+    assign fix_restore = !restore_idle[g] && !busy;
+
+    always_comb begin
+      fix_data[16*g +: 16] = {16{fix_restore}} & restore_data[16*g +: 16];
+      for (int l = 0; l < LANES; l++) begin
+        fix_data[16*g +: 16] = fix_data[16*g +: 16] | ({16{fix_lane[l]}} & s5_lane[l].value[16*g +: 16]);
+      end
+    end
   end
 
   // Verdict control outputs
@@ -162,7 +186,7 @@ module chk_writeback
     .clk(clk),
     .scan_en(scan_en),
     .enable(verdict_next.fix_valid),
-    .d(verdict_next.fix_data),
+    .d(fix_data),
     .q(vd_fix_data)
   );
 

@@ -84,17 +84,26 @@ module thaw_chk
   logic [LANES-1:0]             s3_mask;
   lane_res_t [LANES-1:0]        s3_res;
 
-  logic [2*LANES-1:0][4:0]      stage_read_addr;
-  logic [2*LANES-1:0][4:0]      file_read_addr;
+  logic [2*LANES-1:0][3:0][31:0] stage_read_select;
+  logic [2*LANES-1:0][3:0][31:0] file_read_select;
   logic [2*LANES-1:0][63:0]     file_read_data;
   logic [2*LANES-1:0]           file_read_known;
   logic [31:0]                  known;
-  rf_write_t [LANES-1:0]        write_port;
+  logic [31:0]                  known_next;
+  logic [3:0][LANES-1:0]        write_enable;
+  logic [3:0][LANES-1:0]        write_touch;
+  logic [LANES-1:0][63:0]       write_data;
 
   logic                         s5_valid;
   logic                         s5_last;
   logic [LANES-1:0]             s5_mask;
   wb_lane_t [LANES-1:0]         s5_lane;
+  logic [LANES-1:0]             s5_commit;
+  logic [3:0]                   s5_group_valid;
+  logic [3:0][LANES-1:0]        s5_group_write;
+  logic [3:0][LANES-1:0]        s5_group_touch;
+  logic [3:0][LANES-1:0]        s5_group_first_fail;
+  logic [3:0][LANES-1:0][31:0]  s5_group_rd_select;
   logic                         s5_busy;
   verdict_t                     verdict_next;
   verdict_t                     control_verdict;
@@ -103,6 +112,9 @@ module thaw_chk
 
   logic                         restore_active;
   logic [4:0]                   restore_addr;
+  logic [3:0]                   restore_group;
+  logic [3:0]                   restore_idle;
+  logic [3:0][31:0]             restore_select;
   logic                         kill;
   logic [63:0]                  kill_pc;
   logic [LANES-1:0]             kill_commit;
@@ -199,28 +211,41 @@ module thaw_chk
     .s3_mask(s3_mask),
     .s3_res(s3_res),
     .s4_mem(s4_mem),
-    .read_addr(stage_read_addr),
+    .read_select(stage_read_select),
     .read_data(file_read_data),
     .read_known(file_read_known),
     .s5_valid(s5_valid),
     .s5_last(s5_last),
     .s5_mask(s5_mask),
-    .s5_lane(s5_lane)
+    .s5_lane(s5_lane),
+    .s5_commit(s5_commit),
+    .s5_group_valid(s5_group_valid),
+    .s5_group_write(s5_group_write),
+    .s5_group_touch(s5_group_touch),
+    .s5_group_first_fail(s5_group_first_fail),
+    .s5_group_rd_select(s5_group_rd_select)
   );
 
   // Share read port 0 with the register restore, which runs only while the pipeline is empty
-  assign file_read_addr[0] = restore_active ? restore_addr : stage_read_addr[0];
-  assign file_read_addr[2*LANES-1:1] = stage_read_addr[2*LANES-1:1];
+  for (genvar g = 0; g < 4; g++) begin : gen_port0
+    assign file_read_select[0][g] = restore_group[g] ? restore_select[g] : stage_read_select[0][g];
+  end
+
+  assign file_read_select[2*LANES-1:1] = stage_read_select[2*LANES-1:1];
 
   chk_regfile u_regfile (
     .clk(clk_core),
     .rst(rst_core),
     .scan_en(scan_en),
-    .write_port(write_port),
-    .read_addr(file_read_addr),
+    .write_select(s5_group_rd_select),
+    .write_enable(write_enable),
+    .write_touch(write_touch),
+    .write_data(write_data),
+    .read_select(file_read_select),
     .read_data(file_read_data),
     .read_known(file_read_known),
-    .known(known)
+    .known(known),
+    .known_next(known_next)
   );
 
   // Write-back and verdicts
@@ -233,10 +258,19 @@ module thaw_chk
     .s5_last(s5_last),
     .s5_mask(s5_mask),
     .s5_lane(s5_lane),
+    .s5_commit(s5_commit),
+    .s5_group_valid(s5_group_valid),
+    .s5_group_write(s5_group_write),
+    .s5_group_touch(s5_group_touch),
+    .s5_group_first_fail(s5_group_first_fail),
+    .restore_idle(restore_idle),
+    .restore_data(file_read_data[0]),
     .control_verdict(control_verdict),
     .s5_busy(s5_busy),
     .verdict_next(verdict_next),
-    .write_port(write_port),
+    .write_enable(write_enable),
+    .write_touch(write_touch),
+    .write_data(write_data),
     .vd_valid(vd_valid),
     .vd_commit(vd_commit),
     .vd_last(vd_last),
@@ -266,9 +300,13 @@ module thaw_chk
     .verdict_next(verdict_next),
     .control_verdict(control_verdict),
     .known(known),
+    .known_next(known_next),
     .restore_data(file_read_data[0]),
     .restore_active(restore_active),
     .restore_addr(restore_addr),
+    .restore_group(restore_group),
+    .restore_idle(restore_idle),
+    .restore_select(restore_select),
     .watchdog_limit(watchdog_limit),
     .retry_limit(retry_limit),
     .kill(kill),
