@@ -6,19 +6,23 @@ module chk_decode (
   output logic [4:0]  rs1,
   output logic [4:0]  rs2,
   output logic [4:0]  rd,
+  output logic        rs1_zero,
+  output logic        rs2_zero,
   output logic        uses_rs1,
   output logic        uses_rs2,
   output logic        writes_rd,
   output logic        mark_unknown,
   output logic [63:0] imm_alu,
   output logic [63:0] imm_pc,
+  output logic        jump_from_rs1,
   output logic [11:0] imm_mem,
   output logic        alu_use_imm,
   output logic        alu_word,
   output logic        alu_sub,
   output logic [3:0]  alu_function,
-  output logic        is_lui,
-  output logic        is_auipc,
+  output logic        value_lui,
+  output logic        value_auipc,
+  output logic        value_link,
   output logic        is_jal,
   output logic        is_jalr,
   output logic        is_branch,
@@ -247,30 +251,183 @@ module chk_decode (
   assign writes_rd = known && has_rd && (rd != 5'd0);
   assign mark_unknown = !known && !compressed && (rd != 5'd0);
 
-  // Decode the ALU controls from opcode bits alone, to keep them short. They
-  // matter only when the lane computes a value, and they leave JALR an add.
-  assign imm_alu = imm_i;
-  assign alu_use_imm = !(opcode[5] && opcode[4]);
-  assign alu_word = opcode[3];
-  assign alu_sub = opcode[4] && ((opcode[5] && funct7[5] && (funct3 == 3'b000)) || (funct3[2:1] == 2'b01));
+  // Rebuild the ALU fields of a compressed encoding straight from its own
+  // bits, without the expansion. Only ALU forms and jumps read them.
+  logic [1:0]  quadrant;
+  logic [2:0]  short_funct3;
+  logic        short_rs2_zero;
+  logic        short_rd_zero;
+  logic [11:0] short_imm6;
+  logic [11:0] short_shamt;
+  logic [11:0] short_imm_addi4spn;
+  logic [11:0] short_imm_addi16sp;
+  logic        short_op5;
+  logic        short_op4;
+  logic        short_op3;
+  logic [2:0]  short_alu_funct3;
+  logic        short_bit30;
+  logic [11:0] short_imm;
+
+  assign quadrant = insn[1:0];
+  assign short_funct3 = insn[15:13];
+  assign short_rs2_zero = (insn[6:2] == 5'd0);
+  assign short_rd_zero = (insn[11:7] == 5'd0);
+  assign short_imm6 = {{6{insn[12]}}, insn[12], insn[6:2]};
+  assign short_shamt = {6'b000000, insn[12], insn[6:2]};
+  assign short_imm_addi4spn = {2'b00, insn[10:7], insn[12:11], insn[5], insn[6], 2'b00};
+  assign short_imm_addi16sp = {{2{insn[12]}}, insn[12], insn[4:3], insn[5], insn[2], insn[6], 4'b0000};
 
   always_comb begin
-    unique case (funct3)
+    short_op5 = 1'b0;
+    short_op4 = 1'b1;
+    short_op3 = 1'b0;
+    short_alu_funct3 = 3'b000;
+    short_bit30 = 1'b0;
+    short_imm = short_imm6;
+
+    unique case ({quadrant, short_funct3})
+      5'b00_000: short_imm = short_imm_addi4spn;
+      5'b01_001: short_op3 = 1'b1;
+      5'b01_011: short_imm = short_imm_addi16sp;
+      5'b01_100: begin
+        unique case (insn[11:10])
+          2'b00: begin
+            short_alu_funct3 = 3'b101;
+            short_imm = short_shamt;
+          end
+          2'b01: begin
+            short_alu_funct3 = 3'b101;
+            short_bit30 = 1'b1;
+            short_imm = short_shamt | 12'h400;
+          end
+          2'b10: short_alu_funct3 = 3'b111;
+          default: begin
+            short_op5 = 1'b1;
+            short_op3 = insn[12];
+            unique case (insn[6:5])
+              2'b00: short_bit30 = 1'b1;
+              2'b01: short_alu_funct3 = insn[12] ? 3'b000 : 3'b100;
+              2'b10: short_alu_funct3 = 3'b110;
+              default: short_alu_funct3 = 3'b111;
+            endcase
+          end
+        endcase
+      end
+      5'b10_000: begin
+        short_alu_funct3 = 3'b001;
+        short_imm = short_shamt;
+      end
+      5'b10_100: begin
+        short_op5 = 1'b1;
+        short_op4 = !short_rs2_zero;
+        short_imm = 12'h000;
+      end
+      default: ;
+    endcase
+  end
+
+  // Decode the ALU controls from the raw fields, to keep them short. They
+  // matter only when the lane computes a value, and they leave JALR an add.
+  logic        alu_op5;
+  logic        alu_op4;
+  logic        alu_op3;
+  logic [2:0]  alu_funct3;
+  logic        alu_bit30;
+  logic [11:0] alu_imm;
+
+  assign alu_op5 = compressed ? short_op5 : insn[5];
+  assign alu_op4 = compressed ? short_op4 : insn[4];
+  assign alu_op3 = compressed ? short_op3 : insn[3];
+  assign alu_funct3 = compressed ? short_alu_funct3 : insn[14:12];
+  assign alu_bit30 = compressed ? short_bit30 : insn[30];
+  assign alu_imm = compressed ? short_imm : insn[31:20];
+
+  assign imm_alu = {{52{alu_imm[11]}}, alu_imm};
+  assign alu_use_imm = !(alu_op5 && alu_op4);
+  assign alu_word = alu_op3;
+  assign alu_sub = alu_op4 && ((alu_op5 && alu_bit30 && (alu_funct3 == 3'b000)) || (alu_funct3[2:1] == 2'b01));
+
+  always_comb begin
+    unique case (alu_funct3)
       3'b001: alu_function = FN_SLL;
       3'b010: alu_function = FN_SLT;
       3'b011: alu_function = FN_SLTU;
       3'b100: alu_function = FN_XOR;
-      3'b101: alu_function = full[30] ? FN_SRA : FN_SRL;
+      3'b101: alu_function = alu_bit30 ? FN_SRA : FN_SRL;
       3'b110: alu_function = FN_OR;
       3'b111: alu_function = FN_AND;
       default: alu_function = FN_ADD;
     endcase
   end
 
+  // Find x0 operands from the raw fields. The compressed forms that read a
+  // full register field take it from rd, and C.LI, C.MV and the branches'
+  // second operand read x0.
+  logic short_rs1_from_rd;
+  logic short_move;
+
+  assign short_move = (quadrant == 2'b10) && (short_funct3 == 3'b100) && !insn[12] && !short_rs2_zero;
+  assign short_rs1_from_rd = ((quadrant == 2'b01) && (short_funct3[2:1] == 2'b00))
+                          || ((quadrant == 2'b10) && (short_funct3 == 3'b000))
+                          || ((quadrant == 2'b10) && (short_funct3 == 3'b100) && !short_move);
+
+  always_comb begin
+    if (compressed) begin
+      rs1_zero = (short_rs1_from_rd && short_rd_zero) || short_move
+              || ((quadrant == 2'b01) && (short_funct3 == 3'b010));
+      rs2_zero = ((quadrant == 2'b01) && (short_funct3[2:1] == 2'b11)) || ((quadrant == 2'b10) && short_rs2_zero);
+    end else begin
+      rs1_zero = (insn[19:15] == 5'd0);
+      rs2_zero = (insn[24:20] == 5'd0);
+    end
+  end
+
+  // Pick the upper-immediate and link values by raw opcode, for lanes that compute a value
+  assign value_lui = compressed ? ((quadrant == 2'b01) && (short_funct3 == 3'b011) && (insn[11:7] != 5'd2))
+                                : (insn[2] && !insn[6] && insn[5]);
+  assign value_auipc = !compressed && insn[2] && !insn[6] && !insn[5];
+  assign value_link = compressed ? (((quadrant == 2'b01) && (short_funct3 == 3'b101))
+                                    || ((quadrant == 2'b10) && (short_funct3 == 3'b100) && short_rs2_zero))
+                                 : (insn[6] && insn[2]);
+
+  // Pick the PC-relative immediate from the raw fields, so that the target
+  // adder does not wait for the expansion. It matters only for JAL, branches,
+  // LUI and AUIPC, which the low opcode bits tell apart.
+  logic [63:0] imm_pc_full;
+  logic [63:0] imm_pc_short;
+  logic [20:0] short_jump;
+  logic [12:0] short_branch;
+  logic [19:0] short_upper;
+
+  assign short_jump = {{9{insn[12]}}, insn[12], insn[8], insn[10:9], insn[6], insn[7], insn[2], insn[11], insn[5:3], 1'b0};
+  assign short_branch = {{4{insn[12]}}, insn[12], insn[6:5], insn[2], insn[11:10], insn[4:3], 1'b0};
+  assign short_upper = {{14{insn[12]}}, insn[12], insn[6:2]};
+
+  always_comb begin
+    if (!insn[2]) begin
+      imm_pc_full = {{51{insn[31]}}, insn[31], insn[7], insn[30:25], insn[11:8], 1'b0};
+    end else if (insn[3]) begin
+      imm_pc_full = {{43{insn[31]}}, insn[31], insn[19:12], insn[20], insn[30:21], 1'b0};
+    end else begin
+      imm_pc_full = {{32{insn[31]}}, insn[31:12], 12'h000};
+    end
+
+    if (!insn[15]) begin
+      imm_pc_short = {{32{short_upper[19]}}, short_upper, 12'h000};
+    end else if (insn[14]) begin
+      imm_pc_short = {{51{short_branch[12]}}, short_branch};
+    end else begin
+      imm_pc_short = {{43{short_jump[20]}}, short_jump};
+    end
+  end
+
+  assign imm_pc = compressed ? imm_pc_short : imm_pc_full;
+
+  // Tell JALR from JAL and branches by the raw opcode. Only a taken control
+  // transfer reads this.
+  assign jump_from_rs1 = compressed ? insn[1] : (insn[2] && !insn[3]);
+
   // Flag control transfers
-  assign imm_pc = op_jal ? imm_j : (op_branch ? imm_b : imm_u);
-  assign is_lui = known && op_lui;
-  assign is_auipc = known && op_auipc;
   assign is_jal = known && op_jal;
   assign is_jalr = known && valid_jalr;
   assign is_branch = known && valid_branch;

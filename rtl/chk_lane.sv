@@ -24,19 +24,23 @@ module chk_lane (
   logic [4:0]  rs1;
   logic [4:0]  rs2;
   logic [4:0]  rd;
+  logic        rs1_zero;
+  logic        rs2_zero;
   logic        uses_rs1;
   logic        uses_rs2;
   logic        writes_rd;
   logic        mark_unknown;
   logic [63:0] imm_alu;
   logic [63:0] imm_pc;
+  logic        jump_from_rs1;
   logic [11:0] imm_mem;
   logic        alu_use_imm;
   logic        alu_word;
   logic        alu_sub;
   logic [3:0]  alu_function;
-  logic        is_lui;
-  logic        is_auipc;
+  logic        value_lui;
+  logic        value_auipc;
+  logic        value_link;
   logic        is_jal;
   logic        is_jalr;
   logic        is_branch;
@@ -56,19 +60,23 @@ module chk_lane (
     .rs1              (rs1),
     .rs2              (rs2),
     .rd               (rd),
+    .rs1_zero         (rs1_zero),
+    .rs2_zero         (rs2_zero),
     .uses_rs1         (uses_rs1),
     .uses_rs2         (uses_rs2),
     .writes_rd        (writes_rd),
     .mark_unknown     (mark_unknown),
     .imm_alu          (imm_alu),
     .imm_pc           (imm_pc),
+    .jump_from_rs1    (jump_from_rs1),
     .imm_mem          (imm_mem),
     .alu_use_imm      (alu_use_imm),
     .alu_word         (alu_word),
     .alu_sub          (alu_sub),
     .alu_function     (alu_function),
-    .is_lui           (is_lui),
-    .is_auipc         (is_auipc),
+    .value_lui        (value_lui),
+    .value_auipc      (value_auipc),
+    .value_link       (value_link),
     .is_jal           (is_jal),
     .is_jalr          (is_jalr),
     .is_branch        (is_branch),
@@ -83,15 +91,15 @@ module chk_lane (
     .skip_continuity  (skip_continuity)
   );
 
-  // Read x0 as zero, whatever the core sent. The register fields alone
-  // select this, to keep the full decode off the adder inputs.
+  // Read x0 as zero, whatever the core sent. The raw register fields alone
+  // select this, to keep the decode off the adder inputs.
   logic [63:0] operand_a;
   logic [63:0] operand_b;
   logic [63:0] m_operand_a;
   logic [63:0] m_operand_b;
 
-  assign operand_a = (rs1 != 5'd0) ? in_lane.src1 : 64'd0;
-  assign operand_b = (rs2 != 5'd0) ? in_lane.src2 : 64'd0;
+  assign operand_a = rs1_zero ? 64'd0 : in_lane.src1;
+  assign operand_b = rs2_zero ? 64'd0 : in_lane.src2;
 
   // Multiply and divide have no compressed form, so their operands come
   // straight from the 32-bit fields
@@ -112,12 +120,14 @@ module chk_lane (
     .result      (alu_result)
   );
 
-  // Form sequential and target PCs
+  // Form sequential and jump targets
   logic [63:0] sequential_pc;
   logic [63:0] target_pc;
+  logic [63:0] jump_pc;
 
   assign sequential_pc = in_lane.pc + (compressed ? 64'd2 : 64'd4);
   assign target_pc = in_lane.pc + imm_pc;
+  assign jump_pc = jump_from_rs1 ? {alu_sum[63:1], 1'b0} : target_pc;
 
   // Resolve the branch
   logic operands_equal;
@@ -140,29 +150,19 @@ module chk_lane (
     endcase
   end
 
-  // Select the next PC
-  logic [63:0] next_pc;
+  // Decide the jump here and leave the next-PC choice to S2
+  logic jump_taken;
 
-  always_comb begin
-    if (is_jal || (is_branch && taken)) begin
-      next_pc = target_pc;
-    end else if (is_jalr) begin
-      next_pc = {alu_sum[63:1], 1'b0};
-    end else begin
-      next_pc = sequential_pc;
-    end
-  end
+  assign jump_taken = is_jal || is_jalr || (is_branch && taken);
 
-  // Select the checker's value for rd
+  // Select the checker's value for rd, except the link, which S2 adds
   logic [63:0] value;
 
   always_comb begin
-    if (is_lui) begin
+    if (value_lui) begin
       value = imm_pc;
-    end else if (is_auipc) begin
+    end else if (value_auipc) begin
       value = target_pc;
-    end else if (is_jal || is_jalr) begin
-      value = sequential_pc;
     end else begin
       value = alu_result;
     end
@@ -173,12 +173,17 @@ module chk_lane (
 
   assign address = operand_a[11:0] + imm_mem;
 
-  // Register S2 in four gated groups
+  // Register S2 in five gated groups, the residue flops on the PC group
   logic        gclk_s2_pc;
+  logic        gclk_s2_jump;
   logic        gclk_s2_operand;
   logic        gclk_s2_value;
   logic        gclk_s2_control;
   logic [63:0] s2_pc;
+  logic [63:0] s2_jump_pc;
+  logic [63:0] s2_sequential_pc;
+  logic        s2_jump_taken;
+  logic        s2_link;
   logic [63:0] s2_src1;
   logic [63:0] s2_src2;
   logic [63:0] s2_result;
@@ -207,6 +212,13 @@ module chk_lane (
     .gated_clk  (gclk_s2_pc)
   );
 
+  chk_clock_gate u_cg_s2_jump (
+    .clk        (clk),
+    .enable     (in_take),
+    .test_enable(scan_en),
+    .gated_clk  (gclk_s2_jump)
+  );
+
   chk_clock_gate u_cg_s2_operand (
     .clk        (clk),
     .enable     (in_take),
@@ -230,7 +242,11 @@ module chk_lane (
 
   always_ff @(posedge gclk_s2_pc) begin
     s2_pc <= in_lane.pc;
-    s2_next_pc <= next_pc;
+  end
+
+  always_ff @(posedge gclk_s2_jump) begin
+    s2_jump_pc <= jump_pc;
+    s2_sequential_pc <= sequential_pc;
   end
 
   always_ff @(posedge gclk_s2_operand) begin
@@ -261,15 +277,15 @@ module chk_lane (
     s2_unchecked <= unchecked;
     s2_skip_continuity <= skip_continuity;
     s2_redirect <= in_lane.redirect;
+    s2_jump_taken <= jump_taken;
+    s2_link <= value_link;
   end
 
   // Check multiply and divide
   logic s2_operand_fail;
 
   chk_residue u_residue (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .load        (in_take),
+    .gated_clk   (gclk_s2_pc),
     .is_multiply (is_multiply),
     .is_divide   (is_divide),
     .m_word      (in_lane.insn[3]),
@@ -284,10 +300,16 @@ module chk_lane (
     .s2_fail     (s2_operand_fail)
   );
 
+  // Finish the next PC and the link value
+  logic [63:0] s2_checker_value;
+
+  assign s2_next_pc = s2_jump_taken ? s2_jump_pc : s2_sequential_pc;
+  assign s2_checker_value = s2_link ? s2_sequential_pc : s2_value;
+
   // Compare the value
   logic value_fail;
 
-  assign value_fail = s2_valid && s2_writes_rd && s2_computes_value && (s2_value != s2_result);
+  assign value_fail = s2_valid && s2_writes_rd && s2_computes_value && (s2_checker_value != s2_result);
 
   // Compare address and store data
   logic address_fail;
@@ -397,7 +419,7 @@ module chk_lane (
   end
 
   always_ff @(posedge gclk_s3_value) begin
-    s3_value <= s2_computes_value ? s2_value : s2_result;
+    s3_value <= s2_computes_value ? s2_checker_value : s2_result;
     s3_next_pc <= s2_next_pc;
   end
 

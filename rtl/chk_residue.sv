@@ -1,9 +1,7 @@
 // Multiply and divide residue check
 
 module chk_residue (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        load,
+  input  logic        gated_clk,
   // S1, from the input register
   input  logic        is_multiply,
   input  logic        is_divide,
@@ -81,7 +79,10 @@ module chk_residue (
   logic        remainder_negative;
   logic        divisor_negative;
   logic        same_sign;
+  logic [64:0] divisor_term;
   logic [64:0] magnitude_difference;
+  logic        difference_negative;
+  logic        difference_zero;
 
   assign remainder = is_remainder ? result : sdata;
 
@@ -99,8 +100,15 @@ module chk_residue (
   assign divisor_negative = divisor_wide[64];
   assign same_sign = (remainder_negative == divisor_negative);
 
-  // Compare magnitudes by r - b for equal signs and r + b otherwise
-  assign magnitude_difference = remainder_wide + (same_sign ? ~divisor_wide : divisor_wide) + {64'd0, same_sign};
+  // Compare magnitudes by r - b for equal signs and r + b otherwise. Only the
+  // sign of the difference is added up. Its zero test needs no carry chain,
+  // because a zero sum forces the carry into each bit to be the OR of the
+  // bits below.
+  assign divisor_term = same_sign ? ~divisor_wide : divisor_wide;
+  assign magnitude_difference = remainder_wide + divisor_term + {64'd0, same_sign};
+  assign difference_negative = magnitude_difference[64];
+  assign difference_zero = ((remainder_wide[0] ^ divisor_term[0]) == same_sign)
+                        && (((remainder_wide[64:1] ^ divisor_term[64:1]) ^ (remainder_wide[63:0] | divisor_term[63:0])) == 64'd0);
 
   // Detect the special divides
   logic divisor_zero;
@@ -122,8 +130,7 @@ module chk_residue (
     end
   end
 
-  // Register S2
-  logic       gated_clk;
+  // Register S2 on the lane's gated S2 clock
   logic       s2_multiply;
   logic       s2_divide;
   logic       s2_word;
@@ -133,19 +140,13 @@ module chk_residue (
   logic [3:0] s2_residue_b;
   logic [3:0] s2_residue_result;
   logic [3:0] s2_residue_sdata;
-  logic [64:0] s2_difference;
+  logic       s2_difference_negative;
+  logic       s2_difference_zero;
   logic       s2_remainder_negative;
   logic       s2_dividend_negative;
   logic       s2_remainder_zero;
   logic       s2_divisor_zero;
   logic       s2_overflow;
-
-  chk_clock_gate u_cg_residue (
-    .clk        (clk),
-    .enable     (load),
-    .test_enable(scan_en),
-    .gated_clk  (gated_clk)
-  );
 
   always_ff @(posedge gated_clk) begin
     s2_multiply <= is_multiply;
@@ -157,7 +158,8 @@ module chk_residue (
     s2_residue_b <= residue_b;
     s2_residue_result <= residue_result;
     s2_residue_sdata <= residue_sdata;
-    s2_difference <= magnitude_difference;
+    s2_difference_negative <= difference_negative;
+    s2_difference_zero <= difference_zero;
     s2_remainder_negative <= remainder_negative;
     s2_dividend_negative <= dividend_negative;
     s2_remainder_zero <= remainder_zero;
@@ -237,7 +239,7 @@ module chk_residue (
   logic magnitude_ok;
   logic sign_ok;
 
-  assign magnitude_ok = s2_remainder_negative ? (!s2_difference[64] && (s2_difference != 65'd0)) : s2_difference[64];
+  assign magnitude_ok = s2_remainder_negative ? (!s2_difference_negative && !s2_difference_zero) : s2_difference_negative;
   assign sign_ok = !s2_signed || s2_remainder_zero || (s2_remainder_negative == s2_dividend_negative);
 
   // Check divide by zero and overflow exactly
