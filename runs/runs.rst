@@ -1,0 +1,69 @@
+Thaw-CHK runs
+=============
+
+One row for each run that decided something. Timing is the functional mode at
+the slow corner (SS, 0.63 V, 100 C) with placement parasitics and ideal
+clocks; hold is the worst hold slack of the same report. Overflow and DRC
+count need routing, which no run has reached yet. Each run has a record in
+this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-4, synth-3
+     - 709ad07
+     - 4, 3
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 20,960 and 17,909 (chip, macros included)
+     - First synthesis
+   * - trial-a
+     - 06cfb46
+     - 4
+     - legal placement
+     - -502
+     - -591
+     - not read
+     - --
+     - --
+     - not read
+     - Trial placement
+   * - trial-b
+     - 06cfb46
+     - 4
+     - legal placement
+     - -674
+     - -430
+     - not read
+     - --
+     - --
+     - 23,769 (58%)
+     - Trial placement
+   * - run2
+     - 6077a67
+     - 3
+     - legal placement
+     - -211
+     - -6.4
+     - 10.7
+     - --
+     - --
+     - 20,337 (58%)
+     - Placement at three lanes
+
+The bench and its sign-off checks are recorded in the bench record.
