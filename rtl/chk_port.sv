@@ -56,7 +56,6 @@ module chk_port
 
   // Memory operation kinds of one lane
   typedef struct packed {
-    logic       mem;
     logic       load;
     logic       store;
     logic       sc;
@@ -94,28 +93,23 @@ module chk_port
       case (insn[6:0])
         7'b0000011: begin
           if (insn[14:12] != 3'b111) begin
-            kind.mem = 1'b1;
             kind.load = 1'b1;
             kind.size = insn[13:12];
             kind.is_unsigned = insn[14];
           end
         end
         7'b0100011: begin
-          kind.mem = 1'b1;
           kind.size = insn[13:12];
           kind.store = !insn[14];
           kind.wipe = insn[14];
         end
         7'b0100111: begin
-          kind.mem = 1'b1;
           kind.wipe = 1'b1;
         end
         7'b0001111: begin
-          kind.mem = (insn[14:12] == 3'b010);
           kind.wipe = (insn[14:12] == 3'b010);
         end
         7'b0101111: begin
-          kind.mem = 1'b1;
           kind.size = {1'b1, insn[12]};
           kind.amo_fn = insn[31:27];
           if (insn[14:13] == 2'b01) begin
@@ -138,15 +132,12 @@ module chk_port
         kind.size = {1'b1, insn[13]};
         case (insn[15:13])
           3'b010, 3'b011: begin
-            kind.mem = 1'b1;
             kind.load = 1'b1;
           end
           3'b110, 3'b111: begin
-            kind.mem = 1'b1;
             kind.store = 1'b1;
           end
           3'b101: begin
-            kind.mem = 1'b1;
             kind.wipe = 1'b1;
           end
           default: kind = kind;
@@ -159,117 +150,161 @@ module chk_port
     return kind;
   endfunction
 
+  // Memory class of one lane, flat in the instruction bits
+  function automatic logic mem_class(input logic [31:0] insn);
+    logic [4:0] opcode;
+    logic [2:0] funct3;
+    logic       mem_full;
+    logic       mem_compressed;
+    opcode = insn[6:2];
+    funct3 = insn[14:12];
+    mem_full = ((opcode == 5'b00000) & (funct3 != 3'b111))
+             | (opcode == 5'b01000)
+             | (opcode == 5'b01001)
+             | ((opcode == 5'b00011) & (funct3 == 3'b010))
+             | (opcode == 5'b01011);
+    // Compressed loads and stores sit in quadrants 0 and 2 (funct3 010, 011, 101, 110, 111)
+    mem_compressed = insn[14] | (insn[15] & insn[13]);
+    return (insn[1] & insn[0] & mem_full) | (!insn[0] & mem_compressed);
+  endfunction
+
+  // Sub-bundle split of one source, written out for three lanes
+  typedef struct packed {
+    logic [LANES-1:0] keep;
+    logic [LANES-1:0] rest;
+    logic             last;
+    logic [LANES-1:0] first;
+    logic [LANES-1:0] second;
+    logic [LANES-1:0] pick;
+  } split_t;
+
+  function automatic split_t split_lanes(
+    input logic [LANES-1:0]      mask,
+    input logic [LANES-1:0]      mem,
+    input logic [LANES-1:0]      cached,
+    input logic [LANES-1:0][2:0] bank
+  );
+    split_t     s;
+    logic [2:0] m;
+    logic       same01;
+    logic       same02;
+    logic       same12;
+    logic       cut1;
+    logic       cut2;
+    m = mem & mask;
+    same01 = cached[0] & cached[1] & (bank[0] == bank[1]);
+    same02 = cached[0] & cached[2] & (bank[0] == bank[2]);
+    same12 = cached[1] & cached[2] & (bank[1] == bank[2]);
+
+    // Cut before a third memory operation or a repeated bank
+    cut1 = m[0] & m[1] & same01;
+    cut2 = m[2] & ((m[0] & m[1]) | (m[0] & same02) | (m[1] & same12));
+
+    s.keep = {mask[2] & !cut1 & !cut2, mask[1] & !cut1, mask[0]};
+    s.rest = {(mask[2] & cut1) | cut2, cut1, 1'b0};
+    s.last = !(cut1 | cut2);
+
+    // Pick the memory operations for the pipes
+    // The second one goes to pipe 1 only when it stays in this sub-bundle, but its set is read either way.
+    s.first = {m[2] & !m[1] & !m[0], m[1] & !m[0], m[0]};
+    s.second = {m[2] & (m[1] ^ m[0]), m[1] & m[0], 1'b0};
+    s.pick = {m[2] & (m[1] ^ m[0]) & !cut2, m[1] & m[0] & !cut1, 1'b0};
+    return s;
+  endfunction
+
   logic                  rt_ready_q;
-  logic                  skid_valid;
-  logic [LANES-1:0]      skid_mask;
-  lane_t [LANES-1:0]     skid_lane;
+  logic [1:0]            skid_valid;
+  logic [1:0][LANES-1:0] skid_mask;
+  lane_t [LANES-1:0]     skid_lane [2];
+  logic                  skid_older;
   logic [7:0]            in_rmw_banks;
 
   assign rt_ready = rt_ready_q;
 
-  // Select the source: skid first, else the pins
+  // Select the source: the older skid entry first, else the pins
   logic                  take;
   logic                  pins_valid;
+  logic                  skid_any;
+  logic                  head;
   logic                  src_valid;
   logic [LANES-1:0]      src_mask;
+  lane_t [LANES-1:0]     head_lane;
   lane_t [LANES-1:0]     src_lane;
 
   assign take = rt_valid & rt_ready_q;
   assign pins_valid = take & (epoch_any | (rt_epoch == epoch));
-  assign src_valid = skid_valid | pins_valid;
-  assign src_mask = skid_valid ? skid_mask : rt_lane_valid;
-  assign src_lane = skid_valid ? skid_lane : rt_lane;
+  assign skid_any = |skid_valid;
+  assign head = (&skid_valid) ? skid_older : skid_valid[1];
+  assign src_valid = skid_any | pins_valid;
+  assign src_mask = skid_any ? skid_mask[head] : rt_lane_valid;
+  assign head_lane = head ? skid_lane[1] : skid_lane[0];
+  assign src_lane = skid_any ? head_lane : rt_lane;
 
-  // Decode memory operations of the source lanes
+  // Predecode the source lanes
   mem_kind_t [LANES-1:0] kind;
-  logic [LANES-1:0]      is_mem;
+  logic [LANES-1:0]      mem;
   logic [LANES-1:0]      cached;
   logic [LANES-1:0]      sc_ok;
   logic [LANES-1:0][2:0] bank;
+  logic [LANES-1:0]      rmw;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       kind[k] = decode_mem(src_lane[k].insn);
-      is_mem[k] = kind[k].mem & src_mask[k];
+      mem[k] = mem_class(src_lane[k].insn);
       cached[k] = !src_lane[k].addr[39];
       sc_ok[k] = (src_lane[k].result == 64'd0);
       bank[k] = src_lane[k].addr[5:3];
+      rmw[k] = cached[k] & (kind[k].amo | ((kind[k].store | kind[k].sc) & (kind[k].size != 2'd3)));
     end
   end
 
   // Split after the second memory operation and before a repeated bank
-  logic [LANES-1:0]      cut;
-  logic [LANES-1:0]      keep;
-  logic [LANES-1:0]      first_mem;
-  logic [LANES-1:0]      second_mem;
-  logic [LANES-1:0]      rest_mask;
-  logic                  sub_last;
+  split_t           split;
+  logic [LANES-1:0] keep;
+  logic [LANES-1:0] rest_mask;
+  logic             sub_last;
+  logic [LANES-1:0] picked;
 
-  always_comb begin
-    logic [1:0] count;
-    logic       conflict;
-    logic       cut_seen;
-    count = 2'd0;
-    cut_seen = 1'b0;
-    for (int k = 0; k < LANES; k++) begin
-      conflict = 1'b0;
-      for (int j = 0; j < k; j++) begin
-        if (is_mem[j] && cached[j] && cached[k] && (bank[j] == bank[k])) begin
-          conflict = 1'b1;
-        end
-      end
-      cut[k] = is_mem[k] & ((count == 2'd2) | conflict);
-      first_mem[k] = is_mem[k] & (count == 2'd0);
-      second_mem[k] = is_mem[k] & (count == 2'd1);
-      cut_seen = cut_seen | cut[k];
-      keep[k] = src_mask[k] & !cut_seen;
-      if (is_mem[k] && (count != 2'd2)) begin
-        count = count + 2'd1;
-      end
-    end
-  end
-
-  assign rest_mask = src_mask & ~keep;
-  assign sub_last = (rest_mask == '0);
+  assign split = split_lanes(src_mask, mem, cached, bank);
+  assign keep = split.keep;
+  assign rest_mask = split.rest;
+  assign sub_last = split.last;
+  assign picked = split.first | split.pick;
 
   // Steer the first two memory operations to the pipes
   pipe_op_t [PIPES-1:0]  src_op;
   logic [PIPES-1:0][5:0] src_set;
-  logic [7:0]            src_banks;
   logic [7:0]            src_rmw_banks;
 
   always_comb begin
     logic [LANES-1:0] pick;
+    logic [LANES-1:0] set_pick;
     mem_kind_t        pk;
+    logic [39:0]      pick_addr;
     logic             pick_cached;
     logic             pick_sc_ok;
-    lane_t            pl;
     logic             store_write;
-    src_banks = '0;
-    src_rmw_banks = '0;
     for (int p = 0; p < PIPES; p++) begin
-      pick = (p == 0) ? first_mem : (second_mem & keep);
+      pick = (p == 0) ? split.first : split.pick;
+      set_pick = (p == 0) ? split.first : split.second;
       pk = '0;
-      pl = '0;
+      pick_addr = '0;
       pick_cached = 1'b0;
       pick_sc_ok = 1'b0;
-      src_op[p] = '0;
       src_set[p] = '0;
       for (int k = 0; k < LANES; k++) begin
-        if ((p == 0) ? first_mem[k] : second_mem[k]) begin
-          src_set[p] = src_lane[k].addr[11:6];
-        end
-        if (pick[k]) begin
-          pk = kind[k];
-          pl = src_lane[k];
-          pick_cached = cached[k];
-          pick_sc_ok = sc_ok[k];
-          src_op[p].lane = 2'(k);
-        end
+        src_set[p] = src_set[p] | ({6{set_pick[k]}} & src_lane[k].addr[11:6]);
+        pk = pk | ({$bits(mem_kind_t){pick[k]}} & kind[k]);
+        pick_addr = pick_addr | ({40{pick[k]}} & src_lane[k].addr);
+        pick_cached = pick_cached | (pick[k] & cached[k]);
+        pick_sc_ok = pick_sc_ok | (pick[k] & sc_ok[k]);
       end
       store_write = pk.store | (pk.sc & pick_sc_ok);
+      src_op[p] = '0;
       src_op[p].valid = |pick;
-      src_op[p].addr = pl.addr;
+      src_op[p].lane = {pick[2], pick[1]};
+      src_op[p].addr = pick_addr;
       src_op[p].size = pk.size;
       src_op[p].is_unsigned = pk.is_unsigned;
       src_op[p].load = pk.load;
@@ -281,12 +316,14 @@ module chk_port
       src_op[p].read = pick_cached & (pk.load | pk.amo | (store_write & (pk.size != 2'd3)));
       src_op[p].dw_write = pick_cached & store_write & (pk.size == 2'd3);
       src_op[p].merge = pick_cached & (pk.amo | (store_write & (pk.size != 2'd3)));
-      if ((|pick) && pick_cached) begin
-        src_banks[pl.addr[5:3]] = 1'b1;
-        if (pk.amo || ((pk.store || pk.sc) && (pk.size != 2'd3))) begin
-          src_rmw_banks[pl.addr[5:3]] = 1'b1;
-        end
-      end
+    end
+  end
+
+  // Banks of merged writes in the new sub-bundle
+  always_comb begin
+    src_rmw_banks = '0;
+    for (int k = 0; k < LANES; k++) begin
+      src_rmw_banks = src_rmw_banks | ({8{picked[k] & rmw[k]}} & (8'd1 << bank[k]));
     end
   end
 
@@ -296,7 +333,15 @@ module chk_port
   logic capture;
   logic load_data;
 
-  assign bank_hold = in_valid & (|(in_rmw_banks & src_banks));
+  logic [LANES-1:0] bank_busy;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      bank_busy[k] = picked[k] & cached[k] & in_rmw_banks[bank[k]];
+    end
+  end
+
+  assign bank_hold = in_valid & (|bank_busy);
   assign in_hold = in_valid & (in_wait | lookup_miss);
   assign capture = src_valid & !in_hold & !miss_outstanding & !bank_hold & !kill;
   assign load_data = src_valid & !in_hold & !miss_outstanding;
@@ -381,55 +426,61 @@ module chk_port
     end
   end
 
-  // Skid control
-  logic             skid_next;
-  logic [LANES-1:0] skid_mask_next;
+  // Write a taken bundle into the free skid entry
+  // rt_ready counts the bundle taken now as if it stays in the skid, so that it never depends on the split or a miss.
+  logic                  target;
+  logic [1:0]            written;
+  logic [1:0]            head_capture;
+  logic [1:0]            skid_valid_next;
+  logic [1:0][LANES-1:0] skid_mask_next;
+
+  assign target = skid_valid[0];
 
   always_comb begin
-    skid_next = skid_valid;
-    skid_mask_next = skid_mask;
-    // A bundle taken at the flush edge has passed the epoch check, so keep it
-    if (kill) begin
-      skid_next = pins_valid;
-      skid_mask_next = rt_lane_valid;
-    end else if (skid_valid) begin
-      if (capture) begin
-        skid_next = !sub_last;
-        skid_mask_next = rest_mask;
+    for (int e = 0; e < 2; e++) begin
+      written[e] = pins_valid & (target == 1'(e));
+      head_capture[e] = skid_any & (head == 1'(e)) & capture;
+      skid_valid_next[e] = skid_valid[e];
+      skid_mask_next[e] = skid_mask[e];
+      // Keep a bundle taken at the flush edge, because it has passed the epoch check
+      if (kill) begin
+        skid_valid_next[e] = written[e];
+        skid_mask_next[e] = rt_lane_valid;
+      end else if (head_capture[e]) begin
+        skid_valid_next[e] = !sub_last;
+        skid_mask_next[e] = rest_mask;
+      end else if (written[e]) begin
+        skid_valid_next[e] = skid_any | !(capture & sub_last);
+        skid_mask_next[e] = (!skid_any & capture) ? rest_mask : rt_lane_valid;
       end
-    end else if (pins_valid) begin
-      skid_next = !(capture && sub_last);
-      skid_mask_next = capture ? rest_mask : rt_lane_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid <= 1'b0;
+      skid_valid <= '0;
+      skid_mask <= '0;
+      skid_older <= 1'b0;
       rt_ready_q <= 1'b0;
     end else begin
-      skid_valid <= skid_next;
-      rt_ready_q <= !skid_next && !block_input;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_mask <= '0;
-    end else begin
+      skid_valid <= skid_valid_next;
       skid_mask <= skid_mask_next;
+      skid_older <= take ? !skid_valid[0] : skid_older;
+      rt_ready_q <= !block_input & !(&skid_valid) & !(skid_any & take);
     end
   end
 
-  // Skid lane data, loaded whenever a bundle is taken (the skid is empty then)
-  for (genvar k = 0; k < LANES; k++) begin : gen_skid_lane
-    chk_ctl_gated_reg #(.WIDTH($bits(lane_t))) u_skid_lane (
-      .clk(clk),
-      .scan_en(scan_en),
-      .enable(take),
-      .d(rt_lane[k]),
-      .q(skid_lane[k])
-    );
+  // Skid lane data
+  for (genvar e = 0; e < 2; e++) begin : gen_skid_entry
+    for (genvar k = 0; k < LANES; k++) begin : gen_skid_lane
+      chk_ctl_gated_reg #(.WIDTH($bits(lane_t))) u_skid_lane (
+        .clk(clk),
+        .scan_en(scan_en),
+        .enable(take & (target == 1'(e))),
+        .d(rt_lane[k]),
+        .q(skid_lane[e][k])
+      );
+    end
   end
 
 endmodule
