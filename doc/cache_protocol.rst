@@ -37,7 +37,7 @@ tables:
 
    * - Table
      - Contents in the model
-   * - Skid register, ``IN``
+   * - Skid register (one entry), ``IN``
      - Retire bundle or sub-bundle, epoch
    * - Stage rows S1 to S4 (squashed-store table)
      - Ways written by the sub-bundle, narrow-store merges not yet written
@@ -235,6 +235,9 @@ the testbench alone.
 - In the pipeline model, at most two retire bundles and one write by another
   agent in each run, to stay within five minutes. The order of verdicts is
   the order of the stages and is not checked separately.
+- The second skid entry. The pipeline model still has the plan's one-bundle
+  skid register, so it does not cover the second entry, the order bit
+  between the entries or the rule that loads ``rt_ready``.
 - Resets, the resync verdict, the watchdog, the register restore and its
   hold of ``rt_ready``. A beat with no request outstanding, which the
   interface description drops after a core-domain reset, is an error in the

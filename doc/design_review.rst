@@ -8,7 +8,9 @@ shown with a failing case. The fix is now part of *Thaw-CHK specification*
 and *Thaw-CHK interface*, and the last column names the testbench run
 (``+test=NAME``) or the flow run that must show it. The testbench runs are the
 twelve runs of the sign-off command's bench check, and each passes at three
-and at four lanes. Nine findings are serious and six minor.
+and at four lanes. Finding 16 came later, from the first placement at three
+lanes, and its fix was reviewed in the same way. Ten findings are serious and
+six minor.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,27 @@ and at four lanes. Nine findings are serious and six minor.
        operations. A verdict marks its lanes in their retire-bundle
        positions, so a sub-bundle never spans two bundles.
      - ``test=workload``: the mixed-stream figure.
+   * - 16
+     - With the plan's one-bundle skid register, the next state of
+       ``rt_ready`` is whether the skid will be full after the edge. That
+       depends on the retire pins through the memory-operation decode and the
+       sub-bundle split, and on the S1 miss. In the first placement at three
+       lanes this path into ``rt_ready`` failed by 207 ps at the slow corner.
+     - Serious
+     - The skid register holds two whole bundles, and an order bit keeps the
+       older one first. A taken bundle goes into a free entry, or straight
+       into ``IN`` when nothing waits ahead of it. ``rt_ready`` is loaded low
+       when a restore or the resync is in progress, when both entries are
+       full, or when one is full and a bundle is taken, so it depends only on
+       registered state and the take.
+     - The twelve testbench runs pass on the new port. These cases were also
+       worked through it cycle by cycle: one bundle a cycle, a bundle split
+       into three sub-bundles while more arrive, a miss in ``IN`` while both
+       entries fill, a flush with one entry full and a bundle taken at the
+       kill edge, a bundle dropped for its epoch, a core-domain reset in
+       mid-traffic, a register restore and the bank hold. No fault was found.
+       In ``test=workload`` both entries are full in 746 cycles, and ``IN``
+       never waits for a bundle while ``rt_ready`` is low, except in reset.
+       No placement of the new port is recorded yet. The skid's own valid and
+       mask flops still take the split and the miss hold from the pins, as
+       they did in the failing run, so that placement must show them too.

@@ -222,9 +222,19 @@ Acceptance and sub-bundles
 --------------------------
 
 A bundle is taken at an edge where ``rt_valid`` and ``rt_ready`` are both
-high. ``rt_ready`` is low during a core-domain reset, during a register restore, and
-whenever the one-bundle skid register is full. A bundle whose ``rt_epoch``
-differs from the checker's epoch is taken and dropped without a verdict.
+high. When nothing is waiting ahead of it, the bundle goes straight from the
+pins into the input register (``IN``). Otherwise it goes into a skid register
+of two entries, each of which holds one whole bundle, and the older entry
+always goes first.
+
+``rt_ready`` is driven by a flop that depends only on registered state and on
+whether a bundle is taken. It is low during a core-domain reset and during a
+register restore. It is also low in the cycle after an edge at which both skid
+entries are full, or at which one entry is full and a bundle is taken. A
+taken bundle therefore always has a free entry. With no split, hold or miss
+the skid stays empty and ``rt_ready`` stays high, so the core can send one
+bundle every cycle. A bundle whose ``rt_epoch`` differs from the checker's
+epoch is taken and dropped without a verdict.
 
 The memory operations of a bundle are its loads, stores, AMOs, LR and SC,
 and unchecked encodings that write memory (the STORE-FP major opcode and the
@@ -233,7 +243,7 @@ The port splits a bundle into
 sub-bundles, walking lanes from lane 0. A sub-bundle ends before a lane that
 would be its third memory operation, and before a cached memory operation
 whose bank (``PA[5:3]``) equals that of an earlier cached memory operation in
-the same sub-bundle. Each sub-bundle enters the input register (``IN``) one
+the same sub-bundle. Each sub-bundle enters ``IN`` one
 cycle after the one ahead of it at the earliest, and gets its own verdict.
 
 A sub-bundle enters ``IN`` one cycle later than it otherwise would when the
@@ -243,7 +253,7 @@ memory operations. That store writes its merged doubleword in S2, in the cycle
 in which this sub-bundle would read.
 
 A sub-bundle whose cached memory operation misses stays in ``IN`` until the
-line is filled, and younger bundles wait in the skid register.
+line is filled, and up to two younger bundles wait in the skid register.
 
 Verdict
 -------

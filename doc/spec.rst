@@ -49,7 +49,7 @@ A sub-bundle that enters ``IN`` at edge *e* is in S1 during the cycle after
    * - Stage
      - Work
    * - Port
-     - The retire pins (or the skid register) are decoded for memory
+     - The retire pins (or the older skid entry) are decoded for memory
        operations. Up to two are steered to pipes 0 and 1, oldest first, and
        their set indexes drive the tag macros. ``IN`` captures the sub-bundle
        and the tag macros read at the same edge.
@@ -87,13 +87,26 @@ Register stage
   the write enables.
 
 Skid register and sub-bundles
-  A one-bundle skid register in front of ``IN`` lets ``rt_ready`` come from a
-  flop. The tail of a split bundle waits in the skid register and enters
-  ``IN`` one cycle later. A narrow store, word SC or AMO writes in S2, which is
-  the read cycle of the sub-bundle behind it, so a sub-bundle that needs that
-  bank waits one cycle in the skid register. A miss is known in S1 while its
-  own sub-bundle is still in ``IN``. ``IN`` then holds and repeats its tag read
-  after the fill, and younger bundles wait in the skid register.
+  A skid register of two entries in front of ``IN`` lets ``rt_ready`` come
+  from a flop whose next state depends only on registered state. Each entry
+  holds one whole bundle with its lane mask, and an order bit marks the older
+  entry when both are full. The source of ``IN`` is the older skid entry, or
+  the pins when the skid is empty, so a bundle goes straight into ``IN`` when
+  nothing waits ahead of it. A taken bundle that does not enter ``IN`` whole
+  goes into the free entry. ``rt_ready`` is loaded low during a register
+  restore or while the resync verdict is pending, when both entries are full,
+  and when one entry is full and a bundle is taken. The rule counts a bundle
+  taken now as if it stays in the skid. That keeps the split and the S1 miss
+  off the ``rt_ready`` path, and it costs ``IN`` no cycle, because the skid
+  then holds work for the next cycle. Only a bundle dropped for its epoch or a
+  flush can leave ``IN`` one idle cycle with ``rt_ready`` low.
+
+  The tail of a split bundle waits in its entry and enters ``IN`` one cycle
+  later. A narrow store, word SC or AMO writes in S2, which is the read cycle
+  of the sub-bundle behind it, so a sub-bundle that needs that bank waits one
+  cycle in the skid register. A miss is known in S1 while its own sub-bundle
+  is still in ``IN``. ``IN`` then holds and repeats its tag read after the
+  fill, and up to two younger bundles wait in the skid register.
 
 Memories and banking
 --------------------
@@ -435,7 +448,9 @@ figure that the floorplan measures from the cells' LEF and that sizes the
 outline. Every flop is a ``DFFHQNx1`` (0.2916 um2), so the 12,692 flops take
 3,701 um2 and the other 79,696 cells average about 0.10 um2. The skid register
 and ``IN`` hold about 1,190 flops each and the register file 1,984 with its 31
-known bits. The scan swap to ``SDFHx1`` (0.3645 um2) adds 925 um2.
+known bits. The scan swap to ``SDFHx1`` (0.3645 um2) adds 925 um2. These
+figures come from the synthesis with a one-bundle skid register. The second
+entry adds about 1,190 flops, about 430 um2 as scan flops, and its select.
 
 Floorplan
 ---------
@@ -691,7 +706,7 @@ The budgets are recomputed at the slow corner from the kit's Liberty views.
      - 26 + 35 + 40
      - 866
      - 310
-   * - S1: tag compare to the ``IN`` clock gates and ``rt_ready`` (miss,
+   * - S1: tag compare to the ``IN`` clock gates and the skid entries (miss,
        hold)
      - 240
      - 12 levels + 80 = 462
@@ -756,6 +771,9 @@ The budgets are recomputed at the slow corner from the kit's Liberty views.
      - 382
 
 All figures are in picoseconds, and the margin is what remains of 1,176 ps.
+``rt_ready`` has no row, because its next state comes from the skid's valid
+bits, the restore and resync state and the take (``rt_valid`` and
+``rt_ready``), a few levels from flops and one input pin.
 Margins marked as estimates rest on the macros' typical-only Liberty view.
 The AMO write path has the least margin and is the first candidate for SLVT.
 The AXI paths of ``clk_cfg`` have 2,352 ps, less 1,060 ps outside, and carry
