@@ -65,5 +65,16 @@ this folder.
      - --
      - 20,337 (58%)
      - Placement at three lanes
+   * - run4
+     - 48cbb34
+     - 3
+     - legal placement
+     - -236
+     - -24.4
+     - 9.3
+     - --
+     - --
+     - 20,657 (57%)
+     - Placement after the select rework
 
 The bench and its sign-off checks are recorded in the bench record.
