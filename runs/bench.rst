@@ -71,6 +71,11 @@ Two control mutants still survive, both in the pseudo-LRU update of pipe 0
 replaces. The bars are met with them, but they stay listed here as a
 weakness of the bench.
 
+At commit a1aab51 the draw over all modules caught 29 of 30. The survivor
+inverts one bit of the C.SWSP expansion in lane 2 (``rtl/chk_rvc_expand.sv``),
+reached through an ``IN`` flop copy of the reworked lanes, and needs a test of
+that form in the third lane.
+
 The AMO new-value checks were not exercised per function: a scratch copy in
 which the 64-bit sum check always passed went through all twelve runs. The
 ``test=faults`` run now sends one correct and two wrong new values for every

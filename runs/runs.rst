@@ -76,5 +76,16 @@ this folder.
      - --
      - 20,657 (57%)
      - Placement after the select rework
+   * - run5
+     - a1aab51
+     - 3
+     - legal placement
+     - -295
+     - -163
+     - 11.5
+     - --
+     - --
+     - 21,312 (57%)
+     - Placement with the two-entry skid
 
 The bench and its sign-off checks are recorded in the bench record.

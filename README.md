@@ -31,26 +31,32 @@ Closed:
   floorplan and scan checks, and the withdrawn-macro check, all in CI.
 
 Open:
-- Setup at the slow corner after placement (worst paths start at the retire
-  pins and run through the sub-bundle split into the ready flop and `IN`;
-  see `runs/place_lanes3.rst`).
+- Setup at the slow corner after placement. The best run (run2, commit
+  6077a67) missed by 211 ps, with the worst paths from the retire pins
+  through the sub-bundle split into the ready flop. The RTL of this commit
+  (two-entry skid, reworked selects) removes those paths but misses by 295 ps
+  (run5), because the single `kill` flop and a few `IN` instruction bits now
+  drive most of the design through long buffer chains. See `runs/runs.rst`.
 - Clock tree, routing, GDS, IR drop, DRC, LVS and every check that needs them.
 - The throughput goal of 3,990 retired instructions per 1,000 cycles, which
   three lanes cannot reach (3,000 measured).
 - The cell count: 84,023 logic cells against the planned 50,000.
 - M8 straps cover only the macro columns (the core grid with M8 failed in
   pdngen), so the power grid departs from the plan.
-- Two control mutants in the pseudo-LRU update of pipe 0 survive
+- Three mutants survive and need better tests: two in the pseudo-LRU update
+  of pipe 0, and one that changes the C.SWSP expansion in lane 2
   (`runs/bench.rst`).
 
-The figures below come from commit 6077a67 (run2) for layout and synthesis
-and from commit 48cbb34 for the bench, unless a row says otherwise.
+The figures below come from commit 6077a67 (run2) for layout and synthesis,
+the best placed run so far, and from commit a1aab51 (the RTL of this
+release, run5 for layout) where a row says so. The bench figures hold for
+both.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | WNS -211 ps, TNS -6.4 ns after legal placement | run2, `runs/place_lanes3.rst` |
+| `clk_core` at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | WNS -211 ps, TNS -6.4 ns after legal placement (run5: -295 ps, -163 ns) | run2, `runs/place_lanes3.rst`; run5, `runs/place_skid.rst` |
 | `clk_cfg` | 2.352 ns | +594 ps after legal placement | run2 |
 | Scan shift | 10 ns | +1,097 ps after legal placement | run2 |
 | Hold (ideal clocks, slow corner) | >= 0 | +10.7 ps | run2 |
@@ -58,15 +64,16 @@ and from commit 48cbb34 for the bench, unless a row says otherwise.
 | Retired per 1,000 cycles | >= 3,990 | 3,000 (three lanes) | bench `test=workload` |
 | Memory operations per 1,000 cycles | >= 1,990 | 2,000 | bench `test=workload` |
 | Hit latency from `IN` to the verdict | <= 5 cycles | 5 | bench, every run |
-| Size | about 50,000 cells | 84,023 logic cells | run2 synthesis |
+| Size | about 50,000 cells | 84,023 logic cells (run5: 88,416) | run2 and run5 synthesis |
 | Outline | 1.6:1 at 52% | core 148.50 x 237.60 um, 1.600, 52.00% | run2, `scripts/check_floorplan.py` |
 | Pins | retire and verdict west, L2 north, AXI4-Lite south | all 1,804 on their edges | run2, `scripts/check_floorplan.py` |
 | Layers | signals M1 to M7, power M8 and M9 | pins at or below M7; M8 straps only over the macros | run2 |
 | SLVT share | <= 35% of cells | 14.5% at synthesis; not measured after repair | run2 synthesis |
 | Static IR drop | <= 3% per rail | not measured | -- |
 | Withdrawn 256x64 macro | none | none in the netlist or the view lists | `scripts/check_withdrawn.py`, run2 |
-| Bench mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off command, commit 6f91b30 |
-| Coverage | 90% of lines and branches | 99.8% and 98.8% | sign-off command, commit 6f91b30 |
+| Bench mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | sign-off command, commit a1aab51 |
+| Coverage | 90% of lines and branches | 99.8% and 98.8% | sign-off command, commit a1aab51 |
+| Early sign-off run (constraints, taps) | pass | lock, placement (taps), exceptions, constrained and sdc pass | run5 database, commit a1aab51 |
 
 ## Building
 
