@@ -138,8 +138,8 @@ cts: place
 
 ROUTE_INPUTS = $(CTS_ODB) $(STAMP_DIR)/cts flow/route.tcl flow/common.tcl $(SDC_FUNC) constraints/common.sdc flow/settings.mk
 
-# Detailed routing takes most of a run, so it gets eight threads when it runs alone
-ROUTE_THREADS := 8
+# Detailed routing takes most of a run, so it gets twelve threads when it runs alone
+ROUTE_THREADS := 12
 
 route: cts
 	@$(call need_files,flow/route.tcl)
@@ -158,7 +158,10 @@ eco: route
 	@$(call need_files,flow/eco.tcl)
 	$(call stage_begin,eco,$(ECO_INPUTS),$(ROUTE_THREADS))
 	rm -f $(ECO_ODB)
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	rm -f $(FLOW_DIR)/5_3_routed.spef
+	ECO_STEP=extract THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_extract.log
+	$(call need_files,$(FLOW_DIR)/5_3_routed.spef)
+	ECO_STEP=repair THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 	$(call need_files,$(ECO_ODB))
 	$(call stage_end,eco)
 

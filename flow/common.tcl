@@ -98,6 +98,18 @@ proc make_kit_tracks {} {
 set min_route_layer M2
 set max_route_layer M7
 
+# Layer range and reserve of the global router, the same in the routing and the ECO stage. M2 and
+# M3 keep more in reserve than the upper layers. With 0.25 on every layer, global routing loaded M2
+# and M3 to 35% and 46% of their tracks and M6 and M7 to 11%, which leaves the detailed router
+# little room beside the pins. M4 to M7 keep less in reserve, because at 0.3 to 0.15 there 47
+# edges stayed overflowed beside the inner data column's pins after ten rounds
+proc set_route_rules {} {
+  set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock M6-$::max_route_layer
+  foreach {layer adjustment} [env_or ROUTE_ADJUSTMENT {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.05 M7 0.05}] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Cells held out of repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICGx*DC_ASAP7*}
 
@@ -109,6 +121,26 @@ proc read_stage_db {name} {
   read_kit_libs
   read_db $path
   set_kit_rc
+}
+
+# Rename each net that shares its name with an instance, because Verilog gives both one namespace
+# and SPEF one name map: the clock trunk and the scan enable tree name them alike. Returns the count.
+proc rename_colliding_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL"} {
+      incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+  }
+  return $renamed
 }
 
 # Worst slack and TNS, setup at the slow corner and hold at the fast one

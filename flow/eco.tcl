@@ -3,12 +3,34 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set sdc_func [env_or SDC_FUNC constraints/func.sdc]
-set hold_margin [env_or ECO_HOLD_MARGIN 10]
+set hold_margin [env_or ECO_HOLD_MARGIN 20]
 set ::clock_tree_built 1
 
+set step [env_or ECO_STEP repair]
+set routed_spef [file join $flow_dir 5_3_routed.spef]
+
 read_stage_db 5_route.odb
+puts "eco: renamed [rename_colliding_nets] nets that shared a name with an instance"
+
+# Extract the routed wires in a session of their own, and repair in another that reads the SPEF,
+# because extract_parasitics does not annotate the timer (run rel3's ECO read +88.2 ps setup and
+# -32.1 ps hold without the SPEF, and -95.0 and -126.6 ps with it), and because on rel3's routed
+# database the ECO's detailed route in the session that had extracted read 2.2 million violations
+# by a third of its first round, with and without the routing stage's layer rules, where a plain
+# detailed route of that database read 4,018: the repair session leaves the wires as the routing
+# stage wrote them.
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
+  write_spef $routed_spef
+  puts "eco: wrote $routed_spef"
+  exit
+} elseif {$step ne "repair"} {
+  error "unknown ECO_STEP $step (extract or repair)"
+}
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
+set_route_rules
 
 # Time the shift paths too, as the tree stage does
 unset_case_analysis [get_ports scan_en]
@@ -19,9 +41,11 @@ if {![grt::have_routes]} {
   error "eco: 5_route.odb holds no global routes"
 }
 
-# Extract the routed wires and report where the ECO starts
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
+# Read the routed wires' parasitics and report where the ECO starts
+if {![file exists $routed_spef]} {
+  error "eco: missing $routed_spef"
+}
+read_spef $routed_spef
 report_slack_summary routed
 
 # Note every cell's master and place, so that the nets of changed cells can be found afterwards
@@ -29,6 +53,56 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# Note every net's guides. The incremental global route below gives new guides to nets that it
+# did not need to touch (337 of 2,277 sampled nets on run rel3's routed database, with no edit at
+# all), and the detailed router then reads their kept wires against guides that no longer hold
+# them: rel3's ECO, which also routed without the routing stage's layer rules, read 5.9 million
+# violations in its first round and broke the connectivity of 5,173 nets.
+proc net_guides {net} {
+  set list {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend list [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
+      [$guide isConnectedToTerm]]
+  }
+  return $list
+}
+proc net_terms {net} {
+  set terms {}
+  foreach pin [$net getITerms] {
+    lappend terms [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  foreach port [$net getBTerms] {
+    lappend terms [$port getName]
+  }
+  return [lsort $terms]
+}
+proc guide_snapshot {block} {
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set guides [$net getName] [list [net_terms $net] [net_guides $net]]
+    }
+  }
+  return $guides
+}
+proc restore_guides {net list} {
+  set tech [[ord::get_db] getTech]
+  $net clearGuides
+  foreach item $list {
+    lassign $item layer via x0 y0 x1 y1 congested jumper term
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+      [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+set guides_before [guide_snapshot $block]
 
 # Repair slew and capacitance on the routed wires, then setup, and hold with a margin; legalise only
 # what the repair added or resized
@@ -69,6 +143,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and of every net whose pins changed, as where a repair removed a buffer and joined its two nets
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![dict exists $touched $name] && (![dict exists $guides_before $name]
+      || [lindex [dict get $guides_before $name] 0] ne [net_terms $net])} {
+    dict set touched $name $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -77,6 +159,23 @@ foreach net [dict values $touched] {
 }
 puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
+
+# Give every net that keeps its wires its guides back, so that the router reads them as routed
+set restored 0
+set kept 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  incr kept
+  set old [lindex [dict get $guides_before $name] 1]
+  if {[net_guides $net] ne $old} {
+    restore_guides $net $old
+    incr restored
+  }
+}
+puts "eco: $kept nets keep their wires; the guides of $restored of them were given back"
 detailed_route -output_drc [file join $flow_dir 5_3_eco_drc.rpt] \
   -droute_end_iter [env_or ECO_END_ITERATION 8] -verbose 1
 
@@ -87,8 +186,11 @@ if {[catch {check_placement -verbose} message]} {
   puts "eco: check_placement failed: $message"
 }
 
-# Extract again and report
-extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
-report_slack_summary eco
+# Write the database, then extract again and report; the final stage extracts afresh
 write_db [file join $flow_dir 5_3_eco.odb]
 puts "eco: wrote [file join $flow_dir 5_3_eco.odb]"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
+write_spef [file join $flow_dir 5_3_eco.spef]
+read_spef [file join $flow_dir 5_3_eco.spef]
+report_slack_summary eco

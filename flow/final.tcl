@@ -7,22 +7,9 @@ set ::clock_tree_built 1
 
 read_stage_db [env_or FINAL_SOURCE 5_route.odb]
 
-# Rename each net that shares its name with an instance, because Verilog gives both one namespace
-# and the netlist would not compile. The clock trunk and the scan enable tree name them alike.
+# Rename each net that shares its name with an instance (common.tcl)
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  set suffix 0
-  while {[$block findNet ${name}_net$suffix] ne "NULL"} {
-    incr suffix
-  }
-  $net rename ${name}_net$suffix
-  incr renamed
-}
+set renamed [rename_colliding_nets]
 puts "final: renamed $renamed nets that shared a name with an instance"
 
 # Tie the supply pins of cells that repair, the tree and fill added after the grid was built
@@ -39,6 +26,9 @@ write_sdc [file join $flow_dir 6_final.sdc]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
 write_spef [file join $flow_dir 6_final.spef]
+# extract_parasitics does not annotate the timer, so read the SPEF back before reporting: run rel3's
+# reports without it read +88.2 ps setup and -32.1 ps hold where the SPEF gives -95.0 and -126.6
+read_spef [file join $flow_dir 6_final.spef]
 report_slack_summary final
 foreach {scene side label} {slow max setup fast min hold} {
   report_checks -path_delay $side -scenes $scene -group_path_count 5 -format full_clock_expanded \

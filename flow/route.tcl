@@ -11,15 +11,7 @@ proc read_routing_stage {name} {
   read_sdc $::sdc_func
   unset_case_analysis [get_ports scan_en]
   set_dont_use $::dont_use_cells
-  set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock M6-$::max_route_layer
-
-  # Reserve more of M2 and M3 than of the upper layers. With 0.25 on every layer, global routing
-  # loaded M2 and M3 to 35% and 46% of their tracks and M6 and M7 to 11%, which leaves the
-  # detailed router little room beside the pins. M4 to M7 keep less in reserve, because at 0.3 to
-  # 0.15 there 47 edges stayed overflowed beside the inner data column's pins after ten rounds
-  foreach {layer adjustment} [env_or ROUTE_ADJUSTMENT {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.05 M7 0.05}] {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set_route_rules
 }
 
 # Picture of the global routes' congestion, drawn off screen

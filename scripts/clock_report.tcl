@@ -31,6 +31,9 @@ if {[file extension $database] eq ".def"} {
 } else {
   read_db $database
 }
+# Name nets apart from instances as the final stage does, so that a SPEF written after that
+# renaming finds them (no net changes name on a final database)
+puts "clock_report: renamed [rename_colliding_nets] nets that shared a name with an instance"
 set_kit_rc
 
 # Propagate the clocks as after the tree

@@ -139,7 +139,7 @@ the repository. `build/` holds every result and is not committed.
 | `make mutant-proof` | The proof that the kill copy survivor is equivalent, and its two failing cases (outside CI, about ten minutes) |
 
 Each stage keeps a database in `build/flow` and is redone only when the content
-of its inputs changes. Runs use four threads, and routing eight.
+of its inputs changes. Runs use four threads, and routing and the ECO stage twelve.
 
 ## Documents
 
