@@ -14,11 +14,11 @@ puts "eco: renamed [rename_colliding_nets] nets that shared a name with an insta
 
 # Extract the routed wires in a session of their own, and repair in another that reads the SPEF,
 # because extract_parasitics does not annotate the timer (run rel3's ECO read +88.2 ps setup and
-# -32.1 ps hold without the SPEF, and -95.0 and -126.6 ps with it), and because on rel3's routed
-# database the ECO's detailed route in the session that had extracted read 2.2 million violations
-# by a third of its first round, with and without the routing stage's layer rules, where a plain
-# detailed route of that database read 4,018: the repair session leaves the wires as the routing
-# stage wrote them.
+# -32.1 ps hold without the SPEF, and -95.0 and -126.6 ps with it), and because extraction spoils
+# the wires for the detailed router: on rel3's routed database, a detailed route after
+# extract_parasitics in the same session read 2,310,251 violations by a third of its first round,
+# and the same route without the extraction 4,018. The repair session leaves the wires as the
+# routing stage wrote them.
 if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]

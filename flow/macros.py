@@ -128,15 +128,26 @@ def place_columns(block, settings):
         for x in (inner_x, outer_x):
             odb.dbBlockage_create(block, x, y_low, x + data_width, y_low + step)
 
-    # Tag stacks: copy 0 above the middle, copy 1 below, way 0 at the top of each
+    # Tag stacks: copy 0 above the middle, copy 1 below, way 0 at the top of each. Tags stand one
+    # step apart too, and the stacks one step from each other: run rel4 ended detailed routing with
+    # 7 spacing violations, each between a tag's lowest pin and the obstruction of the tag below
+    tag_pitch = tag_height + step
     for (copy, way), inst in tags.items():
-        stack_top = middle + 4 * tag_height if copy == 0 else middle
-        y = stack_top - (way + 1) * tag_height
+        stack_top = middle + step + 4 * tag_height + 3 * step if copy == 0 else middle
+        y = stack_top - (way + 1) * tag_height - way * step
         place(inst, tag_x, y, settings["orientation"]["tag"])
         north = halo if way == 0 else 0.0
         south = halo if way == 3 else 0.0
         set_keepout(inst, block, halo, south, 0.0, north)
         placed.append((inst, "tag"))
+
+    # Keep cells out of the steps between tags
+    for copy in (0, 1):
+        stack_bottom = middle + step if copy == 0 else middle - 4 * tag_height - 3 * step
+        for gap in range(3):
+            y_low = stack_bottom + gap * tag_pitch + tag_height
+            odb.dbBlockage_create(block, tag_x, y_low, tag_x + tag_width, y_low + step)
+    odb.dbBlockage_create(block, tag_x, middle, tag_x + tag_width, middle + step)
 
     for inst, column in placed:
         box = inst.getBBox()

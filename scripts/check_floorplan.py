@@ -195,7 +195,7 @@ def check_macros(block, settings):
     step = int(round(settings["macro_step"] * block.getDbUnitsPerMicron()))
     for name, members in columns.items():
         members.sort(key=lambda inst: inst.getBBox().yMin())
-        gap = 0 if name == "tag" else step
+        gap = step
         for lower, upper in zip(members, members[1:]):
             if upper.getBBox().yMin() - lower.getBBox().yMax() != gap:
                 problems.append("%s and %s are %.3f um apart, %.2f planned" % (
@@ -216,7 +216,7 @@ def check_macros(block, settings):
         if inst.findITerm("addr_in[0]").getBBox().xCenter() > rect(inst).xCenter():
             problems.append("%s pins do not face west" % inst.getName())
     record("macro columns", not problems,
-           "%d inner %s, %d outer %s, %d tag %s, data macros one step apart, tags abutting, pins toward the channel and west%s"
+           "%d inner %s, %d outer %s, %d tag %s, stacked macros one step apart, pins toward the channel and west%s"
            % (len(columns["inner"]), settings["orientation"]["inner"], len(columns["outer"]),
               settings["orientation"]["outer"], len(columns["tag"]), settings["orientation"]["tag"],
               "" if not problems else ": " + "; ".join(problems[:4])))
