@@ -542,10 +542,13 @@ Channel
 
 Tag macros
   The eight tag macros stand in one column that abuts the inner data column
-  on its west side, pins facing west, in one stack of four per pipe. The
-  stacks meet at the middle of the data columns, pipe 0 to the north and pipe
-  1 to the south, with way 0 at the top of each stack. The tag compare logic
-  sits west of them.
+  on its west side, pins facing west, in one stack of four per pipe. Tags in
+  a stack stand one 2.16 um step apart for the same reason as the data macros,
+  and the two stacks stand one step from each other, so the column is
+  8 x 6.0 + 7 x 2.16 = 63.12 um tall. Pipe 1's stack ends at the middle of the
+  data columns, snapped down to the 2.16 um grid, and pipe 0's starts one step
+  above it, with way 0 at the top of each stack. The steps are blocked for
+  cells. The tag compare logic sits west of them.
 
 Standard-cell regions
   A strip along the west edge holds the skid register, ``IN``, the port logic
