@@ -143,6 +143,22 @@ proc rename_colliding_nets {} {
   return $renamed
 }
 
+# Tie every cell's supply pins. global_connect passes over dont_touch cells, which left the 1,579
+# clock tree cells of run rel4 on no supply net, so their mark is lifted while it runs.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Worst slack and TNS, setup at the slow corner and hold at the fast one
 proc report_slack_summary {label} {
   foreach {scene side} {slow max fast min} {

@@ -123,7 +123,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Keep a free site beside each new or resized cell. In run rel4 the ECO's detailed route stopped
+# (DRT-1231) on an untouched flop's scan enable pin, left without an access point by a hold buffer
+# legalised against it.
+set new_cells [lmap inst $changed {sta::find_instance [$inst getName]}]
+set_placement_padding -instances $new_cells -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $new_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -181,7 +187,7 @@ detailed_route -output_drc [file join $flow_dir 5_3_eco_drc.rpt] \
 
 # Fill and tie the new cells to the supplies
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
+connect_supplies
 if {[catch {check_placement -verbose} message]} {
   puts "eco: check_placement failed: $message"
 }

@@ -13,7 +13,7 @@ set renamed [rename_colliding_nets]
 puts "final: renamed $renamed nets that shared a name with an instance"
 
 # Tie the supply pins of cells that repair, the tree and fill added after the grid was built
-global_connect
+connect_supplies
 read_sdc $sdc_func
 
 # Write the database, the DEF for streaming and the netlist without physical-only cells
