@@ -20,12 +20,21 @@ foreach macro $macro_masters {
   read_liberty [macro_lib $macro $code]
 }
 read_db $database
+rename_colliding_nets
 set_kit_rc
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-estimate_parasitics -placement
+
+# Read extracted wires where a SPEF is given, else estimate from placement
+set spef [env_or CLOCK_SPEF ""]
+if {$spef ne ""} {
+  puts "clock_map: reading $spef"
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 
 # Take the late arrival at every clk_core register and macro clock pin
