@@ -653,16 +653,16 @@ the flow builds the tree below it itself, from the flops up:
 * Every flop sits below a clock gate or, if it has none, below a pad buffer
   that groups free flops by place, so that gated and free branches have the
   same depth.
-* Each gate or pad drives its flops through leaf buffers of at most 32 flops
-  within 40 um. A gate whose flops spread over more than 60 um (the register
-  file's, mainly) gets one leaf for each quarter of its flops, and a quarter
-  wider than 60 um is halved again. The gate is moved to the centre of its
-  leaves, drives them through one ``BUFx16f`` beside it and joins the tree
-  one level higher.
+* A gate or pad whose flops spread over more than 60 um (the register file's,
+  mainly) is cloned, one copy for each part of its flops within 60 um, placed
+  at that part's centre with its inputs on the original's nets. One buffer at
+  the centre of its flops drives the enables of a cloned gate and its copies.
+* Each gate, copy or pad drives its flops through leaf buffers of at most 32
+  flops within 40 um.
 * Gates and pads are sized for their load, and three levels of buffers group
   them in fours by place up to the trunk.
 * After the tree is timed, one small buffer is put ahead of every gate or pad
-  whose sinks all arrive more than 30 ps before the latest flop, in up to three
+  whose sinks all arrive more than 20 ps before the latest flop, in up to three
   rounds, and then ahead of every leaf that is still early, in up to two. No
   branch is padded past the latest flop.
 
@@ -671,9 +671,9 @@ stages from the pin to a flop took about 360 ps on average, above the limit.
 The macros' clock pins are disconnected before the tree is built and joined
 to it after, in groups of up to four behind a pad, each macro with its own
 buffer beside its pin, so that they are clocked with the flops that feed
-them. The four pads of the data macros hang on one root buffer of the second
-level, so that all sixteen are clocked alike, because a data macro's read port
-feeds another's write port. The tree's nets above the leaves are routed on M6
+them. The four pads of the data macros hang on one root buffer of the top
+level, padded like a gate, so that all sixteen are clocked alike, because a
+data macro's read port feeds another's write port. The tree's nets above the leaves are routed on M6
 and M7, the trunk with double width and spacing there, and the flow estimates
 them on those layers. ``clk_cfg`` has its own short tree in the south band,
 padded to the mean insertion of ``clk_core``.

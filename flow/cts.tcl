@@ -124,73 +124,131 @@ foreach region [split_by_place $free_registers $region_limit $region_span] {
 }
 puts "cts: [llength $free_registers] free registers behind $index pad buffers, [llength $gates] clock gates"
 
-# Give every gate and pad one level of leaf buffers, each for at most 32 flops within 40 um, because
-# the flops of one gate can spread over 150 um and a leaf across such a spread took 90 ps. A gate or
-# pad whose flops spread over more than 60 um, like each of the register file's gates, gets four
-# leaves instead, one for each quarter of its flops, and moves to their centre: driving many leaves
-# across the file, such a gate took 190 ps, and a level of branch buffers below it 46 ps more. A
-# quarter wider than 60 um is halved again, since a leaf across 158 um of skid flops took 77 ps.
-# Its leaves are slower, so it joins the tree one level up.
-set leaf_master [$db findMaster [env_or LEAF_CELL BUFx12f_ASAP7_75t_$clock_vt]]
-set leaf_limit [env_or LEAF_SIZE 32]
-set leaf_span [expr {[env_or LEAF_SPAN 40] * $dbu}]
+# Clone every gate or pad whose flops spread over more than 60 um, like each of the register file's
+# gates: one copy for each part of its flops within 60 um, placed at that part's centre, with its
+# inputs on the original's nets. A single gate had to drive its leaves across the file, and that
+# net of up to 90 fF took 181 ps on routed wires against 55 ps in the estimate. The long wire then
+# lies on the enable, which has slack, and every clone sees short nets like any other gate.
 set deep_span [expr {[env_or DEEP_SPAN 60] * $dbu}]
-set spread_cell [env_or SPREAD_CELL BUFx16f_ASAP7_75t_$clock_vt]
-set spread_master [$db findMaster $spread_cell]
-set branch_nets $pad_nets
+set branch_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend branch_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set index 0
-set deep_inputs {}
-foreach net $branch_nets {
+set clone_nets {}
+set spread_count 0
+set enable_master [$db findMaster [env_or ENABLE_CELL BUFx4_ASAP7_75t_L]]
+foreach net [concat $pad_nets $branch_nets] {
   set loads {}
   foreach pin [$net getITerms] {
     if {[$pin isInputSignal]} {
       lappend loads $pin
     } else {
       set driver [$pin getInst]
+      set output $pin
     }
   }
-  if {[llength [split_by_place $loads [llength $loads] $deep_span]] == 1} {
-    foreach cluster [split_by_place $loads $leaf_limit $leaf_span] {
-      drive_from_buffer $cluster $leaf_master clk_leaf_$index
-      incr index
-    }
+  set parts [split_by_place $loads [llength $loads] $deep_span]
+  lappend clone_nets $net
+  if {[llength $parts] == 1} {
     continue
   }
-  set x_min 1e12
-  set x_max -1e12
-  set y_min 1e12
-  set y_max -1e12
-  foreach quarter [split_by_place $loads [expr {([llength $loads] + 3) / 4}] $deep_span] {
-    drive_from_buffer $quarter $leaf_master clk_leaf_$index
-    lassign [[$block findInst clk_leaf_$index] getLocation] x y
-    set x_min [expr {min($x_min, $x)}]
-    set x_max [expr {max($x_max, $x)}]
-    set y_min [expr {min($y_min, $y)}]
-    set y_max [expr {max($y_max, $y)}]
-    incr index
-  }
-  $driver setLocation [expr {round(($x_min + $x_max) / 2.0)}] [expr {round(($y_min + $y_max) / 2.0)}]
-  set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-  lappend deep_inputs [[$driver findITerm $input] getName]
+  incr spread_count
+  set copies [list $driver]
+  set part_index 0
+  foreach part $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $part {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $part]}]
+    set y [expr {$sum_y / [llength $part]}]
 
-  # Drive the leaves from a strong buffer beside the gate, because a register file gate took up to
-  # 110 ps to drive its dozen leaves across the file itself
-  set leaf_inputs {}
+    # Keep the first part on the original
+    if {$part_index == 0} {
+      $driver setLocation $x $y
+      incr part_index
+      continue
+    }
+
+    # Copy the driver and move the part's flops to the copy
+    set name [$driver getName]_clone_$part_index
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    lappend copies $clone
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        [$clone findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      }
+    }
+    set clone_net [odb::dbNet_create $block $name]
+    $clone_net setSigType CLOCK
+    [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+    foreach pin $part {
+      $pin disconnect
+      $pin connect $clone_net
+    }
+    lappend clone_nets $clone_net
+    incr part_index
+  }
+
+  # Drive the enables of a gate and its clones from one buffer at the centre of its flops, so that the
+  # enable's own driver sees one load in place of a dozen gates across the file
+  set enable [$driver findITerm ENA]
+  if {$enable eq "NULL"} {
+    continue
+  }
+  set enable_pins {}
+  foreach copy $copies {
+    lappend enable_pins [$copy findITerm ENA]
+  }
+  set name [$driver getName]_enable
+  set buffer [odb::dbInst_create $block $enable_master ${name}_buffer]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $enable_pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $enable_pins]}] [expr {$sum_y / [llength $enable_pins]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$enable getNet]
+  set enable_net [odb::dbNet_create $block $name]
+  foreach pin $enable_pins {
+    $pin disconnect
+    $pin connect $enable_net
+  }
+  [$buffer findITerm Y] connect $enable_net
+}
+set branch_nets $clone_nets
+puts "cts: [llength $branch_nets] gates and pads after cloning the $spread_count that spread over\
+  [expr {$deep_span / $dbu}] um"
+
+# Give every gate and pad one level of leaf buffers, each for at most 32 flops within 40 um, because
+# the flops of one gate can spread over 60 um and a leaf across 158 um of skid flops took 77 ps
+set leaf_master [$db findMaster [env_or LEAF_CELL BUFx12f_ASAP7_75t_$clock_vt]]
+set leaf_limit [env_or LEAF_SIZE 32]
+set leaf_span [expr {[env_or LEAF_SPAN 40] * $dbu}]
+set index 0
+foreach net $branch_nets {
+  set loads {}
   foreach pin [$net getITerms] {
     if {[$pin isInputSignal]} {
-      lappend leaf_inputs $pin
+      lappend loads $pin
     }
   }
-  drive_from_buffer $leaf_inputs $spread_master clk_spread_[llength $deep_inputs]
-  [$block findInst clk_spread_[llength $deep_inputs]] setLocation {*}[$driver getLocation]
+  foreach cluster [split_by_place $loads $leaf_limit $leaf_span] {
+    drive_from_buffer $cluster $leaf_master clk_leaf_$index
+    incr index
+  }
 }
-puts "cts: $index leaf buffers below [llength $branch_nets] gates and pads, [llength $deep_inputs] of them\
-  spread, moved to the centre of their leaves and given a $spread_cell"
+puts "cts: $index leaf buffers below [llength $branch_nets] gates and pads"
 
 # Estimate the load on a gate or pad from its leaf inputs and the wire across its net
 set leaf_input [expr {[string match BUFx8_* [$leaf_master getName]] ? 0.82 : 2.3}]
@@ -250,14 +308,14 @@ puts "cts: $resized gates and pads resized for their load"
 
 # Build the tree up from the gates and pads: each level drives the inputs below it in groups of up to
 # four, split by place, from a buffer at the group's centre, until four or fewer are left for the trunk.
-# Above the lowest level, where the spread gates join, the groups are made large enough to leave at
-# most sixteen buffers, so that the spread gates add no level.
+# Above the lowest level the groups are made large enough to leave at most sixteen buffers, so that
+# the clones add no level.
 set tree_master [$db findMaster [env_or TREE_CELL BUFx12f_ASAP7_75t_$clock_vt]]
 set level 0
 while {1} {
   set inputs {}
   foreach pin [$clock_net getITerms] {
-    if {[$pin isInputSignal] && ($level > 0 || [lsearch -exact $deep_inputs [$pin getName]] < 0)} {
+    if {[$pin isInputSignal]} {
       lappend inputs $pin
     }
   }
@@ -348,9 +406,11 @@ clock_tree_synthesis -clk_nets clk_cfg -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP
 # Join the macros' clock pins to the register tree as one more kind of branch: groups of up to four
 # macros by place, each group behind a pad, and each macro behind a leaf buffer beside its pin, so
 # that the macros are clocked with the flops that feed them. A tag group's pad hangs on the nearest
-# net of the lowest tree level. The data groups' pads share one root on the nearest net of the level
-# above, so that every data macro sees the same tree: a data macro's read port feeds another's write
-# port, and a clock difference there would need hold buffers on that path.
+# net of the lowest tree level. The data groups' pads share one root, so that every data macro sees the
+# same tree: a data macro's read port feeds another's write port, and a clock difference there would
+# need hold buffers on that path. The root hangs on the nearest net of the top level and is padded
+# down to the flops, because its nets run along both data columns and, one level lower, took 10 to
+# 17 ps more on global routes than in the estimate, which made the macros the latest sinks.
 proc nearest_net {prefix x y} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
@@ -410,7 +470,7 @@ foreach group $data_groups {
 set root_x [expr {$sum_x / [llength $data_groups]}]
 set root_y [expr {$sum_y / [llength $data_groups]}]
 set data_root_net [place_clock_buffer $tree_master clk_core_macro_root $root_x $root_y \
-  [nearest_net clk_core_tree_1_ $root_x $root_y]]
+  [nearest_net clk_core_tree_[expr {$level - 1}]_ $root_x $root_y]]
 set macro_pad_nets {}
 set index 0
 set macro_index 0
@@ -504,7 +564,7 @@ proc sink_window {net} {
 # timed again rather than adding several at once, and the target stays the latest sink of the
 # first round, so that an overshoot is not chased.
 set pad_delay_master [$db findMaster [env_or PAD_DELAY_CELL BUFx2_ASAP7_75t_$clock_vt]]
-set skew_goal [env_or SKEW_GOAL 30]
+set skew_goal [env_or SKEW_GOAL 20]
 set delay_step [env_or PAD_DELAY_STEP 18]
 set padded 0
 proc pad_early {nets target} {
