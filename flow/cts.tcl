@@ -128,7 +128,8 @@ puts "cts: [llength $free_registers] free registers behind $index pad buffers, [
 # gates: one copy for each part of its flops within 60 um, placed at that part's centre, with its
 # inputs on the original's nets. A single gate had to drive its leaves across the file, and that
 # net of up to 90 fF took 181 ps on routed wires against 55 ps in the estimate. The long wire then
-# lies on the enable, which has slack, and every clone sees short nets like any other gate.
+# lies on the enable, a data net that repair can buffer, and every clone sees short nets like any
+# other gate.
 set deep_span [expr {[env_or DEEP_SPAN 60] * $dbu}]
 set branch_nets {}
 foreach inst [$block getInsts] {
@@ -410,7 +411,7 @@ clock_tree_synthesis -clk_nets clk_cfg -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP
 # same tree: a data macro's read port feeds another's write port, and a clock difference there would
 # need hold buffers on that path. The root hangs on the nearest net of the top level and is padded
 # down to the flops, because its nets run along both data columns and, one level lower, took 10 to
-# 17 ps more on global routes than in the estimate, which made the macros the latest sinks.
+# 13 ps more on global routes than in the estimate, which made the macros the latest sinks.
 proc nearest_net {prefix x y} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
