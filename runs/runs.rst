@@ -461,6 +461,17 @@ has a record in this folder.
      - 7,004 (tag pins off track)
      - 23,093 (62%) after the tree
      - Third whole run
+   * - cl4
+     - 325a5d1 (placement of rel4)
+     - 3
+     - clock tree with repair, then global route
+     - -82.5 (-60.2 at global route)
+     - -1.61 (-0.66 at global route)
+     - -23.5 (-34.6 at global route)
+     - 0
+     - --
+     - 23,351 (63%)
+     - Clock gate clones on placement rel4
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.
