@@ -146,20 +146,33 @@ first.
 Timing on the routed wires
 --------------------------
 
-The ECO stage extracted the routed design with the kit's rules before any
-repair. It reads far better than the global-route estimates did::
+The ECO stage extracted the routed design with the kit's rules and then
+reported::
 
   routed: slow max worst slack 88.2 ps, TNS 0.0 ps
   routed: fast min worst slack -32.1 ps, TNS -2452.2 ps
 
-Setup therefore met at SS with 88.2 ps to spare on these wires, where the
-global-route estimate after repair had read -56.7 ps, and hold at FF missed
-by 32.1 ps on 2,127 endpoints, where the estimate had read -99.7 ps. The
-routes still held the 7,004 violations, so these figures are not those of a
-clean layout, and the sign-off command has not read them.
+These figures are not those of the routed wires. ``extract_parasitics``
+does not annotate the timer, and the report read the design with no wire
+parasitics at all, which the repair's own warning said (EST-0027, wire load
+models). Read again in the following session with the extraction written as
+SPEF and read back (``read_spef``), the same database gives::
 
-The clock report then read the routed database with a SPEF extracted by the
-same rules (``CLOCK_SPEF``), one corner to a session:
+  routed: slow max worst slack -95.0 ps, TNS -9547.2 ps
+  routed: fast min worst slack -126.6 ps, TNS -27903.1 ps
+
+so the global-route estimate after repair (-56.7 ps and -99.7 ps) was nearer
+the routed wires than the extraction report, and on the routed wires both
+setup and hold miss.
+
+The clock report first read a SPEF of the same extraction, written without
+renaming the 2,933 nets that share a name with an instance (the tree's
+``clk_leaf_*`` and ``clk_spread_*`` buffers name their nets alike). SPEF gives
+both one name map, so the clock nets' internal nodes were read as pins of the
+instances, over a thousand times (STA-1652), and those nets' wires were lost.
+That report's 250.7 ps and 86.8 ps for clk_core at the slow corner are
+therefore wrong. With the nets renamed first, as the final stage does, the
+same database and extraction give:
 
 .. list-table::
    :header-rows: 1
@@ -169,29 +182,45 @@ same rules (``CLOCK_SPEF``), one corner to a session:
      - Skew (ps)
      - Verdict
    * - clk_core, slow
-     - 250.7, 164.0, 203.6
-     - 86.8
-     - FAIL (80 ps)
+     - 462.7, 270.5, 305.9
+     - 192.2
+     - FAIL (350 ps, 80 ps)
    * - clk_cfg, slow
      - 308.1, 288.1, 295.7
      - 20.0
      - PASS
    * - clk_core, fast
-     - 173.5, 105.8, 134.6
-     - 67.7
-     - PASS
+     - 373.1, 184.1, 214.2
+     - 189.0
+     - FAIL (350 ps, 80 ps)
    * - clk_cfg, fast
      - 182.5, 169.2, 173.5
      - 13.3
      - PASS
 
-On the routed wires the tree is about 85 ps faster than the tree stage's
-estimate at the slow corner, and its skew lies between the estimate's 51.8 ps
-and the global routes' 141.8 ps. The delay chain that aligns clk_cfg with
-clk_core is made of cells and did not speed up with the wires, so clk_cfg's
-mean now trails clk_core's by 92 ps at the slow corner, where the tree stage
-set it to trail by 13 ps. Both figures come from the project's extraction,
-which leaves out the vias' resistance that sign-off counts.
+The mean is near the tree stage's (288.9 ps at the slow corner), and the late
+arrivals are one tail: on the routed wires 1,315 of 15,660 clk_core pins
+arrive after 340 ps at the slow corner, against none in the tree stage's
+estimate, where all lie between 283.6 and 320.6 ps. The latest,
+``u_regfile.file_value[401]``, sits below the register file gate
+``u_regfile.gen_reg[25]``: its spread buffer ``clk_spread_71`` (``BUFx16f``)
+drives eleven leaf buffers over 81 x 74 um, and the edge reaches the leaf's
+output 181.0 ps after the spread buffer's on the routed wires, against
+55.2 ps on a similar branch in the estimate. The extracted net carries
+88.8 fF and 6.4 kOhm of wire in 126 segments. The register file's spread nets
+are therefore far slower routed than the tree stage estimates them, and the
+padding that balances the tree cannot see it.
+
+The ECO stage's detailed route broke 5,173 nets' connectivity and the router
+crashed (segmentation fault) in its first round, which read 5.9 million
+violations. Two causes were found on this database: a detailed route after
+``extract_parasitics`` in the same session read 2,310,251 violations by a
+third of its first round where the same route without the extraction read
+4,018; and the incremental global route gave new guides to about half the
+nets that keep their wires (56,351 of 113,676), and routed without the
+routing stage's layer range. The ECO stage now extracts in a session of its
+own and repairs in another that reads the SPEF, restores the guides of every
+net it does not reroute, and uses the routing stage's layer rules.
 
 What did not run
 ----------------

@@ -454,13 +454,24 @@ has a record in this folder.
      - a5acfd8
      - 3
      - detailed routing, then the ECO stage's extraction
-     - +88.2 extracted (-56.7 at global route)
-     - 0.00 extracted (-2.85 at global route)
-     - -32.1 extracted (-99.7 at global route)
+     - -95.0 extracted (-56.7 at global route)
+     - -9.55 extracted (-2.85 at global route)
+     - -126.6 extracted (-99.7 at global route)
      - 0
      - 7,004 (tag pins off track)
      - 23,093 (62%) after the tree
      - Third whole run
+   * - rel4
+     - 6a9511c
+     - 3
+     - sign-off (the ECO stage stopped, final from the routed database)
+     - -74.4 sign-off (-62.7 at global route)
+     - -6.32 sign-off (-0.71 at global route)
+     - -105.7 sign-off (-66.4 at global route)
+     - 0
+     - 7 from the router (M4 spacing at the tag abutments); sign-off's check ended in an error
+     - 23,222 (62%) final
+     - Fourth whole run
    * - cl4
      - 325a5d1 (placement of rel4)
      - 3

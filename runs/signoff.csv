@@ -1,22 +1,22 @@
 name,figure,value
-thaw_chk,bench_cycles,5182
+thaw_chk,bench_cycles,5168
 thaw_chk,bench_hit_latency_max,5
 thaw_chk,bench_memops_per_kcycle,2000
 thaw_chk,bench_mixed_3_1_memops_per_kcycle,1334
 thaw_chk,bench_mixed_3_1_retired_per_kcycle,2000
-thaw_chk,bench_random_offset_memops_per_kcycle,1754
-thaw_chk,bench_random_offset_retired_per_kcycle,2631
+thaw_chk,bench_random_offset_memops_per_kcycle,1780
+thaw_chk,bench_random_offset_retired_per_kcycle,2670
 thaw_chk,bench_retired_per_kcycle,3000
-thaw_chk,cell_area_um2,17559.7
-thaw_chk,core_area_um2,37382.8
-thaw_chk,die_area_um2,39118.4
+thaw_chk,cell_area_um2,16598.6
+thaw_chk,core_area_um2,37166.9
+thaw_chk,die_area_um2,38897.4
 thaw_chk,excepted_endpoints,8
 thaw_chk,exceptions,4
-thaw_chk,hold_slack_ns,-0.197786
+thaw_chk,hold_slack_ns,-0.105717
 thaw_chk,max_delays_ns,1.176
 thaw_chk,period_ns,1.176
-thaw_chk,power_mw,166.96
-thaw_chk,setup_slack_ns,-0.240402
-thaw_chk,synth_cells,96879
-thaw_chk,timed_endpoints,66630
-thaw_chk,wire_length_um,1.31021e+06
+thaw_chk,power_mw,159.227
+thaw_chk,setup_slack_ns,-0.074399
+thaw_chk,synth_cells,98398
+thaw_chk,timed_endpoints,66674
+thaw_chk,wire_length_um,1.29328e+06

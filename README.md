@@ -10,107 +10,107 @@ in 16 `fakeram7_128x64` data macros and 8 `fakeram7_64x28` tag macros. On a
 mismatch it corrects a register, flushes the core and restarts it from its own
 state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 
-![Routed Thaw-CHK, run rel2](runs/pictures/route.png)
+![Routed Thaw-CHK, run rel4](runs/pictures/route.png)
 
 ## Status
 
-The design is **not signed off**. Run `rel3` (`runs/release3.rst`) is the
-first `make signoff` of one commit (a5acfd8) from a clean clone, with no
-stage moved to a later commit. Its detailed routing ended with 7,004
-violations, every one at the tag macros' pins, which the step between data
-macros had put half an M4 track off; commit dffa887 puts them back on the
-tracks and makes the floorplan check fail such a floorplan. Extracted after
-routing, `rel3` met setup at SS with 88.2 ps to spare and missed hold at FF
-by 32.1 ps on 2,127 endpoints, ahead of its ECO stage. Its ECO stage, final
-views and sign-off run had not finished when these figures were written, so
-`rel3` has no sign-off verdict. The last verdict is that of `rel2` (SIGNOFF
-FAIL, on older RTL and an older tree), and `signoff/pending` holds its
-figures beside those of `rel3`.
+The design is **not signed off**. Run `rel4` (`runs/release4.rst`) is a
+`make signoff` of one commit (6a9511c) from a clean clone, with no stage
+moved to a later commit, and its sign-off verdict is SIGNOFF FAIL: the
+supply, routing, IR, clock and electrical checks failed and the slack check
+is open. The clock check failed only on two pending rows under which nothing
+failed any more, and the routing and IR checks ended in errors, whose causes
+are given below. Every figure below comes from `rel4` unless another run is
+named. Release 1.0 has not been cut: several misses of `rel4` are new
+classes with one attempt each, and their fixes, committed after 6a9511c,
+have not run through detailed routing.
 
-The freeze outline is now a setting of the floorplan (core 152.442 x
-243.81 um, die 156.76 x 248.13 um, 38,897 um2), and the RTL of `rel3` fills
-52.62% of it at the floorplan with 90,103 logic cells.
+Closed, on `rel4`'s sign-off run and own checks:
+- Detailed routing converges: 43,683 violations in the first round, 7 after
+  eight. The tag macros' pins are back on the M4 tracks (7,004 violations in
+  `rel3`).
+- Lock, design, size, structure, bench, placement, coverage, crossings,
+  equivalence, LVS (traced to the cells' pins), gate-level simulation,
+  power, parasitics, RTL, corners, macros, DRC (80 of 400 windows) and
+  mutants pass in sign-off. No pin misses a port buffer and none is over
+  its capacitance limit.
+- Own checks: scan shift through all 16 chains (15,735 flops), the
+  four-state simulation (13 of 13 control outputs known after reset), SLVT
+  in 8.5% of 111,356 cells against 35%, the floorplan (10 of 10), and no
+  withdrawn 256x64 macro in the synthesised or the final netlist.
+- The hand-off views of `make views` build from the final database, and
+  `make views-check` reads them back (80 checks, none failed; what was
+  not tried is listed in `runs/release4.rst`).
 
-Closed since `rel2`, each measured on the runs named:
-- Stacked data macros stand one 2.16 um step apart, so a column is
-  187.92 um tall (floorplan check on `p1` and `rel3`).
-- Every scan port has a buffer of its own; synthesis had tied every scan
-  output to one constant net (floorplan check on `rel3`'s CI placement).
-- Global routing ends without overflow (47 edges in `p1`, none in `p2` and
-  `rel3`), and it repairs slew and setup on its own parasitics. Only
-  repaired cells are legalised afterwards, which removed the jump in the
-  global-route slack that `rel2` showed (`runs/route_p1_p2.rst`).
-- The long select nets of the skid and `IN` have placed trees; the
-  global-route TNS of `p2` fell from -37.13 ns to -2.70 ns.
-- The grid has M8 straps over the whole core and between the macros' M4
-  stripes. The cause of PDN-0179 is found, and the static drop of
-  `scripts/ir_drop.tcl` on `p1`'s placement fell from 5.30% to 1.33% on
-  VDD and from 4.05% to 1.16% on VSS (`runs/power_grid.rst`); sign-off's
-  own IR check has not read it.
-- The clock tree is built for M6 and M7 and balanced by rounds: 315.1 ps
-  and 53.4 ps at SS, 221.5 ps and 47.2 ps at FF, clock-pin slew 35.1 ps at
-  TT, no hold cell on the data macros' write data, on `p1`'s placement in
-  the tree stage (`runs/cts_p1.rst`). `rel3`'s tree stage read 320.7 ps and
-  51.8 ps at SS.
-- The fixes after freeze: `rt_ready` low from the first cycle of a
-  core-domain reset, the unknown mark of unchecked 16-bit encodings, the
-  L2's owed fill beats across that reset and the uncached LR and AMO rule,
-  each with a directed test that fails on the old RTL (`runs/bench.rst`).
-- The control survivor is proven equivalent at the pins (`make
-  mutant-proof`, `runs/mutant_kill_copy.rst`).
-- Hand-off views: `make views` and `make views-check`, tried on a tree
-  database of `p1` (78 of 79 read-back checks pass, the GDS is missing
-  there), not yet on a routed one (`runs/views_p1.rst`).
-
-Open:
-- A whole run from commit dffa887 or later, and its sign-off verdict, which
-  every row of `signoff/pending` waits for.
-- The clock tree on routed wires: on `rel3`'s global routes clk_core reads
-  409.8 ps and 141.8 ps of skew at SS (320.7 ps and 51.8 ps in the tree
-  stage's estimate), because a few register-file branches arrive late. The
-  routed, extracted wires read far better for timing (hold -32.1 ps against
-  -99.7 ps), and the clock report on them reads 250.7 ps and 86.8 ps at SS
-  (skew over the limit) and 173.5 ps and 67.7 ps at FF. clk_cfg, whose
-  delay chain is made of cells, now trails clk_core's mean by 92 ps at SS.
-  The cause of the global-route figure is not found (`runs/release3.rst`).
-- The global-route estimates, which read setup 145 ps worse and hold 68 ps
-  worse than `rel3`'s extraction after routing, so the repairs at global
-  route work against figures that are too pessimistic.
-- Release 1.0, which waits for a closed run.
-- The sign-off command still counts the kill copy mutant as a survivor,
-  because its own proof stops undecided.
+Open, each with its cause and the fix where one is committed:
+- Hold: -105.7 ps at FF on 640 endpoints (-11.29 ns), and misses at SS and
+  TT too; slew: 2,389 pins over 0.32 ns at SS. The ECO stage repaired both
+  (7,823 hold buffers, 485 slew buffers) but its detailed route stopped
+  (DRT-1231) on an untouched flop's pin that a hold buffer had left without
+  an access point, so the final stage took the routed database. Later
+  commit: a free site beside every cell the ECO adds or resizes.
+- Setup: -74.4 ps at SS on 282 endpoints (-6.32 ns), and -43.0 ps on the
+  `l2_req_addr` outputs. The ECO stage had reached -24.9 ps.
+- The clock tree on routed wires: clk_core 454.5 ps of insertion and
+  167.5 ps of skew at SS, 360.1 ps and 163.5 ps at FF (350 ps, 80 ps). The
+  late tail is the register file, whose spread buffers drive their leaves
+  across up to 81 x 74 um: one such net takes 156.4 ps from the spread
+  buffer to a leaf's output, which the tree stage's placement estimate does
+  not see. clk_cfg passes (307.0 ps, 19.5 ps at SS). No fix has met the
+  limits on routed wires yet (`runs/release4.rst`).
+- Supply pins: 3,158 pins of the 1,579 clock tree cells are on no supply
+  net, because `global_connect` passes over dont_touch cells, so sign-off's
+  IR check could not run. Later commit: the mark is lifted around
+  `global_connect`. The project's own static drop on the final database
+  reads 1.33% on VDD and 1.16% on VSS without those cells
+  (`runs/pictures/ir_drop_rel4.png`).
+- Routing: the 7 violations left are M4 spacing between a tag macro's lowest
+  pin and the tag abutting below. Later commit: the tags stand one 2.16 um
+  step apart, and the floorplan check fails abutting tags.
+- Sign-off's routing check ended in an error: its `openroad` was killed
+  for want of memory (-9) while trial jobs shared the machine. Two of its
+  passes had reported 47 and 58 markers, mostly end-of-line keep-outs on M3
+  and M4, which the router's own report does not show. The next run gives
+  sign-off the machine alone.
+- The clock tree's cure is committed but not routed: clones of each spread
+  gate in place of the spread buffers read 69.6 ps of skew and 346.2 ps of
+  insertion at SS on `rel4`'s global routes, against 121.2 ps and 391.9 ps
+  (`runs/cts_clones.rst`, trial `cl4`).
+- The sign-off command still counts the kill copy mutant as a survivor;
+  `make mutant-proof` proves it equivalent at the pins.
 
 ## Targets and results
 
-Each figure names its run. `rel3` is commit a5acfd8 and `rel2` runs the RTL
-of 93deda3; `p1`, `p2` and `c7` are trial runs of the current RTL on
-commits 10a2cb2, b196cbe and 28b77ee. Figures of `rel2` are the sign-off
-command's; the others are the flow's own estimates, which sign-off has not
-read.
+Each figure is from run `rel4` (commit 6a9511c): the sign-off command's
+where the source says sign-off, else the project's own scripts on the same
+final database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | `rel3` routed and extracted, before its ECO: +88.2 ps; on global-route estimates after repair -56.7 ps; `rel2` sign-off: -240.4 ps, -22.42 ns | flow, sign-off |
-| Hold at FF, 0.77 V, 25 C | >= 0 | `rel3` routed and extracted, before its ECO: -32.1 ps on 2,127 endpoints, -2.45 ns; tree stage -21.1 ps; `rel2` sign-off: -194.7 ps | flow, sign-off |
-| Insertion delay, skew | 350 ps, 80 ps | `rel3` routed and extracted, before its ECO: clk_core 250.7 ps, 86.8 ps at SS and 173.5 ps, 67.7 ps at FF; clk_cfg 308.1 ps, 20.0 ps at SS. Tree stage: 320.7 ps, 51.8 ps at SS; global routes: 409.8 ps, 141.8 ps at SS | `scripts/clock_report.tcl` |
-| Clock-pin slew at TT | 60 ps | 35.1 ps (`c7`); `rel2` sign-off: 201 pins over | tree stage, sign-off |
-| Slew, capacitance | 0.32 ns, Liberty | `rel3` global route after repair: 2 slew violations (output buffers, worst 349.5 ps); `rel2` sign-off: 2,924 pins over at SS | flow, sign-off |
+| `clk_core` setup at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | -74.4 ps, 282 endpoints, -6.32 ns | sign-off |
+| Output setup | >= 0 | -43.0 ps (`l2_req_addr[1]`), 3 of 239 outputs | sign-off |
+| Hold at every corner, both modes | >= 0 | FF -105.7 ps on 640 endpoints; TT -89.5 ps on 184; SS -73.9 ps on 58 | sign-off |
+| Insertion delay, skew | 350 ps, 80 ps | clk_core 454.5 ps, 167.5 ps at SS and 360.1 ps, 163.5 ps at FF; clk_cfg 307.0 ps, 19.5 ps at SS and 184.6 ps, 13.2 ps at FF | `scripts/clock_report.tcl` |
+| Clock-pin slew at TT | 60 ps | 59.9 ps at TT, 0 of 15,735 pins over; the register file's leaf buffer inputs, inside the tree, reach 424.9 ps (electrical slew) | sign-off |
+| Port registers against their mean | the specification's bound | clk_core 52.4 ps from the mean at SS against 58.8 ps; clk_cfg 6.5 ps against 117.6 ps | sign-off |
+| Slew, capacitance | 0.32 ns, Liberty | 2,389 pins over at SS (worst 470.6 ps), 75 at TT; no capacitance miss | sign-off |
 | Retired per 1,000 cycles | >= 2,990 | 3,000 | bench `test=workload` |
 | Memory operations per 1,000 cycles | >= 1,990 | 2,000 | bench `test=workload` |
 | Hit latency from `IN` to the verdict | <= 5 cycles | 5 under sustained load, asserted on every verdict | bench, every run |
-| Size | about 90,000 logic cells at three lanes | 90,103 | `rel3` synthesis |
-| Die area | <= 38,900 um2 | 38,897 um2 (156.762 x 248.13 um) | `rel3` floorplan |
-| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% utilisation at the floorplan | `rel3` floorplan |
-| Global routing overflow | 0 | 0 | `rel3` |
-| Detailed routing | no violation | 7,004, all at the tag macros' off-track pins (fixed in dffa887, not yet routed); `rel2`: 30 | `rel3`, `rel2` |
-| DRC, LVS | no class beyond a stock block's; every pin on its net | `rel2` sign-off: pass | sign-off |
-| Static IR drop | 3% | 1.33% on VDD, 1.16% on VSS (own script on `p1`'s placement, estimated power); `rel2` sign-off: 5.84%, 4.45% | `scripts/ir_drop.tcl`, sign-off |
-| Pins, macros, keep-outs, scan chains | the plan's floorplan | 10 of 10 floorplan checks; 16 chains, 15,735 scan flops | CI placement of a5acfd8 |
-| SLVT share | <= 35% of cells | 12.8% of the synthesised cells | `rel3` synthesis |
-| Withdrawn 256x64 macro | none | none in the synthesised netlist or the placed database | CI of a5acfd8, `scripts/check_withdrawn.py` |
-| Bench mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | CI of a5acfd8 |
-| Coverage | 90% of lines and branches | 99.93% of lines, 99.13% of branches | bench record |
-| Power | -- | `rel2`: 167 mW on the workload at TT (114 mW of it the macros' stated figures, an estimate) | sign-off |
+| Size | about 90,000 logic cells at three lanes | 90,103 after synthesis, 111,356 standard cells in the final database | synthesis, `scripts/vt_share.py` |
+| Die area | <= 38,900 um2 | 38,897 um2 (156.762 x 248.13 um) | floorplan, sign-off |
+| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan, 62% with the tree, repair and buffers | floorplan check, final stage |
+| Global routing overflow | 0 | 0 | route stage |
+| Detailed routing | no violation | 7 (M4 spacing at the tag abutments) | route stage; sign-off's check ended in an error |
+| DRC, LVS | no class beyond a stock block's; every pin on its net | pass (DRC on 80 of 400 windows) | sign-off |
+| Supply connection | every supply pin on its net | 3,158 pins of 1,579 clock cells on no net | sign-off |
+| Static IR drop | 3% | sign-off could not run; own script 1.33% on VDD, 1.16% on VSS without the unconnected cells | sign-off, `scripts/ir_drop.tcl` |
+| Pins, macros, keep-outs, scan chains | the plan's floorplan | 10 of 10 floorplan checks; 16 chains, 15,735 scan flops | `scripts/check_floorplan.py` |
+| SLVT share | <= 35% of cells | 8.5% of cells, 7.5% of their area | `scripts/vt_share.py` |
+| Withdrawn 256x64 macro | none | none in the synthesised or the final netlist | `scripts/check_withdrawn.py` |
+| Bench mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 99.93% of lines, 99.13% of branches | sign-off |
+| Power | -- | 159.2 mW on the workload at TT, 114.1 mW of it the macros' stated figures (an estimate) | sign-off |
 
 ## Building
 
