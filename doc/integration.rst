@@ -122,14 +122,16 @@ the registers is limited to 350 ps at every corner, and the skew to 80 ps.
 Balance the tile's clock to the checker's mean arrival in the table below,
 because the port budgets count from it.
 
-The figures are the latest measured, from run ``c7``, the flow's clock tree on
-placement ``p1`` (*Clock tree on placement p1*). ``scripts/clock_report.tcl``
-measured them with wires estimated from placement and the clock nets on M6
-and M7, with the SDC's driving cell on the clock pins and without the SDC's
-derates. The typical corner and the mean of ``clk_cfg`` were not measured
-there. The final run's figures replace them. ``make views`` prints those for
-every corner in ``views/logs/model_*.log``, without a driving cell on the
-clock pins, and the timing models carry them as clock tree paths.
+The figures are the latest measured, from the final database of run
+``rel4`` (*Fourth whole run*) with its extracted wires, read by
+``scripts/clock_report.tcl`` one corner to a session, with the SDC's driving
+cell on the clock pins and without the SDC's derates. ``clk_core`` misses
+both limits there, because the register file's late branches reach 454.5 ps
+at SS; a rebuilt tree is committed and has not yet been routed, so treat
+these figures as provisional. ``make views`` prints the figures for every
+corner in ``views/logs/model_*.log``, without a driving cell on the clock
+pins, and the timing models carry them as clock tree paths (``rel4`` at TT:
+``clk_core`` 225.2 to 387.0 ps, ``clk_cfg`` 210.6 to 225.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -140,25 +142,25 @@ clock pins, and the timing models carry them as clock tree paths.
      - Latest (ps)
      - Skew (ps)
    * - ``clk_core``, SS
-     - 261.8
-     - 281.2
-     - 315.1
-     - 53.4
+     - 287.0
+     - 318.9
+     - 454.5
+     - 167.5
    * - ``clk_core``, FF
-     - 174.3
-     - 190.6
-     - 221.5
-     - 47.2
+     - 196.6
+     - 223.2
+     - 360.1
+     - 163.5
    * - ``clk_cfg``, SS
-     - 274.1
-     - --
-     - 290.2
-     - 16.1
+     - 287.5
+     - 295.8
+     - 307.0
+     - 19.5
    * - ``clk_cfg``, FF
-     - 159.7
-     - --
-     - 170.7
-     - 11.0
+     - 171.4
+     - 177.1
+     - 184.6
+     - 13.2
 
 Port budgets
 ------------
@@ -302,14 +304,14 @@ Below them, narrow M8 straps run east to west in every row and join M9 where
 they cross a strap of their own net. They are no pins. Connect the tile's
 grid to every M9 strap.
 
-In the last sign-off run (``rel2``) the block drew 167 mW on the workload at
-the typical corner, 114 mW of it the macros' stated power, which is about
-240 mA at 0.7 V. Its static drop, measured from the M9 pins, was 5.84% on VDD
-and 4.45% on VSS, at a tag macro, with the grid of that time. The present
-grid, with M8 over the whole core, read 1.33% on VDD and 1.16% on VSS on
-placement ``p1`` with ``scripts/ir_drop.tcl`` (run ``grid-p1``), against the
-specification's 3% per rail. It has not yet been through sign-off. Both
-figures rest on the assumed macro power and are estimates.
+In the last sign-off run (``rel4``) the block drew 159.2 mW on the workload
+at the typical corner, 114.1 mW of it the macros' stated power, which is
+about 230 mA at 0.7 V. Sign-off's drop check could not run there, because
+the clock tree's cells were not tied to the grid (fixed since). The
+project's ``scripts/ir_drop.tcl`` read 1.33% on VDD and 1.16% on VSS on
+``rel4``'s final database, at a tag macro and without those cells, against
+the specification's 3% per rail. Both figures rest on the assumed macro
+power and are estimates.
 
 The 3% is the block's share only. The drop in the tile's grid and bumps above
 the M9 pins adds to it, so the tile must hold its own share within the chip's
@@ -408,11 +410,10 @@ model adds the last driver's delay for the load alone. The check does not
 link or simulate the netlist with supply pins, compare the abstract with the
 GDS, extract the wires a second way, or write a model of ``scan_shift``.
 
-So far the views have been built and checked only on a clock-tree database
-with wires estimated from placement and without a GDS (*Views trial on run
-p1*), where 78 of 79 checks passed and the GDS was missing. No routed
-database existed yet, so the extraction, the GDS copy and the check of a
-routed layout have not run.
+The views of run ``rel4`` were built from its final database and read back
+with 80 checks, none failed (*Fourth whole run*). That database had no ECO
+repair and is not signed off, so its views serve to try the integration
+steps, not to sign the tile off.
 
 Known limits
 ------------
