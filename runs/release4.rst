@@ -160,11 +160,23 @@ ended::
 
 The routing error is this project's: the machine ran out of memory while the
 sign-off run shared it with the release run, an ECO trial and a clock tree
-trial, and the kernel killed the check's ``openroad`` (10.7 GB). Two of its
-passes had written reports, with 47 and 58 markers, mostly end-of-line
-keep-outs on M3 and M4 and 7 to 9 M4 spacings, which the router's own final
-report (7 spacings) does not show. The next whole run must have the machine
-to itself.
+trial, and the kernel killed the check's ``openroad`` (10.7 GB). The next
+whole run must have the machine to itself.
+
+The release run (``signoff run --release`` on the same build, alongside)
+finished that check. Its strips had written between 14 and 58 markers each,
+and the check kept exactly the 7 M4 spacings at the tag abutments that the
+router had reported::
+
+  fail rules/Metal_Spacing/M4: 7 in .../routing/violations.txt:
+    inst:u_front.gen_tag_copy[0].gen_tag_way[1].u_tag.u_macro and
+    u_front.gen_tag_copy[0].gen_tag_way[0].u_tag.rdata[0] at 82.550 138.984 um, ...
+  SIGNOFF FAIL thaw_chk (not signed off): 23 passed; failed: grid, routing,
+  ir, slack, clocks, electrical
+
+Under the release bars the open slack check fails too, and a stale pending
+row (Rect_Only, cured in ``rel3``) failed the routing check as well; the
+other results equal the sign-off run's.
 
 The supply check found 3,158 supply pins on no net, those of the 1,579
 clock tree cells. ``global_connect`` passes over cells marked dont_touch,

@@ -469,7 +469,7 @@ has a record in this folder.
      - -6.32 sign-off (-0.71 at global route)
      - -105.7 sign-off (-66.4 at global route)
      - 0
-     - 7 from the router (M4 spacing at the tag abutments); sign-off's check ended in an error
+     - 7 M4 spacings at the tag abutments (router, and the release run's sign-off)
      - 23,222 (62%) final
      - Fourth whole run
    * - cl4

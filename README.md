@@ -67,11 +67,12 @@ Open, each with its cause and the fix where one is committed:
 - Routing: the 7 violations left are M4 spacing between a tag macro's lowest
   pin and the tag abutting below. Later commit: the tags stand one 2.16 um
   step apart, and the floorplan check fails abutting tags.
-- Sign-off's routing check ended in an error: its `openroad` was killed
-  for want of memory (-9) while trial jobs shared the machine. Two of its
-  passes had reported 47 and 58 markers, mostly end-of-line keep-outs on M3
-  and M4, which the router's own report does not show. The next run gives
-  sign-off the machine alone.
+- Sign-off's routing check of the `make signoff` run ended in an error:
+  its `openroad` was killed for want of memory (-9) while trial jobs shared
+  the machine. The release run on the same build (`signoff run --release`,
+  SIGNOFF FAIL, 23 passed) finished that check and found exactly the 7 tag
+  spacings that the router reported. The next run gives sign-off the
+  machine alone.
 - The clock tree's cure is committed but not routed: clones of each spread
   gate in place of the spread buffers read 69.6 ps of skew and 346.2 ps of
   insertion at SS on `rel4`'s global routes, against 121.2 ps and 391.9 ps
@@ -101,7 +102,7 @@ final database.
 | Die area | <= 38,900 um2 | 38,897 um2 (156.762 x 248.13 um) | floorplan, sign-off |
 | Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan, 62% with the tree, repair and buffers | floorplan check, final stage |
 | Global routing overflow | 0 | 0 | route stage |
-| Detailed routing | no violation | 7 (M4 spacing at the tag abutments) | route stage; sign-off's check ended in an error |
+| Detailed routing | no violation | 7 (M4 spacing at the tag abutments) | route stage and the release run's sign-off (the main sign-off run's check ended in an error) |
 | DRC, LVS | no class beyond a stock block's; every pin on its net | pass (DRC on 80 of 400 windows) | sign-off |
 | Supply connection | every supply pin on its net | 3,158 pins of 1,579 clock cells on no net | sign-off |
 | Static IR drop | 3% | sign-off could not run; own script 1.33% on VDD, 1.16% on VSS without the unconnected cells | sign-off, `scripts/ir_drop.tcl` |
