@@ -107,13 +107,14 @@ but at 70% it stopped::
 
   [ERROR DRT-1231] Pin u_front.u_cache.line_valid\[211\]$_SDFF_PP0_/SE does not have access point
 
-The flop was not touched. A hold buffer legalised against it left its scan
-enable pin with no access point, and the router needed one when it rerouted
-that pin's net around the new cells. The run then made the final stage from
-the routed database (``ECO=0``), so the sign-off figures below have no ECO
-repair. The ECO stage now keeps one free site beside each new or resized
-cell during legalisation, on a later commit that has not run through
-detailed routing yet.
+The flop was not touched. The run then made the final stage from the routed
+database (``ECO=0``), so the sign-off figures below have no ECO repair. A
+later commit keeps one free site beside each new or resized cell during the
+ECO's legalisation, on the guess that a hold buffer legalised against the
+flop had taken its pin's access. Tried on this run's routed database with
+its SPEF, that ECO made the same repairs (7,823 hold buffers, 8,430 cells
+changed, 15,182 nets rerouted) and stopped at the same point, 70% of its
+first round, on the same pin, so the guess was wrong and the cause is open.
 
 Sign-off
 --------
