@@ -123,13 +123,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# Keep a free site beside each new or resized cell. In run rel4 the ECO's detailed route stopped
-# (DRT-1231) on an untouched flop's scan enable pin, left without an access point by a hold buffer
-# legalised against it.
-set new_cells [lmap inst $changed {sta::find_instance [$inst getName]}]
-set_placement_padding -instances $new_cells -left 1 -right 1
 detailed_placement
-set_placement_padding -instances $new_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -109,8 +109,8 @@ but at 70% it stopped::
 
 The flop was not touched. The run then made the final stage from the routed
 database (``ECO=0``), so the sign-off figures below have no ECO repair. A
-later commit keeps one free site beside each new or resized cell during the
-ECO's legalisation, on the guess that a hold buffer legalised against the
+trial kept one free site beside each new or resized cell during the ECO's
+legalisation (commit 0582dfc, taken out again since), on the guess that a hold buffer legalised against the
 flop had taken its pin's access. Tried on this run's routed database with
 its SPEF, that ECO made the same repairs (7,823 hold buffers, 8,430 cells
 changed, 15,182 nets rerouted) and stopped at the same point, 70% of its

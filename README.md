@@ -48,8 +48,7 @@ Open, each with its cause and the fix where one is committed:
   (7,823 hold buffers, 485 slew buffers) but its detailed route stopped
   (DRT-1231) on an untouched flop's pin that a hold buffer had left without
   an access point, so the final stage took the routed database. A free site
-  beside every cell the ECO adds or resizes, committed since, did not cure
-  it: on `rel4`'s routed database the ECO stopped again on the same pin at
+  beside every cell the ECO adds or resizes, tried since, did not cure it: on `rel4`'s routed database the ECO stopped again on the same pin at
   the same point of its first round. The cause is open.
 - Setup: -74.4 ps at SS on 282 endpoints (-6.32 ns), and -43.0 ps on the
   `l2_req_addr` outputs. The ECO stage had reached -24.9 ps.
