@@ -9,7 +9,10 @@ set ::clock_tree_built 1
 set step [env_or ECO_STEP repair]
 set routed_spef [file join $flow_dir 5_3_routed.spef]
 
-read_stage_db 5_route.odb
+# The repair step writes its placed and globally routed database before the detailed route, which
+# runs in a step of its own (droute), so that a route that stops can be run again from it
+set placed_db 5_3_eco_placed.odb
+read_stage_db [expr {$step eq "droute" ? $placed_db : "5_route.odb"}]
 puts "eco: renamed [rename_colliding_nets] nets that shared a name with an instance"
 
 # Extract the routed wires in a session of their own, and repair in another that reads the SPEF,
@@ -25,8 +28,8 @@ if {$step eq "extract"} {
   write_spef $routed_spef
   puts "eco: wrote $routed_spef"
   exit
-} elseif {$step ne "repair"} {
-  error "unknown ECO_STEP $step (extract or repair)"
+} elseif {$step ni {repair droute}} {
+  error "unknown ECO_STEP $step (extract, repair or droute)"
 }
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
@@ -38,146 +41,204 @@ set_false_path -from [get_ports scan_en]
 
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
-  error "eco: 5_route.odb holds no global routes"
+  error "eco: the database holds no global routes"
 }
 
-# Read the routed wires' parasitics and report where the ECO starts
-if {![file exists $routed_spef]} {
-  error "eco: missing $routed_spef"
-}
-read_spef $routed_spef
-report_slack_summary routed
+if {$step eq "repair"} {
 
-# Note every cell's master and place, so that the nets of changed cells can be found afterwards
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+  # Read the routed wires' parasitics and report where the ECO starts
+  if {![file exists $routed_spef]} {
+    error "eco: missing $routed_spef"
+  }
+  read_spef $routed_spef
+  report_slack_summary routed
 
-# Note every net's guides. The incremental global route below gives new guides to nets that it
-# did not need to touch (337 of 2,277 sampled nets on run rel3's routed database, with no edit at
-# all), and the detailed router then reads their kept wires against guides that no longer hold
-# them: rel3's ECO, which also routed without the routing stage's layer rules, read 5.9 million
-# violations in its first round and broke the connectivity of 5,173 nets.
-proc net_guides {net} {
-  set list {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via [$guide getViaLayer]
-    lappend list [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
-      [$guide isConnectedToTerm]]
+  # Note every cell's master and place, so that the nets of changed cells can be found afterwards
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  return $list
-}
-proc net_terms {net} {
-  set terms {}
-  foreach pin [$net getITerms] {
-    lappend terms [[$pin getInst] getName]/[[$pin getMTerm] getName]
+
+  # Note every net's guides. The incremental global route below gives new guides to nets that it
+  # did not need to touch (337 of 2,277 sampled nets on run rel3's routed database, with no edit at
+  # all), and the detailed router then reads their kept wires against guides that no longer hold
+  # them: rel3's ECO, which also routed without the routing stage's layer rules, read 5.9 million
+  # violations in its first round and broke the connectivity of 5,173 nets.
+  proc net_guides {net} {
+    set list {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend list [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
+        [$guide isConnectedToTerm]]
+    }
+    return $list
   }
-  foreach port [$net getBTerms] {
-    lappend terms [$port getName]
+  proc net_terms {net} {
+    set terms {}
+    foreach pin [$net getITerms] {
+      lappend terms [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }
+    foreach port [$net getBTerms] {
+      lappend terms [$port getName]
+    }
+    return [lsort $terms]
   }
-  return [lsort $terms]
-}
-proc guide_snapshot {block} {
-  set guides [dict create]
+  proc guide_snapshot {block} {
+    set guides [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set guides [$net getName] [list [net_terms $net] [net_guides $net]]
+      }
+    }
+    return $guides
+  }
+  proc restore_guides {net list} {
+    set tech [[ord::get_db] getTech]
+    $net clearGuides
+    foreach item $list {
+      lassign $item layer via x0 y0 x1 y1 congested jumper term
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+        [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+  set guides_before [guide_snapshot $block]
+
+  # Repair slew and capacitance on the routed wires, then setup, and hold with a margin; legalise only
+  # what the repair added or resized
+  remove_fillers
+  global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns [env_or ECO_REPAIR_TNS 30] -max_utilization 75 \
+    -max_passes [env_or ECO_MAX_PASSES 50]
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Drop the wires of every net on a cell that is new, resized or moved, and route those nets again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # and of every net whose pins changed, as where a repair removed a buffer and joined its two nets
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set guides [$net getName] [list [net_terms $net] [net_guides $net]]
+    set name [$net getName]
+    if {![$net isSpecial] && ![dict exists $touched $name] && (![dict exists $guides_before $name]
+        || [lindex [dict get $guides_before $name] 0] ne [net_terms $net])} {
+      dict set touched $name $net
     }
   }
-  return $guides
-}
-proc restore_guides {net list} {
-  set tech [[ord::get_db] getTech]
-  $net clearGuides
-  foreach item $list {
-    lassign $item layer via x0 y0 x1 y1 congested jumper term
-    set box [odb::Rect]
-    $box init $x0 $y0 $x1 $y1
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
-      [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-set guides_before [guide_snapshot $block]
+  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets to route again"
+  global_route -end_incremental -allow_congestion
 
-# Repair slew and capacitance on the routed wires, then setup, and hold with a margin; legalise only
-# what the repair added or resized
-remove_fillers
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns [env_or ECO_REPAIR_TNS 30] -max_utilization 75 \
-  -max_passes [env_or ECO_MAX_PASSES 50]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Give every net that keeps its wires its guides back, so that the router reads them as routed
+  set restored 0
+  set kept 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
+      continue
+    }
+    incr kept
+    set old [lindex [dict get $guides_before $name] 1]
+    if {[net_guides $net] ne $old} {
+      restore_guides $net $old
+      incr restored
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  puts "eco: $kept nets keep their wires; the guides of $restored of them were given back"
+  write_db [file join $flow_dir $placed_db]
+  puts "eco: wrote [file join $flow_dir $placed_db]"
+  exit
 }
 
-# Drop the wires of every net on a cell that is new, resized or moved, and route those nets again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# Detailed route. On rel4's ECO the router stopped with DRT-1231 (a pin without an access point) on
+# a net that the ECO had not touched (line_valid[211]/SE, at 70% of its first round). The stage then
+# runs this step again with the wires of each net named in ECO_REROUTE_FILE (one pin a line, taken
+# from the router's message) dropped, and at its last attempt with ECO_ROUTE_ALL=1, which drops
+# the wires of every signal net and routes them all again inside the guides.
+set dropped 0
+if {[env_or ECO_ROUTE_ALL 0]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
   }
-  foreach pin [$inst getITerms] {
+  puts "eco: dropped the wires of all $dropped routed signal nets"
+} else {
+  set reroute_file [env_or ECO_REROUTE_FILE ""]
+  set lines {}
+  if {$reroute_file ne ""} {
+    set channel [open $reroute_file]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set cut [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+    if {$cut < 1 || $inst eq "NULL"} {
+      error "eco: no instance for pin '$line' in $reroute_file"
+    }
+    set pin [$inst findITerm [string range $line [expr {$cut + 1}] end]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      error "eco: pin '$line' is missing or on no net"
+    }
     set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
     }
+    puts "eco: route [$net getName] again, for $line"
   }
+  puts "eco: dropped the wires of $dropped more nets"
 }
-# and of every net whose pins changed, as where a repair removed a buffer and joined its two nets
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && ![dict exists $touched $name] && (![dict exists $guides_before $name]
-      || [lindex [dict get $guides_before $name] 0] ne [net_terms $net])} {
-    dict set touched $name $net
-  }
+set route_args [list -output_drc [file join $flow_dir 5_3_eco_drc.rpt] \
+  -droute_end_iter [env_or ECO_END_ITERATION 8] -verbose 1]
+detailed_route {*}$route_args
+# Rerouted long nets can break the antenna rule again: repair as the routing stage does
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-
-# Give every net that keeps its wires its guides back, so that the router reads them as routed
-set restored 0
-set kept 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name]} {
-    continue
-  }
-  incr kept
-  set old [lindex [dict get $guides_before $name] 1]
-  if {[net_guides $net] ne $old} {
-    restore_guides $net $old
-    incr restored
-  }
-}
-puts "eco: $kept nets keep their wires; the guides of $restored of them were given back"
-detailed_route -output_drc [file join $flow_dir 5_3_eco_drc.rpt] \
-  -droute_end_iter [env_or ECO_END_ITERATION 8] -verbose 1
 
 # Fill and tie the new cells to the supplies
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
