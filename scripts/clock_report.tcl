@@ -111,25 +111,19 @@ foreach macro $macro_masters {
 }
 puts "clock_report: [dict size $sinks] register and macro clock pins"
 
-# Take each sink's early and late rising arrival
+# Take each sink's late rising arrival only. OpenSTA gives each pin the low end of its Liberty
+# capacitance range in early arrivals and the high end, which is the nominal value, in late ones, so
+# early and late differ at one corner without any derate and their spread is no skew of the tree.
 set arrivals {}
 set unclocked {}
 foreach pin [dict values $sinks] {
   set vertex [lindex [$pin vertices] 0]
-  set times {}
-  set clock ""
-  foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
-      break
-    }
-    lappend times [$path arrival]
-  }
-  if {[llength $times] != 2} {
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  dict lappend arrivals $clock [list [expr {1e12 * [lindex $times 0]}] [expr {1e12 * [lindex $times 1]}]]
+  dict lappend arrivals $clock [expr {1e12 * [$path arrival]}]
 }
 
 # Judge each clock
@@ -141,15 +135,10 @@ foreach clock $clock_names {
     incr failed
     continue
   }
-  set early {}
-  set late {}
-  foreach pair [dict get $arrivals $clock] {
-    lappend early [lindex $pair 0]
-    lappend late [lindex $pair 1]
-  }
-  set latest [tcl::mathfunc::max {*}$late]
-  set earliest [tcl::mathfunc::min {*}$early]
-  set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
+  set times [dict get $arrivals $clock]
+  set latest [tcl::mathfunc::max {*}$times]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set skew [expr {$latest - $earliest}]
   set misses {}
   if {$buffers <= 0} {
@@ -163,7 +152,7 @@ foreach clock $clock_names {
   }
   set verdict [expr {[llength $misses] ? "FAIL" : "PASS"}]
   puts [format "clock_report: %s %s %s: %d sinks, %d tree buffers, insertion max %.1f min %.1f mean %.1f ps, skew %.1f ps%s" \
-    $verdict $corner $clock [llength $late] $buffers $latest $earliest $mean $skew \
+    $verdict $corner $clock [llength $times] $buffers $latest $earliest $mean $skew \
     [expr {[llength $misses] ? "; [join $misses {; }]" : ""}]]
   puts [format "FIGURE clock_insertion_%s_%s_ps %.1f" $clock $corner $latest]
   puts [format "FIGURE clock_skew_%s_%s_ps %.1f" $clock $corner $skew]
