@@ -40,11 +40,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 set block [ord::get_db_block]
-if {![grt::have_routes]} {
-  error "eco: the database holds no global routes"
-}
 
 if {$step eq "repair"} {
+  # The check reads the guides into the global router, which fails (map::at) on the repaired
+  # database, so only the repair step makes it; the detailed router reads the guides itself
+  if {![grt::have_routes]} {
+    error "eco: 5_route.odb holds no global routes"
+  }
 
   # Read the routed wires' parasitics and report where the ECO starts
   if {![file exists $routed_spef]} {
