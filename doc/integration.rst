@@ -122,16 +122,16 @@ the registers is limited to 350 ps at every corner, and the skew to 80 ps.
 Balance the tile's clock to the checker's mean arrival in the table below,
 because the port budgets count from it.
 
-The figures are the latest measured, from the final database of run
-``rel4`` (*Fourth whole run*) with its extracted wires, read by
+The figures are the latest measured, from the routed database of run
+``rel5`` (*Fifth whole run*) with its extracted wires, read by
 ``scripts/clock_report.tcl`` one corner to a session, with the SDC's driving
-cell on the clock pins and without the SDC's derates. ``clk_core`` misses
-both limits there, because the register file's late branches reach 454.5 ps
-at SS; a rebuilt tree is committed and has not yet been routed, so treat
-these figures as provisional. ``make views`` prints the figures for every
-corner in ``views/logs/model_*.log``, without a driving cell on the clock
-pins, and the timing models carry them as clock tree paths (``rel4`` at TT:
-``clk_core`` 225.2 to 387.0 ps, ``clk_cfg`` 210.6 to 225.8 ps).
+cell on the clock pins, without the SDC's derates, and with each register's
+late arrival. ``clk_core`` misses the insertion limit there by 24.4 ps at SS
+and meets it at FF, and meets the skew limit at both, so treat the SS figures
+as provisional. ``make views`` prints the figures for every corner in
+``views/logs/model_*.log``, without a driving cell on the clock pins, and the
+timing models carry them as clock tree paths (``rel5`` at TT: ``clk_core``
+222.4 to 301.0 ps, ``clk_cfg`` 210.5 to 220.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -142,25 +142,25 @@ pins, and the timing models carry them as clock tree paths (``rel4`` at TT:
      - Latest (ps)
      - Skew (ps)
    * - ``clk_core``, SS
-     - 287.0
-     - 318.9
-     - 454.5
-     - 167.5
+     - 298.3
+     - 325.3
+     - 374.4
+     - 76.0
    * - ``clk_core``, FF
-     - 196.6
-     - 223.2
-     - 360.1
-     - 163.5
+     - 204.1
+     - 226.2
+     - 271.3
+     - 67.3
    * - ``clk_cfg``, SS
-     - 287.5
-     - 295.8
-     - 307.0
-     - 19.5
+     - 295.5
+     - 298.9
+     - 302.7
+     - 7.3
    * - ``clk_cfg``, FF
-     - 171.4
-     - 177.1
-     - 184.6
-     - 13.2
+     - 173.0
+     - 175.2
+     - 178.1
+     - 5.0
 
 Port budgets
 ------------
@@ -304,14 +304,12 @@ Below them, narrow M8 straps run east to west in every row and join M9 where
 they cross a strap of their own net. They are no pins. Connect the tile's
 grid to every M9 strap.
 
-In the last sign-off run (``rel4``) the block drew 159.2 mW on the workload
+In the last sign-off run (``rel5``) the block drew 162.4 mW on the workload
 at the typical corner, 114.1 mW of it the macros' stated power, which is
-about 230 mA at 0.7 V. Sign-off's drop check could not run there, because
-the clock tree's cells were not tied to the grid (fixed since). The
-project's ``scripts/ir_drop.tcl`` read 1.33% on VDD and 1.16% on VSS on
-``rel4``'s final database, at a tag macro and without those cells, against
-the specification's 3% per rail. Both figures rest on the assumed macro
-power and are estimates.
+about 232 mA at 0.7 V. Sign-off's static drop, with ideal supplies at the M9
+pins, read 1.33% (9.3 mV) on VDD and 1.01% (7.1 mV) on VSS, against the
+specification's 3% per rail. Both figures rest on the assumed macro power
+and are estimates.
 
 The 3% is the block's share only. The drop in the tile's grid and bumps above
 the M9 pins adds to it, so the tile must hold its own share within the chip's
@@ -410,8 +408,8 @@ model adds the last driver's delay for the load alone. The check does not
 link or simulate the netlist with supply pins, compare the abstract with the
 GDS, extract the wires a second way, or write a model of ``scan_shift``.
 
-The views of run ``rel4`` were built from its final database and read back
-with 80 checks, none failed (*Fourth whole run*). That database had no ECO
+The views of run ``rel5`` were built from its final database and read back
+with 80 checks, none failed (*Fifth whole run*). That database had no ECO
 repair and is not signed off, so its views serve to try the integration
 steps, not to sign the tile off.
 

@@ -483,6 +483,17 @@ has a record in this folder.
      - --
      - 23,351 (63%)
      - Clock gate clones on placement rel4
+   * - rel5
+     - 890ec48
+     - 3
+     - sign-off (the ECO's route step stopped on loading, final from the routed database)
+     - -78.3 sign-off (-49.5 at global route)
+     - -4.00 sign-off (-0.85 at global route)
+     - -36.2 sign-off (-25.0 at global route)
+     - 0
+     - 0 (router and sign-off)
+     - 23,428 (63%) final
+     - Fifth whole run
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.
