@@ -109,6 +109,44 @@ intended, and the run made its final stage from the routed database
 (``ECO=0``). Commit 610c522 makes the check in the repair step only, because
 the detailed router reads the guides itself.
 
+Run rel5b: the ECO stage again
+------------------------------
+
+``rel5b`` ran ``make final`` at 610c522 with ``ECO_THREADS=8`` in a copy of
+``rel5``'s build folder, from 06:21 UTC, while ``rel5``'s sign-off took the
+rest of the machine. Synthesis to routing were up to date by their keys. The
+repair step made the same repairs as in ``rel5`` (444 slew buffers, 7,063
+hold buffers, 7,595 cells changed, 14,805 nets to route again). The route
+step now loaded, and its detailed route stopped twice with DRT-1231 at the
+start of its third round, each time on pins of nets that the ECO had not
+touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed afresh
+     - Rounds (violations)
+     - Stopped on
+   * - 1
+     - the 14,805 of the repair
+     - 39,153, then 3,098
+     - ``u_lanes.g_lane[0].u_lane.decode[174]``'s ``D``
+   * - 2
+     - also the net of that pin (``_055030_``)
+     - 39,153, then 3,096
+     - ``SI`` of two ``held`` flops of the skid entries
+   * - 3
+     - every signal net (107,584 more), inside its guides
+     - 52,591 in the first round; still running when this record was written
+     - --
+
+Each attempt starts again from the repaired database and takes about 25
+minutes to reach its third round, so the pins that a later round would lose
+are found one attempt at a time. The stage's third attempt is the other cure
+that ``signoff help closing`` (section *asap7, at 20,000 cells and more*)
+gives for this error: routing every net afresh inside the guides.
+
 Sign-off of rel5
 ----------------
 
@@ -192,6 +230,15 @@ On this run's global routes the report read 346.5 ps and 57.4 ps at SS and
 236.1 ps and 45.4 ps at FF, so routing added about 28 ps to the latest sink
 and 19 ps to the skew.
 
+The clock map shows where the tail lies. The sinks over 350 ps at SS are
+flops along the north edge east of x = 80 um and a few between the two data
+columns, the farthest sinks from the corner pin in the southeast (about
+240 um up the die), and the data macros' clock pins arrive at about 340 to
+360 ps. The register file, the late branch of ``rel4``, now arrives with the
+rest. A fourth tree would have to shorten that northern
+path, for example with a trunk that leaves the pin northward along the
+macro columns instead of running to the centre first.
+
 Other own checks
 ----------------
 
@@ -214,5 +261,13 @@ from the SDC's slews and loads.
 Pictures
 --------
 
-``runs/pictures/congestion_rel5.png`` is the global routes' congestion before
-detailed routing, with no overflow.
+``runs/pictures/route.png`` is ``rel5``'s final layout,
+``runs/pictures/congestion_rel5.png`` the global routes' congestion before
+detailed routing, with no overflow, ``runs/pictures/clock_map_rel5.png`` the
+clk_core arrival at every sink on the final wires at SS
+(``scripts/clock_map.tcl`` with ``CLOCK_SPEF``), and
+``runs/pictures/ir_drop_rel5.png`` the static drop on VDD
+(``scripts/ir_drop.tcl`` on the final database). The project's drop now
+equals sign-off's, 1.33% on VDD and 1.01% on VSS, both worst at the tag
+macro ``gen_tag_copy[1].gen_tag_way[3]``; the worst standard cell drops
+1.11 mV on VDD.

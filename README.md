@@ -10,109 +10,98 @@ in 16 `fakeram7_128x64` data macros and 8 `fakeram7_64x28` tag macros. On a
 mismatch it corrects a register, flushes the core and restarts it from its own
 state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 
-![Routed Thaw-CHK, run rel4](runs/pictures/route.png)
+![Routed Thaw-CHK, run rel5](runs/pictures/route.png)
 
 ## Status
 
-The design is **not signed off**. Run `rel4` (`runs/release4.rst`) is a
-`make signoff` of one commit (6a9511c) from a clean clone, with no stage
-moved to a later commit, and its sign-off verdict is SIGNOFF FAIL: the
-supply, routing, IR, clock and electrical checks failed and the slack check
-is open. The clock check failed only on two pending rows under which nothing
-failed any more, and the routing and IR checks ended in errors, whose causes
-are given below. Every figure below comes from `rel4` unless another run is
-named. Release 1.0 has not been cut: several misses of `rel4` are new
-classes with one attempt each, and their fixes, committed after 6a9511c,
-have not run through detailed routing.
+The design is **not signed off**. Run `rel5` (`runs/release5.rst`) is a
+`make signoff` of one commit (890ec48) from a clean clone, with no stage
+moved to a later commit and nothing else on the machine during sign-off. Its
+verdict is SIGNOFF FAIL: the electrical check failed and the slack check is
+open. The grid, IR and routing checks failed only on their pending rows,
+under which nothing failed any more, and those rows are removed. The ECO
+stage's new route step stopped while it loaded, so `rel5`'s final database
+has no repair on its extracted wires. Every figure below comes from `rel5`
+unless another run is named. Release 1.0 has not been cut.
 
-Closed, on `rel4`'s sign-off run and own checks:
-- Detailed routing converges: 43,683 violations in the first round, 7 after
-  eight. The tag macros' pins are back on the M4 tracks (7,004 violations in
-  `rel3`).
-- Lock, design, size, structure, bench, placement, coverage, crossings,
+Run `rel5b` took the ECO stage and everything after it from commit 610c522,
+which changes only the ECO script and its thread count, on a copy of
+`rel5`'s build (the earlier stages' keys matched, so they were not run
+again). Its repair step placed 7,063 hold buffers and 444 slew buffers and
+brought setup to -23.1 ps before routing, but its detailed route stopped
+twice with DRT-1231 on pins of nets it had not touched, and its third
+attempt, which routes every net afresh inside the guides, had not finished
+when these figures were written (`runs/release5.rst`).
+
+Closed, on `rel5`'s sign-off run and own checks:
+- Detailed routing ends with no violation (47,272 in the first round, 0
+  after eight), and sign-off's routing check finds none. The tag macros
+  stand one 2.16 um step apart.
+- Every supply pin is on its net, and sign-off's static IR drop reads 1.33%
+  on VDD and 1.01% on VSS against 3%.
+- Sign-off's clock check passes: clock-pin slew at TT and the port registers
+  within their bound.
+- Lock, design, size, structure, bench, placement, crossings, coverage,
   equivalence, LVS (traced to the cells' pins), gate-level simulation,
-  power, parasitics, RTL, corners, macros, DRC (80 of 400 windows) and
-  mutants pass in sign-off. No pin misses a port buffer and none is over
-  its capacitance limit.
+  macros, power, parasitics, corners, DRC (80 of 400 windows), RTL, mutants,
+  exceptions, constraints, SDC and goals pass.
 - Own checks: scan shift through all 16 chains (15,735 flops), the
   four-state simulation (13 of 13 control outputs known after reset), SLVT
-  in 8.5% of 111,356 cells against 35%, the floorplan (10 of 10), and no
+  in 9.4% of 112,144 cells against 35%, the floorplan (10 of 10), and no
   withdrawn 256x64 macro in the synthesised or the final netlist.
+- Clock skew: clk_core 76.0 ps at SS and 67.3 ps at FF on the routed wires
+  (80 ps), with clones of each spread gate in the tree.
 - The hand-off views of `make views` build from the final database, and
-  `make views-check` reads them back (80 checks, none failed; what was
-  not tried is listed in `runs/release4.rst`).
+  `make views-check` reads them back.
 
-Open, each with its cause and the fix where one is committed:
-- Hold: -105.7 ps at FF on 640 endpoints (-11.29 ns), and misses at SS and
-  TT too; slew: 2,389 pins over 0.32 ns at SS. The ECO stage repaired both
-  (7,823 hold buffers, 485 slew buffers) but its detailed route stopped
-  (DRT-1231) on an untouched flop's pin that a hold buffer had left without
-  an access point, so the final stage took the routed database. A free site
-  beside every cell the ECO adds or resizes, tried since, did not cure it: on `rel4`'s routed database the ECO stopped again on the same pin at
-  the same point of its first round. The cause is open.
-- Setup: -74.4 ps at SS on 282 endpoints (-6.32 ns), and -43.0 ps on the
-  `l2_req_addr` outputs. The ECO stage had reached -24.9 ps.
-- The clock tree on routed wires: clk_core 454.5 ps of insertion and
-  167.5 ps of skew at SS, 360.1 ps and 163.5 ps at FF (350 ps, 80 ps). The
-  late tail is the register file, whose spread buffers drive their leaves
-  across up to 81 x 74 um: one such net takes 156.4 ps from the spread
-  buffer to a leaf's output, which the tree stage's placement estimate does
-  not see. clk_cfg passes (307.0 ps, 19.5 ps at SS). No fix has met the
-  limits on routed wires yet (`runs/release4.rst`).
-- Supply pins: 3,158 pins of the 1,579 clock tree cells are on no supply
-  net, because `global_connect` passes over dont_touch cells, so sign-off's
-  IR check could not run. Later commit: the mark is lifted around
-  `global_connect`. The project's own static drop on the final database
-  reads 1.33% on VDD and 1.16% on VSS without those cells
-  (`runs/pictures/ir_drop_rel4.png`).
-- Routing: the 7 violations left are M4 spacing between a tag macro's lowest
-  pin and the tag abutting below. Later commit: the tags stand one 2.16 um
-  step apart, and the floorplan check fails abutting tags.
-- Sign-off's routing check of the `make signoff` run ended in an error:
-  its `openroad` was killed for want of memory (-9) while trial jobs shared
-  the machine. The release run on the same build (`signoff run --release`,
-  SIGNOFF FAIL, 23 passed) finished that check and found exactly the 7 tag
-  spacings that the router reported. The next run gives sign-off the
-  machine alone.
-- The clock tree's cure is committed but not routed: clones of each spread
-  gate in place of the spread buffers read 69.6 ps of skew and 346.2 ps of
-  insertion at SS on `rel4`'s global routes, against 121.2 ps and 391.9 ps
-  (`runs/cts_clones.rst`, trial `cl4`).
-- The sign-off command still counts the kill copy mutant as a survivor;
-  `make mutant-proof` proves it equivalent at the pins.
+Open, each with its cause:
+- Clock insertion: clk_core 374.4 ps at SS against 350 ps (271.3 ps at FF
+  passes). It is the third tree that misses (rel2 677.3 ps, rel4 454.5 ps),
+  so the item stays pending with its figure.
+- Setup: -78.3 ps at SS on 149 endpoints (-4.00 ns), and -19.9 ps on three
+  `l2_req_addr` outputs, before any repair on the extracted wires.
+- Hold: -36.2 ps at FF on 96 endpoints, -29.1 ps at TT, -24.3 ps at SS,
+  against -105.7 ps on 640 endpoints in `rel4`, before any ECO repair.
+- Slew: 2,122 pins over 0.32 ns at SS and 11 at TT; one output 0.11 fF over
+  its capacitance limit.
+- The ECO stage: its route step stopped on loading in `rel5` (fixed on
+  610c522), and in `rel5b` its route stopped twice with DRT-1231 on pins of
+  nets it did not touch, at the start of its third round each time.
 
 ## Targets and results
 
-Each figure is from run `rel4` (commit 6a9511c): the sign-off command's
+Each figure is from run `rel5` (commit 890ec48): the sign-off command's
 where the source says sign-off, else the project's own scripts on the same
-final database.
+build.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | -74.4 ps, 282 endpoints, -6.32 ns | sign-off |
-| Output setup | >= 0 | -43.0 ps (`l2_req_addr[1]`), 3 of 239 outputs | sign-off |
-| Hold at every corner, both modes | >= 0 | FF -105.7 ps on 640 endpoints; TT -89.5 ps on 184; SS -73.9 ps on 58 | sign-off |
-| Insertion delay, skew | 350 ps, 80 ps | clk_core 454.5 ps, 167.5 ps at SS and 360.1 ps, 163.5 ps at FF; clk_cfg 307.0 ps, 19.5 ps at SS and 184.6 ps, 13.2 ps at FF | `scripts/clock_report.tcl` |
-| Clock-pin slew at TT | 60 ps | 59.9 ps at TT, 0 of 15,735 pins over; the register file's leaf buffer inputs, inside the tree, reach 424.9 ps (electrical slew) | sign-off |
-| Port registers against their mean | the specification's bound | clk_core 52.4 ps from the mean at SS against 58.8 ps; clk_cfg 6.5 ps against 117.6 ps | sign-off |
-| Slew, capacitance | 0.32 ns, Liberty | 2,389 pins over at SS (worst 470.6 ps), 75 at TT; no capacitance miss | sign-off |
+| `clk_core` setup at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | -78.3 ps, 149 endpoints, -4.00 ns | sign-off |
+| Setup at TT and FF, shift mode | WNS >= 0 | TT +103.7 ps, FF +186.8 ps; shift mode +1,095.7 ps at SS | sign-off |
+| Output setup | >= 0 | -19.9 ps (`l2_req_addr[2]`), 3 of 239 outputs | sign-off |
+| Hold at every corner, both modes | >= 0 | FF -36.2 ps on 96 endpoints; TT -29.1 ps on 3; SS -24.3 ps on 1 | sign-off |
+| Insertion delay | 350 ps | clk_core 374.4 ps at SS, 271.3 ps at FF; clk_cfg 302.7 ps, 178.1 ps | `scripts/clock_report.tcl`, routed wires |
+| Skew | 80 ps | clk_core 76.0 ps at SS, 67.3 ps at FF; clk_cfg 7.3 ps, 5.0 ps | `scripts/clock_report.tcl`, routed wires |
+| Clock-pin slew at TT | 60 ps | 51.4 ps | sign-off |
+| Port registers against their mean | the specification's bound | 49.7 ps at most | sign-off |
+| Slew, capacitance | 0.32 ns, Liberty | 2,122 pins over at SS (worst 462.4 ps), 11 at TT; 1 pin over capacitance (23.15 fF against 23.04 fF) | sign-off |
 | Retired per 1,000 cycles | >= 2,990 | 3,000 | bench `test=workload` |
 | Memory operations per 1,000 cycles | >= 1,990 | 2,000 | bench `test=workload` |
 | Hit latency from `IN` to the verdict | <= 5 cycles | 5 under sustained load, asserted on every verdict | bench, every run |
-| Size | about 90,000 logic cells at three lanes | 90,103 after synthesis, 111,356 standard cells in the final database | synthesis, `scripts/vt_share.py` |
+| Size | about 90,000 logic cells at three lanes | 90,103 logic cells (98,398 cells) after synthesis, 112,144 standard cells in the final database | sign-off |
 | Die area | <= 38,900 um2 | 38,897 um2 (156.762 x 248.13 um) | floorplan, sign-off |
-| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan, 62% with the tree, repair and buffers | floorplan check, final stage |
+| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan, 63.0% final | floorplan check, sign-off |
 | Global routing overflow | 0 | 0 | route stage |
-| Detailed routing | no violation | 7 (M4 spacing at the tag abutments) | route stage and the release run's sign-off (the main sign-off run's check ended in an error) |
+| Detailed routing | no violation | 0 | route stage, sign-off |
 | DRC, LVS | no class beyond a stock block's; every pin on its net | pass (DRC on 80 of 400 windows) | sign-off |
-| Supply connection | every supply pin on its net | 3,158 pins of 1,579 clock cells on no net | sign-off |
-| Static IR drop | 3% | sign-off could not run; own script 1.33% on VDD, 1.16% on VSS without the unconnected cells | sign-off, `scripts/ir_drop.tcl` |
+| Supply connection | every supply pin on its net | pass | sign-off |
+| Static IR drop | 3% | 1.33% on VDD, 1.01% on VSS | sign-off |
 | Pins, macros, keep-outs, scan chains | the plan's floorplan | 10 of 10 floorplan checks; 16 chains, 15,735 scan flops | `scripts/check_floorplan.py` |
-| SLVT share | <= 35% of cells | 8.5% of cells, 7.5% of their area | `scripts/vt_share.py` |
+| SLVT share | <= 35% of cells | 9.4% of cells, 8.7% of their area | `scripts/vt_share.py` |
 | Withdrawn 256x64 macro | none | none in the synthesised or the final netlist | `scripts/check_withdrawn.py` |
 | Bench mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.13% of branches | sign-off |
-| Power | -- | 159.2 mW on the workload at TT, 114.1 mW of it the macros' stated figures (an estimate) | sign-off |
+| Power | -- | 162.4 mW on the workload at TT (the macros' share is their stated figure, an estimate) | sign-off |
 
 ## Building
 
@@ -130,7 +119,7 @@ the repository. `build/` holds every result and is not committed.
 | `make synth` | Yosys synthesis to `build/flow/1_synth.v` |
 | `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair |
 | `make cts`, `make route`, `make final` | Clock tree and repair; global and detailed routing and fill; final database, netlist and GDS |
-| `make eco` | Repair on the extracted routed wires, with the changed nets routed again; `ECO=1` puts it ahead of `make final` |
+| `make eco` | Repair on the extracted routed wires, with the changed nets routed again; a route that stops on a pin without an access point (DRT-1231) is run again with that pin's net routed afresh, and a third attempt routes every net afresh inside its guides; `ECO=1` puts it ahead of `make final` |
 | `make views`, `make views-check` | Hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, kit set-up), and their read-back |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/thaw_chk.toml` and `make checks` |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
