@@ -12,7 +12,7 @@ set routed_spef [file join $flow_dir 5_3_routed.spef]
 # The repair step writes its placed and globally routed database before the detailed route, which
 # runs in a step of its own (droute), so that a route that stops can be run again from it
 set placed_db 5_3_eco_placed.odb
-read_stage_db [expr {$step eq "droute" ? $placed_db : "5_route.odb"}]
+read_stage_db [expr {$step in {droute guides} ? $placed_db : "5_route.odb"}]
 puts "eco: renamed [rename_colliding_nets] nets that shared a name with an instance"
 
 # Extract the routed wires in a session of their own, and repair in another that reads the SPEF,
@@ -28,8 +28,57 @@ if {$step eq "extract"} {
   write_spef $routed_spef
   puts "eco: wrote $routed_spef"
   exit
-} elseif {$step ni {repair droute}} {
-  error "unknown ECO_STEP $step (extract, repair or droute)"
+} elseif {$step ni {repair droute guides}} {
+  error "unknown ECO_STEP $step (extract, repair, guides or droute)"
+}
+
+# Count the nets whose guides reach far beyond their pins. On rel5b's ECO the incremental global
+# route gave 65 of its new nets such detours (486 guides over 113 x 226 um for pins 98 um apart),
+# and the detailed route followed them to -746.8 ps of setup. The repair step fails on any.
+proc guide_detours {block} {
+  set detours {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach guide $guides {
+      set box [$guide getBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set pins [$net getTermBBox]
+    set pin_span [expr {[$pins dx] + [$pins dy]}]
+    set guide_span [expr {($x1 - $x0) + ($y1 - $y0)}]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    if {$guide_span > 2 * $pin_span + 20 * $dbu} {
+      lappend detours [list [$net getName] [expr {$pin_span / double($dbu)}] [expr {$guide_span / double($dbu)}]]
+    }
+  }
+  return [lsort -real -decreasing -index 2 $detours]
+}
+proc check_guides {block} {
+  set detours [guide_detours $block]
+  foreach detour [lrange $detours 0 4] {
+    puts [format "eco: detour %s, pins over %.1f um, guides over %.1f um" {*}$detour]
+  }
+  if {[llength $detours] > 0} {
+    error "eco: [llength $detours] nets have guides over more than twice their pins' half perimeter plus 20 um"
+  }
+  puts "eco: no net's guides reach far beyond its pins"
+}
+if {$step eq "guides"} {
+  check_guides [ord::get_db_block]
+  exit
 }
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
@@ -184,6 +233,7 @@ if {$step eq "repair"} {
   }
   puts "eco: $kept nets keep their wires; the guides of $restored of them were given back"
   write_db [file join $flow_dir $placed_db]
+  check_guides $block
   puts "eco: wrote [file join $flow_dir $placed_db]"
   exit
 }

@@ -138,14 +138,50 @@ touched:
      - ``SI`` of two ``held`` flops of the skid entries
    * - 3
      - every signal net (107,584 more), inside its guides
-     - 52,591 in the first round; still running when this record was written
-     - --
+     - 52,591, 12,157, 10,842, 555, 42, 10, 6, 6, 0
+     - did not stop; antennas none
 
 Each attempt starts again from the repaired database and takes about 25
 minutes to reach its third round, so the pins that a later round would lose
-are found one attempt at a time. The stage's third attempt is the other cure
+are found one attempt at a time. The whole stage took 8,415 s on eight
+threads, and the final stage 256 s. The stage's third attempt is the other cure
 that ``signoff help closing`` (section *asap7, at 20,000 cells and more*)
 gives for this error: routing every net afresh inside the guides.
+
+The third attempt routed clean, but the ECO's database read far worse
+setup than the repair step had estimated::
+
+  eco: slow max worst slack -746.8 ps, TNS -35842.7 ps
+  eco: fast min worst slack -1.2 ps, TNS -1.2 ps
+
+The final stage, which extracts afresh, read the same. The worst path runs
+from ``u_front.fill_data[172]`` through ``wire18358``, a buffer that the
+ECO's slew repair added, into a data macro's ``wd_in[44]``, and the buffer's
+net loads it with 117.4 fF, so the next gate takes 1,288.6 ps::
+
+     2  117.4  373.6   77.7  657.1 ^ wire18358/Y (BUFx2_ASAP7_75t_SL)
+     1    0.7  108.6 1288.6 1945.7 ^ _124709_/Y (AO222x2_ASAP7_75t_L)
+
+That net's pins lie within 98 um of each other, on one vertical line, but
+the guides that the ECO's incremental global route gave it span 113 x 226 um
+in 486 pieces, and the detailed router followed them. Counted over the ECO's
+database, 65 nets have guides that span more than twice their pins' half
+perimeter plus 20 um, nearly all of them nets of the slew repair's new
+buffers (``net18xxx``), against none on ``rel5``'s routed database. The
+ECO's incremental route reported that it finished with congestion, and
+``-allow_congestion`` let it go on. The detours were there in all three
+attempts, since each started from the same guides; the route of every net
+afresh only made the stage finish. The ECO's repair step now ends with a check of the guides that fails on such
+detours (``ECO_STEP=guides`` runs it alone on the repaired database). On
+``rel5b``'s repaired database it failed and named the 65 nets::
+
+  eco: detour net18356, pins over 98.0 um, guides over 339.1 um
+  Error: eco.tcl, 82 eco: 65 nets have guides over more than twice their pins' half perimeter plus 20 um
+
+and on ``rel5``'s routed database it passed. It makes a later run fall back
+to the routed database within half an hour instead of after two hours of
+detailed routing. The cause of the congestion that the incremental route
+sees, and the routing stage's own global route did not, is open.
 
 Sign-off of rel5
 ----------------
@@ -184,6 +220,28 @@ Sign-off of rel5
        (``u_front.in_wait``'s scan input)
    * - Power
      - 162.4 mW on the workload at TT
+
+The worst path of each mode and corner in sign-off's reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps), from, to
+     - Hold (ps), from, to
+   * - func, SS
+     - -78.3, ``u_recovery.gen_restore_group[2].active``, ``s5_group_write[2]``
+     - -24.3, ``u_front.refill_done``, ``u_front.in_wait`` (``SI``)
+   * - func, TT
+     - +103.7, ``rt_insn[13]``, ``u_front.gen_pipe[0].u_pipe.op_rd_zero``
+     - -29.1, the same as at SS
+   * - func, FF
+     - +186.8, the same as at TT
+     - -36.2, the same as at SS
+   * - scan_shift, SS, TT, FF
+     - +1,095.7, +1,122.3, +1,135.2, ``rst_cfg_n`` to ``u_rst_cfg.stage_n[0]``
+     - -24.3, -29.1, -36.2, the same as in func
 
 Against ``rel4``, hold at FF went from -105.7 ps on 640 endpoints to
 -36.2 ps on 96 before any ECO repair, which follows from the balanced tree

@@ -494,6 +494,17 @@ has a record in this folder.
      - 0 (router and sign-off)
      - 23,428 (63%) final
      - Fifth whole run
+   * - rel5b
+     - 610c522 (stages to routing of rel5)
+     - 3
+     - ECO (third route attempt) and final stage
+     - -746.8 after the ECO (detoured guides)
+     - -35.84
+     - -1.2
+     - 0
+     - 0 (ECO router)
+     - --
+     - Fifth whole run
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

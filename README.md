@@ -27,11 +27,14 @@ unless another run is named. Release 1.0 has not been cut.
 Run `rel5b` took the ECO stage and everything after it from commit 610c522,
 which changes only the ECO script and its thread count, on a copy of
 `rel5`'s build (the earlier stages' keys matched, so they were not run
-again). Its repair step placed 7,063 hold buffers and 444 slew buffers and
-brought setup to -23.1 ps before routing, but its detailed route stopped
-twice with DRT-1231 on pins of nets it had not touched, and its third
-attempt, which routes every net afresh inside the guides, had not finished
-when these figures were written (`runs/release5.rst`).
+again). Its repair step placed 7,063 hold buffers and 444 slew buffers. Its
+detailed route stopped twice with DRT-1231 on pins of nets it had not
+touched, and the third attempt, which routes every net afresh inside the
+guides, ended with no violation. But the ECO's incremental global route had
+given 65 nets, nearly all of them new, guides far longer than their pins
+need (up to 339 um for a 98 um net), so the ECO's final database reads
+-746.8 ps of setup at SS, with hold at -1.2 ps at FF. The ECO's figures are
+therefore no closure result (`runs/release5.rst`).
 
 Closed, on `rel5`'s sign-off run and own checks:
 - Detailed routing ends with no violation (47,272 in the first round, 0
@@ -65,8 +68,11 @@ Open, each with its cause:
 - Slew: 2,122 pins over 0.32 ns at SS and 11 at TT; one output 0.11 fF over
   its capacitance limit.
 - The ECO stage: its route step stopped on loading in `rel5` (fixed on
-  610c522), and in `rel5b` its route stopped twice with DRT-1231 on pins of
-  nets it did not touch, at the start of its third round each time.
+  610c522). In `rel5b` its route stopped twice with DRT-1231 on untouched
+  nets and finished at the third attempt, and its incremental global route
+  detoured 65 new nets across the die (setup -746.8 ps at SS). Until
+  the ECO checks its guides and its incremental route sees no congestion,
+  hold and slew have no repair on extracted wires.
 
 ## Targets and results
 
@@ -119,7 +125,7 @@ the repository. `build/` holds every result and is not committed.
 | `make synth` | Yosys synthesis to `build/flow/1_synth.v` |
 | `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair |
 | `make cts`, `make route`, `make final` | Clock tree and repair; global and detailed routing and fill; final database, netlist and GDS |
-| `make eco` | Repair on the extracted routed wires, with the changed nets routed again; a route that stops on a pin without an access point (DRT-1231) is run again with that pin's net routed afresh, and a third attempt routes every net afresh inside its guides; `ECO=1` puts it ahead of `make final` |
+| `make eco` | Repair on the extracted routed wires, with the changed nets routed again; a route that stops on a pin without an access point (DRT-1231) is run again with that pin's net routed afresh, and a third attempt routes every net afresh inside its guides; the stage fails when a net's guides reach far beyond its pins; `ECO=1` puts it ahead of `make final` |
 | `make views`, `make views-check` | Hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, kit set-up), and their read-back |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/thaw_chk.toml` and `make checks` |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
