@@ -144,8 +144,8 @@ touched:
 Each attempt starts again from the repaired database and takes about 25
 minutes to reach its third round, so the pins that a later round would lose
 are found one attempt at a time. The whole stage took 8,415 s on eight
-threads, and the final stage 256 s. The stage's third attempt is the other cure
-that ``signoff help closing`` (section *asap7, at 20,000 cells and more*)
+threads, and the final stage 256 s. The stage's third attempt is the other
+cure that ``signoff help closing`` (section *asap7, at 20,000 cells and more*)
 gives for this error: routing every net afresh inside the guides.
 
 The third attempt routed clean, but the ECO's database read far worse
@@ -166,14 +166,18 @@ That net's pins lie within 98 um of each other, on one vertical line, but
 the guides that the ECO's incremental global route gave it span 113 x 226 um
 in 486 pieces, and the detailed router followed them. Counted over the ECO's
 database, 65 nets have guides that span more than twice their pins' half
-perimeter plus 20 um, nearly all of them nets of the slew repair's new
-buffers (``net18xxx``), against none on ``rel5``'s routed database. The
+perimeter plus 20 um, and nine of the ten worst are nets of the slew
+repair's new buffers (``net18xxx``), against none on ``rel5``'s routed
+database. The
 ECO's incremental route reported that it finished with congestion, and
 ``-allow_congestion`` let it go on. The detours were there in all three
 attempts, since each started from the same guides; the route of every net
-afresh only made the stage finish. The ECO's repair step now ends with a check of the guides that fails on such
+afresh only made the stage finish.
+
+The ECO's repair step now ends with a check of the guides that fails on such
 detours (``ECO_STEP=guides`` runs it alone on the repaired database). On
-``rel5b``'s repaired database it failed and named the 65 nets::
+``rel5b``'s repaired database it failed on the 65 nets and named the worst
+five, the first of them::
 
   eco: detour net18356, pins over 98.0 um, guides over 339.1 um
   Error: eco.tcl, 82 eco: 65 nets have guides over more than twice their pins' half perimeter plus 20 um
@@ -182,6 +186,47 @@ and on ``rel5``'s routed database it passed. It makes a later run fall back
 to the routed database within half an hour instead of after two hours of
 detailed routing. The cause of the congestion that the incremental route
 sees, and the routing stage's own global route did not, is open.
+
+Sign-off of rel5b, slack and electrical only
+--------------------------------------------
+
+``signoff run --only slack,electrical`` on ``rel5b``'s final database, with
+an output folder of its own, read::
+
+  SIGNOFF FAIL thaw_chk (not signed off): 0 passed; failed: electrical;
+  open: slack; not run: lock, design, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rel5`` (no ECO)
+     - ``rel5b`` (ECO)
+   * - Hold, both modes
+     - FF -36.2 ps on 96, TT -29.1 ps on 3, SS -24.3 ps on 1
+     - FF -0.5 ps on 1 (``s5_group_rd_select[296]`` to the register file),
+       TT and SS met
+   * - Setup, func
+     - SS -78.3 ps on 149; TT and FF met
+     - SS -746.8 ps on 377, TT -529.5 ps on 65, FF -433.0 ps on 45
+   * - Output setup
+     - -19.9 ps, 3 of 239
+     - -29.8 ps, 3 of 239
+   * - Slew over 0.32 ns
+     - 2,122 pins at SS, 11 at TT
+     - 533 at SS, 246 at TT, 221 at FF (worst 2.955 ns on ``_124709_/A1``)
+   * - Capacitance
+     - 1 pin (23.15 fF against 23.04 fF)
+     - 4 pins (``wire18358/Y`` 117.4 fF against 92.16 fF)
+
+The ECO's hold repair works on the balanced tree: 7,063 buffers took hold to
+within 0.5 ps of closure at every corner in both modes. The worst setup,
+slew and capacitance misses are on the detoured nets. The worst slew is the
+input behind ``wire18358``, and the worst TT path runs from a data macro's
+``rd_out[20]`` to another's ``wd_in[20]`` through ``wire18072``, another of
+the slew repair's buffers, whose net loads it with 94.7 fF, so the next gate
+takes 883.8 ps. Slew at SS fell from 2,122 pins to 533; how many of the 533
+lie behind detoured nets was not counted.
 
 Sign-off of rel5
 ----------------

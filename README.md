@@ -33,8 +33,11 @@ touched, and the third attempt, which routes every net afresh inside the
 guides, ended with no violation. But the ECO's incremental global route had
 given 65 nets, nearly all of them new, guides far longer than their pins
 need (up to 339 um for a 98 um net), so the ECO's final database reads
--746.8 ps of setup at SS, with hold at -1.2 ps at FF. The ECO's figures are
-therefore no closure result (`runs/release5.rst`).
+-746.8 ps of setup at SS. Sign-off's slack and electrical checks alone, on
+that database, found hold met at SS and TT and -0.5 ps on one endpoint at
+FF, so the hold repair works on the balanced tree, while setup, slew (533
+pins at SS) and capacitance (4 pins) failed on the detoured nets. The ECO's
+figures are therefore no closure result (`runs/release5.rst`).
 
 Closed, on `rel5`'s sign-off run and own checks:
 - Detailed routing ends with no violation (47,272 in the first round, 0
