@@ -31,7 +31,7 @@ again). Its repair step placed 7,063 hold buffers and 444 slew buffers. Its
 detailed route stopped twice with DRT-1231 on pins of nets it had not
 touched, and the third attempt, which routes every net afresh inside the
 guides, ended with no violation. But the ECO's incremental global route had
-given 65 nets, nearly all of them new, guides far longer than their pins
+given 65 nets, most of them new, guides far longer than their pins
 need (up to 339 um for a 98 um net), so the ECO's final database reads
 -746.8 ps of setup at SS. Sign-off's slack and electrical checks alone, on
 that database, found hold met at SS and TT and -0.5 ps on one endpoint at
@@ -56,7 +56,10 @@ Closed, on `rel5`'s sign-off run and own checks:
   in 9.4% of 112,144 cells against 35%, the floorplan (10 of 10), and no
   withdrawn 256x64 macro in the synthesised or the final netlist.
 - Clock skew: clk_core 76.0 ps at SS and 67.3 ps at FF on the routed wires
-  (80 ps), with clones of each spread gate in the tree.
+  (80 ps), with clones of each spread gate in the tree, read by the
+  committed clock report on each sink's late arrival (sign-off's own clock
+  skew figure reads 76.1 ps). The run's `make checks`, on the earlier
+  measure of late against early arrivals, read 91.1 ps at SS.
 - The hand-off views of `make views` build from the final database, and
   `make views-check` reads them back.
 
@@ -68,14 +71,14 @@ Open, each with its cause:
   `l2_req_addr` outputs, before any repair on the extracted wires.
 - Hold: -36.2 ps at FF on 96 endpoints, -29.1 ps at TT, -24.3 ps at SS,
   against -105.7 ps on 640 endpoints in `rel4`, before any ECO repair.
-- Slew: 2,122 pins over 0.32 ns at SS and 11 at TT; one output 0.11 fF over
-  its capacitance limit.
+- Slew: 2,122 pins over 0.32 ns at SS and 11 at TT; one gate output 0.11 fF
+  over its capacitance limit.
 - The ECO stage: its route step stopped on loading in `rel5` (fixed on
   610c522). In `rel5b` its route stopped twice with DRT-1231 on untouched
   nets and finished at the third attempt, and its incremental global route
-  detoured 65 new nets across the die (setup -746.8 ps at SS). Until
-  the ECO checks its guides and its incremental route sees no congestion,
-  hold and slew have no repair on extracted wires.
+  detoured 65 nets across the die (setup -746.8 ps at SS). The repair
+  step now fails on such detours; until its incremental route sees no
+  congestion, setup and slew have no repair on extracted wires.
 
 ## Targets and results
 
