@@ -152,38 +152,20 @@ route: cts
 # Repair on the extracted routed wires, with the changed nets routed again, ahead of the final
 # stage; ECO=0 takes the routed database straight to it
 ECO ?= 1
-ECO_ROUTE_ATTEMPTS := 3
 ECO_THREADS ?= $(ROUTE_THREADS)
 ECO_INPUTS = $(ROUTE_ODB) $(STAMP_DIR)/route flow/eco.tcl flow/common.tcl $(SDC_FUNC) constraints/common.sdc flow/settings.mk
 
 eco: route
 	@$(call need_files,flow/eco.tcl)
-	$(call stage_begin,eco,$(ECO_INPUTS),$(ECO_THREADS) attempts=$(ECO_ROUTE_ATTEMPTS))
-	rm -f $(ECO_ODB) $(FLOW_DIR)/5_3_eco_placed.odb $(LOG_DIR)/5_3_eco_route_*.log
+	$(call stage_begin,eco,$(ECO_INPUTS),$(ECO_THREADS))
+	rm -f $(ECO_ODB) $(FLOW_DIR)/5_3_eco_placed.odb $(LOG_DIR)/5_3_eco_route*.log
 	rm -f $(FLOW_DIR)/5_3_routed.spef
 	ECO_STEP=extract THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_extract.log
 	$(call need_files,$(FLOW_DIR)/5_3_routed.spef)
 	ECO_STEP=repair THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 	$(call need_files,$(FLOW_DIR)/5_3_eco_placed.odb)
-	# Route in detail from the repaired database; on DRT-1231 run again with the named pins' nets
-	# routed afresh, and at the last attempt with every signal net routed afresh inside its guides
-	reroute=$(FLOW_DIR)/5_3_eco_reroute.txt
-	: > $$reroute
-	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do
-	  all=$$([ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ] && echo 1 || echo 0)
-	  log=$(LOG_DIR)/5_3_eco_route_$$attempt.log
-	  if ECO_STEP=droute ECO_ROUTE_ALL=$$all ECO_REROUTE_FILE=$$reroute THREADS=$(ECO_THREADS) \
-	      $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $$log; then
-	    break
-	  fi
-	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log)
-	  if [ -z "$$pins" ] || [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then
-	    echo "eco: detailed route failed at attempt $$attempt, not on DRT-1231 or at the last attempt" >&2
-	    exit 1
-	  fi
-	  echo "eco: attempt $$attempt stopped on DRT-1231 at: $$pins"
-	  echo "$$pins" >> $$reroute
-	done
+	# Route every signal net in detail from the repaired database, which holds no signal wires
+	ECO_STEP=droute THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_route.log
 	$(call need_files,$(ECO_ODB))
 	$(call stage_end,eco)
 

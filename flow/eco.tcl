@@ -10,7 +10,7 @@ set step [env_or ECO_STEP repair]
 set routed_spef [file join $flow_dir 5_3_routed.spef]
 
 # The repair step writes its placed and globally routed database before the detailed route, which
-# runs in a step of its own (droute), so that a route that stops can be run again from it
+# runs in a step of its own (droute), so that the route can be run again from it alone
 set placed_db 5_3_eco_placed.odb
 read_stage_db [expr {$step in {droute guides} ? $placed_db : "5_route.odb"}]
 puts "eco: renamed [rename_colliding_nets] nets that shared a name with an instance"
@@ -160,13 +160,31 @@ if {$step eq "repair"} {
   }
   set guides_before [guide_snapshot $block]
 
-  # Repair slew and capacitance on the routed wires, then setup, and hold with a margin; legalise only
-  # what the repair added or resized
+  # Drop every signal net's wires ahead of the incremental global route, which counts kept wires as
+  # obstructions: on rel5's routed database it saw 2,731,607 units of routing resource with the wires
+  # kept and 5,024,928 with them dropped (the routing stage's 5,024,909), ran out of room, and gave
+  # 65 repaired nets detours of up to 339 um for pins 98 um apart (run rel5b). The timer keeps the
+  # parasitics read from the SPEF; the slack summary below shows that it is unchanged. The detailed
+  # route then routes every net afresh inside its guides, as rel5b's third route attempt did
+  # (52,591 violations to none).
+  set dropped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "eco: dropped the wires of all $dropped routed signal nets"
+  report_slack_summary routed-unwired
+
+  # Repair slew and capacitance on the routed wires with a margin, because the new nets are timed
+  # without wires until they are routed; then setup on every violating endpoint with a margin, and
+  # hold with a margin; legalise only what the repair added or resized
   remove_fillers
   global_route -start_incremental
-  repair_design -verbose
-  repair_timing -setup -setup_margin 0 -repair_tns [env_or ECO_REPAIR_TNS 30] -max_utilization 75 \
-    -max_passes [env_or ECO_MAX_PASSES 50]
+  repair_design -verbose -slew_margin [env_or ECO_SLEW_MARGIN 10] -cap_margin [env_or ECO_CAP_MARGIN 10]
+  repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 10] -repair_tns [env_or ECO_REPAIR_TNS 100] \
+    -max_utilization 75 -max_passes [env_or ECO_MAX_PASSES 100]
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75
   set changed {}
   set locked {}
@@ -184,7 +202,8 @@ if {$step eq "repair"} {
     $inst setPlacementStatus PLACED
   }
 
-  # Drop the wires of every net on a cell that is new, resized or moved, and route those nets again
+  # Note every net on a cell that is new, resized or moved; these nets keep the incremental global
+  # route's new guides, and every other net gets its guides from the routing stage back
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -199,7 +218,7 @@ if {$step eq "repair"} {
       }
     }
   }
-  # and of every net whose pins changed, as where a repair removed a buffer and joined its two nets
+  # and every net whose pins changed, as where a repair removed a buffer and joined its two nets
   foreach net [$block getNets] {
     set name [$net getName]
     if {![$net isSpecial] && ![dict exists $touched $name] && (![dict exists $guides_before $name]
@@ -207,16 +226,10 @@ if {$step eq "repair"} {
       dict set touched $name $net
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets to route again"
+  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets with changed pins"
   global_route -end_incremental -allow_congestion
 
-  # Give every net that keeps its wires its guides back, so that the router reads them as routed
+  # Give every net whose pins did not change its guides from the routing stage back
   set restored 0
   set kept 0
   foreach net [$block getNets] {
@@ -231,57 +244,18 @@ if {$step eq "repair"} {
       incr restored
     }
   }
-  puts "eco: $kept nets keep their wires; the guides of $restored of them were given back"
+  puts "eco: $kept nets kept their pins; the guides of $restored of them were given back"
   write_db [file join $flow_dir $placed_db]
   check_guides $block
   puts "eco: wrote [file join $flow_dir $placed_db]"
   exit
 }
 
-# Detailed route. On rel4's ECO the router stopped with DRT-1231 (a pin without an access point) on
-# a net that the ECO had not touched (line_valid[211]/SE, at 70% of its first round). The stage then
-# runs this step again with the wires of each net named in ECO_REROUTE_FILE (one pin a line, taken
-# from the router's message) dropped, and at its last attempt with ECO_ROUTE_ALL=1, which drops
-# the wires of every signal net and routes them all again inside the guides.
-set dropped 0
-if {[env_or ECO_ROUTE_ALL 0]} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
+# Detailed route of every signal net inside its guides; the repair step dropped all wires
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    error "eco: [$net getName] still has wires in $placed_db"
   }
-  puts "eco: dropped the wires of all $dropped routed signal nets"
-} else {
-  set reroute_file [env_or ECO_REROUTE_FILE ""]
-  set lines {}
-  if {$reroute_file ne ""} {
-    set channel [open $reroute_file]
-    set lines [split [string trim [read $channel]] "\n"]
-    close $channel
-  }
-  foreach line $lines {
-    set line [string trim $line]
-    if {$line eq ""} {
-      continue
-    }
-    set cut [string last / $line]
-    set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
-    if {$cut < 1 || $inst eq "NULL"} {
-      error "eco: no instance for pin '$line' in $reroute_file"
-    }
-    set pin [$inst findITerm [string range $line [expr {$cut + 1}] end]]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      error "eco: pin '$line' is missing or on no net"
-    }
-    set net [$pin getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-    puts "eco: route [$net getName] again, for $line"
-  }
-  puts "eco: dropped the wires of $dropped more nets"
 }
 set route_args [list -output_drc [file join $flow_dir 5_3_eco_drc.rpt] \
   -droute_end_iter [env_or ECO_END_ITERATION 8] -verbose 1]
