@@ -80,6 +80,16 @@ if {$step eq "guides"} {
   check_guides [ord::get_db_block]
   exit
 }
+# The repair reads the routed wires' parasitics ahead of the SDC, as sign-off does, because the SDC
+# measures the port budgets from the register clock pin whose arrival lies nearest the mean, and
+# picks it on the parasitics then loaded: on rel6e's repaired database, the input paths to
+# u_front.u_port read -42.2 ps with the SDC read first and -51.8 ps with the SPEF read first
+if {$step eq "repair"} {
+  if {![file exists $routed_spef]} {
+    error "eco: missing $routed_spef"
+  }
+  read_spef $routed_spef
+}
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
 set_route_rules
@@ -97,11 +107,7 @@ if {$step eq "repair"} {
     error "eco: 5_route.odb holds no global routes"
   }
 
-  # Read the routed wires' parasitics and report where the ECO starts
-  if {![file exists $routed_spef]} {
-    error "eco: missing $routed_spef"
-  }
-  read_spef $routed_spef
+  # Report where the ECO starts
   report_slack_summary routed
 
   # Note every cell's master and place, so that the nets of changed cells can be found afterwards
