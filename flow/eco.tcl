@@ -32,9 +32,11 @@ if {$step eq "extract"} {
   error "unknown ECO_STEP $step (extract, repair, guides or droute)"
 }
 
-# Count the nets whose guides reach far beyond their pins. On rel5b's ECO the incremental global
-# route gave 65 of its new nets such detours (486 guides over 113 x 226 um for pins 98 um apart),
-# and the detailed route followed them to -746.8 ps of setup. The repair step fails on any.
+# Count the nets whose guides reach far beyond their pins: a span over twice the pins' half perimeter
+# plus 60 um. On rel5b's ECO the incremental global route gave 22 nets such detours (the worst 486
+# guides over 113 x 226 um for pins 98 um apart), and the detailed route followed them to -746.8 ps
+# of setup. A fresh global route detours a net around the macros: rel6z's worst net, with pins over
+# 34.3 um, had guides over 88.9 um. The repair step fails on any net over the bound.
 proc guide_detours {block} {
   set detours {}
   foreach net [$block getNets] {
@@ -60,7 +62,7 @@ proc guide_detours {block} {
     set pin_span [expr {[$pins dx] + [$pins dy]}]
     set guide_span [expr {($x1 - $x0) + ($y1 - $y0)}]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    if {$guide_span > 2 * $pin_span + 20 * $dbu} {
+    if {$guide_span > 2 * $pin_span + 60 * $dbu} {
       lappend detours [list [$net getName] [expr {$pin_span / double($dbu)}] [expr {$guide_span / double($dbu)}]]
     }
   }
@@ -72,7 +74,7 @@ proc check_guides {block} {
     puts [format "eco: detour %s, pins over %.1f um, guides over %.1f um" {*}$detour]
   }
   if {[llength $detours] > 0} {
-    error "eco: [llength $detours] nets have guides over more than twice their pins' half perimeter plus 20 um"
+    error "eco: [llength $detours] nets have guides over more than twice their pins' half perimeter plus 60 um"
   }
   puts "eco: no net's guides reach far beyond its pins"
 }
