@@ -103,80 +103,23 @@ set_false_path -from [get_ports scan_en]
 set block [ord::get_db_block]
 
 if {$step eq "repair"} {
-  # The check reads the guides into the global router, which fails (map::at) on the repaired
-  # database, so only the repair step makes it; the detailed router reads the guides itself
-  if {![grt::have_routes]} {
-    error "eco: 5_route.odb holds no global routes"
-  }
-
   # Report where the ECO starts
   report_slack_summary routed
 
-  # Note every cell's master and place, so that the nets of changed cells can be found afterwards
+  # Note every cell's master and place, so that the cells that the repair adds or resizes can be found
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # Note every net's guides. The incremental global route below gives new guides to nets that it
-  # did not need to touch (337 of 2,277 sampled nets on run rel3's routed database, with no edit at
-  # all), and the detailed router then reads their kept wires against guides that no longer hold
-  # them: rel3's ECO, which also routed without the routing stage's layer rules, read 5.9 million
-  # violations in its first round and broke the connectivity of 5,173 nets.
-  proc net_guides {net} {
-    set list {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set via [$guide getViaLayer]
-      lappend list [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
-        [$guide isConnectedToTerm]]
-    }
-    return $list
-  }
-  proc net_terms {net} {
-    set terms {}
-    foreach pin [$net getITerms] {
-      lappend terms [[$pin getInst] getName]/[[$pin getMTerm] getName]
-    }
-    foreach port [$net getBTerms] {
-      lappend terms [$port getName]
-    }
-    return [lsort $terms]
-  }
-  proc guide_snapshot {block} {
-    set guides [dict create]
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set guides [$net getName] [list [net_terms $net] [net_guides $net]]
-      }
-    }
-    return $guides
-  }
-  proc restore_guides {net list} {
-    set tech [[ord::get_db] getTech]
-    $net clearGuides
-    foreach item $list {
-      lassign $item layer via x0 y0 x1 y1 congested jumper term
-      set box [odb::Rect]
-      $box init $x0 $y0 $x1 $y1
-      set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
-        [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] $box $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $term
-    }
-  }
-  set guides_before [guide_snapshot $block]
-
-  # Drop every signal net's wires ahead of the incremental global route, which counts kept wires as
-  # obstructions: on rel5's routed database it saw 2,731,607 units of routing resource with the wires
-  # kept and 5,024,928 with them dropped (the routing stage's 5,024,909), ran out of room, and gave
-  # 65 repaired nets detours of up to 339 um for pins 98 um apart (run rel5b). The timer keeps the
-  # parasitics read from the SPEF; the slack summary below shows that it is unchanged. The detailed
-  # route then routes every net afresh inside its guides, as rel5b's third route attempt did
-  # (52,591 violations to none). Every net whose pins did not change gets its routing stage's guides
-  # back, so that its new wires follow the old ones that the SPEF describes: a fresh global route of
-  # every net (run rel6z) left 234 pins over the slew limit at SS, where these guides left 5 (rel6e).
+  # Drop every signal net's wires, and route every net again after the repair, globally and then in
+  # detail, as the routing stage does. The global router counts kept wires as obstructions: on rel5's
+  # routed database it saw 2,731,607 units of routing resource with the wires kept and 5,024,928 with
+  # them dropped (the routing stage's 5,024,909). Run rel5b's incremental global route, with the wires
+  # kept, ran out of room and gave 65 repaired nets detours of up to 339 um for pins 98 um apart;
+  # rel6e's, with the wires dropped, gave guides that mixed the routing stage's with its own for the
+  # changed nets, and its detailed route still had 755 violations after nine rounds. The timer keeps
+  # the parasitics read from the SPEF; the slack summary below shows that it is unchanged.
   set dropped 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -191,17 +134,16 @@ if {$step eq "repair"} {
   # without wires until they are routed; then setup on every violating endpoint with a margin, and
   # hold with a margin; legalise only what the repair added or resized
   remove_fillers
-  global_route -start_incremental
-  repair_design -verbose -slew_margin [env_or ECO_SLEW_MARGIN 15] -cap_margin [env_or ECO_CAP_MARGIN 10]
+  repair_design -verbose -slew_margin [env_or ECO_SLEW_MARGIN 10] -cap_margin [env_or ECO_CAP_MARGIN 10]
   repair_timing -setup -setup_margin [env_or ECO_SETUP_MARGIN 10] -repair_tns [env_or ECO_REPAIR_TNS 100] \
     -max_utilization 75 -max_passes [env_or ECO_MAX_PASSES 100]
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75
-  set changed {}
+  set changed 0
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+      incr changed
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -211,50 +153,12 @@ if {$step eq "repair"} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  puts "eco: $changed cells added or resized"
+  report_slack_summary repaired
 
-  # Note every net on a cell that is new, resized or moved; these nets keep the incremental global
-  # route's new guides, and every other net gets its guides from the routing stage back
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  # and every net whose pins changed, as where a repair removed a buffer and joined its two nets
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && ![dict exists $touched $name] && (![dict exists $guides_before $name]
-        || [lindex [dict get $guides_before $name] 0] ne [net_terms $net])} {
-      dict set touched $name $net
-    }
-  }
-  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets with changed pins"
-  global_route -end_incremental -allow_congestion
-
-  # Give every net whose pins did not change its guides from the routing stage back
-  set restored 0
-  set kept 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || [dict exists $touched $name]} {
-      continue
-    }
-    incr kept
-    set old [lindex [dict get $guides_before $name] 1]
-    if {[net_guides $net] ne $old} {
-      restore_guides $net $old
-      incr restored
-    }
-  }
-  puts "eco: $kept nets kept their pins; the guides of $restored of them were given back"
+  # Route every net globally afresh with the routing stage's layer rules and rounds
+  global_route -congestion_report_file [file join $flow_dir 5_3_eco_congestion.rpt] -verbose \
+    -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 10] -allow_congestion
   write_db [file join $flow_dir $placed_db]
   check_guides $block
   puts "eco: wrote [file join $flow_dir $placed_db]"
