@@ -505,6 +505,50 @@ has a record in this folder.
      - 0 (ECO router)
      - --
      - Fifth whole run
+   * - rel6
+     - 38a262b (clean clone)
+     - 3
+     - stopped in global routing; synthesis to the tree equal byte for byte to rel5's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Sixth runs
+   * - rel6e
+     - 39dea07 (stages to routing of rel5)
+     - 3
+     - ECO and final stage, sign-off slack and electrical
+     - -69.5 sign-off
+     - --
+     - -12.6 sign-off
+     - --
+     - 755 after nine rounds (ECO router)
+     - 24,015 (65%)
+     - Sixth runs
+   * - rel6z
+     - 37f939b (stages to routing of rel5; ECO route started by hand)
+     - 3
+     - ECO and final stage, sign-off slack and electrical
+     - -59.8 sign-off
+     - -3.23 sign-off
+     - -9.9 sign-off
+     - 0
+     - 0 (ECO router)
+     - 23,955 (64%)
+     - Sixth runs
+   * - rel6f
+     - 4562efa (stages to routing of rel5)
+     - 3
+     - ECO route, stopped after 14 rounds
+     - --
+     - --
+     - --
+     - --
+     - 269 after 14 rounds (ECO router)
+     - --
+     - Sixth runs
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

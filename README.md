@@ -14,30 +14,41 @@ state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 
 ## Status
 
-The design is **not signed off**. Run `rel5` (`runs/release5.rst`) is a
-`make signoff` of one commit (890ec48) from a clean clone, with no stage
-moved to a later commit and nothing else on the machine during sign-off. Its
-verdict is SIGNOFF FAIL: the electrical check failed and the slack check is
-open. The grid, IR and routing checks failed only on their pending rows,
-under which nothing failed any more, and those rows are removed. The ECO
-stage's new route step stopped while it loaded, so `rel5`'s final database
-has no repair on its extracted wires. Every figure below comes from `rel5`
-unless another run is named. Release 1.0 has not been cut.
+The design is **not signed off**. The last whole run is `rel5`
+(`runs/release5.rst`), a `make signoff` of one commit (890ec48) from a clean
+clone, with no stage moved to a later commit and nothing else on the machine
+during sign-off. Its verdict is SIGNOFF FAIL: the electrical check failed and
+the slack check is open. Its ECO stage stopped while it loaded, so its final
+database has no repair on the extracted wires. The table below gives its
+figures. Release 1.0 has not been cut.
 
-Run `rel5b` took the ECO stage and everything after it from commit 610c522,
-which changes only the ECO script and its thread count, on a copy of
-`rel5`'s build (the earlier stages' keys matched, so they were not run
-again). Its repair step placed 7,063 hold buffers and 444 slew buffers. Its
-detailed route stopped twice with DRT-1231 on pins of nets it had not
-touched, and the third attempt, which routes every net afresh inside the
-guides, ended with no violation. But the ECO's incremental global route had
-given 65 nets, most of them new, guides far longer than their pins
-need (up to 339 um for a 98 um net), so the ECO's final database reads
--746.8 ps of setup at SS. Sign-off's slack and electrical checks alone, on
-that database, found hold met at SS and TT and -0.5 ps on one endpoint at
-FF, so the hold repair works on the balanced tree, while setup, slew (533
-pins at SS) and capacitance (4 pins) failed on the detoured nets. The ECO's
-figures are therefore no closure result (`runs/release5.rst`).
+Since then the ECO stage has been reworked on copies of `rel5`'s build folder
+(`runs/release6.rst`), whose stages from synthesis to routing were up to date
+by their keys. A clean clone of 38a262b (`rel6`) wrote synthesis, floorplan,
+placement and tree databases equal byte for byte to `rel5`'s before it was
+stopped. What the trials found:
+- The ECO's incremental global route counted the kept detailed wires as
+  obstructions and saw 2.73 M of the routing stage's 5.02 M units of routing
+  resource, so the nets that it routed again took detours (`rel5b`). The ECO
+  now drops every signal wire first; the timer keeps the routed SPEF.
+- The repair now reads the SPEF before the SDC, as sign-off does, since the
+  SDC measures the port budgets from a register chosen on the parasitics
+  then loaded (9.6 ps on the input paths into `u_front.u_port`).
+- Sign-off's slack and electrical checks on the ECO trials' final databases:
+
+  | Run (commit) | ECO route | Setup at SS | Hold | Slew at SS | Routing |
+  |---|---|---|---|---|---|
+  | `rel5` (890ec48), no ECO | -- | -78.3 ps, 149 endpoints | -36.2 ps at FF | 2,122 pins | 0 violations |
+  | `rel6e` (39dea07) | incremental, old guides kept | -69.5 ps, 128 endpoints | -12.6 ps at FF | 5 pins | 755 violations left |
+  | `rel6z` (37f939b) | every net afresh | -59.8 ps, 156 endpoints | -9.9 ps at FF | 234 pins | 0 violations |
+
+  `rel6z`'s ECO route was started by hand after its guide check had stopped
+  the stage on a detour round the macros; commit 937a229 widened the
+  check's bound. `rel6f` (4562efa) tried `rel6e`'s form again with the SPEF
+  read first: its detailed route still had 1,288 violations after nine
+  rounds and 269 after fourteen, when it was stopped, so it has no sign-off
+  figures. The committed ECO stage is `rel6z`'s form, the only
+  one whose detailed route has ended clean.
 
 Closed, on `rel5`'s sign-off run and own checks:
 - Detailed routing ends with no violation (47,272 in the first round, 0
@@ -64,21 +75,28 @@ Closed, on `rel5`'s sign-off run and own checks:
   `make views-check` reads them back.
 
 Open, each with its cause:
+- Setup at SS. After the ECO it misses by 60 to 70 ps. Many
+  of the worst paths run from the retire bus pins, which fill the west edge,
+  through lane 0's decode at the north-west corner, about 200 um to the tag
+  macros and `u_front.u_port` near the die's centre, with 470 ps of the
+  1,176 ps cycle taken outside the block (`rel6e`'s worst path, from
+  `rt_insn[13]`); the repair stops near -33 ps on them before routing. The
+  cure is physical (the order of the west edge's pins, or where the port
+  logic sits) and needs a new run from the floorplan. The rest are wires
+  that the ECO's route makes longer than the repair saw (`rel6z`'s worst
+  path, in the cache's replacement state, has an INVx1 driving 25.8 fF).
+- Hold: about 10 ps short at FF after the ECO, on register file scan inputs
+  and on store data into a data macro, after a repair with a 20 ps margin;
+  routing every net again moves the clock tree's wires too.
+- Output setup: `l2_req_addr[0]` -51.7 ps at SS after `rel6z`'s ECO, on 2
+  of 239 outputs (met after `rel6e`'s).
+- Slew: it depends on the ECO's route (5 pins over at SS with the old guides,
+  234 with every net routed afresh).
 - Clock insertion: clk_core 374.4 ps at SS against 350 ps (271.3 ps at FF
   passes). It is the third tree that misses (rel2 677.3 ps, rel4 454.5 ps),
   so the item stays pending with its figure.
-- Setup: -78.3 ps at SS on 149 endpoints (-4.00 ns), and -19.9 ps on three
-  `l2_req_addr` outputs, before any repair on the extracted wires.
-- Hold: -36.2 ps at FF on 96 endpoints, -29.1 ps at TT, -24.3 ps at SS,
-  against -105.7 ps on 640 endpoints in `rel4`, before any ECO repair.
-- Slew: 2,122 pins over 0.32 ns at SS and 11 at TT; one gate output 0.11 fF
-  over its capacitance limit.
-- The ECO stage: its route step stopped on loading in `rel5` (fixed on
-  610c522). In `rel5b` its route stopped twice with DRT-1231 on untouched
-  nets and finished at the third attempt, and its incremental global route
-  detoured 65 nets across the die (setup -746.8 ps at SS). The repair
-  step now fails on such detours; until its incremental route sees no
-  congestion, setup and slew have no repair on extracted wires.
+- A whole `make signoff` of one commit with the new ECO stage has not been
+  run.
 
 ## Targets and results
 
@@ -131,7 +149,7 @@ the repository. `build/` holds every result and is not committed.
 | `make synth` | Yosys synthesis to `build/flow/1_synth.v` |
 | `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair |
 | `make cts`, `make route`, `make final` | Clock tree and repair; global and detailed routing and fill; final database, netlist and GDS |
-| `make eco` | Repair on the extracted routed wires, with the changed nets routed again; a route that stops on a pin without an access point (DRT-1231) is run again with that pin's net routed afresh, and a third attempt routes every net afresh inside its guides; the stage fails when a net's guides reach far beyond its pins; `ECO=1` puts it ahead of `make final` |
+| `make eco` | Repair on the extracted routed wires (slew, capacitance, setup, hold), with every signal wire dropped first so that the global router sees the routing stage's resources, then every net routed again, globally with the routing stage's rules and then in detail; the stage fails when a net's guides reach far beyond its pins; `ECO=1` puts it ahead of `make final` |
 | `make views`, `make views-check` | Hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, kit set-up), and their read-back |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/thaw_chk.toml` and `make checks` |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
