@@ -158,7 +158,7 @@ ECO_INPUTS = $(ROUTE_ODB) $(STAMP_DIR)/route flow/eco.tcl flow/common.tcl $(SDC_
 eco: route
 	@$(call need_files,flow/eco.tcl)
 	$(call stage_begin,eco,$(ECO_INPUTS),$(ECO_THREADS))
-	rm -f $(ECO_ODB) $(FLOW_DIR)/5_3_eco_placed.odb $(LOG_DIR)/5_3_eco_route*.log
+	rm -f $(ECO_ODB) $(FLOW_DIR)/5_3_eco_placed.odb $(FLOW_DIR)/5_3_eco.spef $(LOG_DIR)/5_3_eco_route*.log $(LOG_DIR)/5_3_eco_swap.log
 	rm -f $(FLOW_DIR)/5_3_routed.spef
 	ECO_STEP=extract THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_extract.log
 	$(call need_files,$(FLOW_DIR)/5_3_routed.spef)
@@ -166,7 +166,10 @@ eco: route
 	$(call need_files,$(FLOW_DIR)/5_3_eco_placed.odb)
 	# Route every signal net in detail from the repaired database, which holds no signal wires
 	ECO_STEP=droute THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_route.log
-	$(call need_files,$(ECO_ODB))
+	$(call need_files,$(ECO_ODB) $(FLOW_DIR)/5_3_eco.spef)
+	# Swap threshold flavours on the extracted routes for the last setup and hold misses; no wire moves
+	ECO_STEP=swap THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_swap.log
+	grep -q "^eco: wrote .* with the swapped cells" $(LOG_DIR)/5_3_eco_swap.log
 	$(call stage_end,eco)
 
 FINAL_STAGE = $(if $(filter 1,$(ECO)),eco,route)

@@ -269,7 +269,10 @@ The counts and positions below are those of the abstract of run ``p1``.
      - Neighbour
    * - West
      - Retire bus and verdicts, 1,332, grouped by lane with lane 0 at the
-       north and the common retire and verdict pins between lanes 0 and 1
+       north and the common retire and verdict pins between lanes 0 and 1.
+       Within a lane group, from the end next to the common pins: ``rt_insn``,
+       ``rt_lane_valid``, ``rt_addr``, ``rt_redirect``, ``vd_commit``,
+       ``rt_sdata``, ``rt_result``, ``rt_src2``, ``rt_src1``, ``rt_pc``
      - M4 and M6 in turn, 666 each
      - y from 2.3 to 245.9 um
      - The core's reorder buffer and commit logic

@@ -564,13 +564,18 @@ Pins
   The retire and verdict pins are on the west edge, in lane groups with lane 0
   at the north. Each group carries that lane's 394 retire pins and its
   ``vd_commit`` bit, and the 146 common retire and verdict pins sit between
-  lanes 0 and 1, next to the write-back. The 1,331 pins are spread evenly over
-  the core's height and alternate between M4 and M6, so pins on one layer
-  stand about 0.36 um apart, seven M4 or five M6 tracks. The 330 L2 pins are
-  on the north edge, centred over the channel at a pitch of 0.192 um,
-  alternating between M5 and M7, which takes 63.4 um. The AXI, scan and reset
-  pins are on the south edge on M5 and M7. The two clock pins are on M7 in the
-  easternmost 4.32 um of the south edge, with ``clk_core`` at the corner.
+  lanes 0 and 1, next to the write-back. Within a group the fields run from
+  the end next to the common pins in the order ``rt_insn``, ``rt_lane_valid``,
+  ``rt_addr``, ``rt_redirect``, ``vd_commit``, ``rt_sdata``, ``rt_result``,
+  ``rt_src2``, ``rt_src1``, ``rt_pc``, so that the fields that steer the
+  memory pipes and index the tag macros in their arrival cycle lie nearest the
+  port logic by the tag macros. The 1,331 pins are spread evenly over the
+  core's height and alternate between M4 and M6, so pins on one layer stand
+  about 0.36 um apart, seven M4 or five M6 tracks. The 330 L2 pins are on the
+  north edge, centred over the channel at a pitch of 0.192 um, alternating
+  between M5 and M7, which takes 63.4 um. The AXI, scan and reset pins are on
+  the south edge on M5 and M7. The two clock pins are on M7 in the easternmost
+  4.32 um of the south edge, with ``clk_core`` at the corner.
 
 Layers
   Signals and the clock use M1 to M7. Power uses M1 and M2 rails and straps on

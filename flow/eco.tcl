@@ -12,7 +12,8 @@ set routed_spef [file join $flow_dir 5_3_routed.spef]
 # The repair step writes its placed and globally routed database before the detailed route, which
 # runs in a step of its own (droute), so that the route can be run again from it alone
 set placed_db 5_3_eco_placed.odb
-read_stage_db [expr {$step in {droute guides} ? $placed_db : "5_route.odb"}]
+read_stage_db [dict get {extract 5_route.odb repair 5_route.odb guides 5_3_eco_placed.odb
+  droute 5_3_eco_placed.odb swap 5_3_eco.odb} $step]
 puts "eco: renamed [rename_colliding_nets] nets that shared a name with an instance"
 
 # Extract the routed wires in a session of their own, and repair in another that reads the SPEF,
@@ -28,8 +29,8 @@ if {$step eq "extract"} {
   write_spef $routed_spef
   puts "eco: wrote $routed_spef"
   exit
-} elseif {$step ni {repair droute guides}} {
-  error "unknown ECO_STEP $step (extract, repair, guides or droute)"
+} elseif {$step ni {repair droute guides swap}} {
+  error "unknown ECO_STEP $step (extract, repair, guides, droute or swap)"
 }
 
 # Count the nets whose guides reach far beyond their pins: a span over twice the pins' half perimeter
@@ -86,11 +87,12 @@ if {$step eq "guides"} {
 # measures the port budgets from the register clock pin whose arrival lies nearest the mean, and
 # picks it on the parasitics then loaded: on rel6e's repaired database, the input paths to
 # u_front.u_port read -42.2 ps with the SDC read first and -51.8 ps with the SPEF read first
-if {$step eq "repair"} {
-  if {![file exists $routed_spef]} {
-    error "eco: missing $routed_spef"
+if {$step in {repair swap}} {
+  set spef [expr {$step eq "repair" ? $routed_spef : [file join $flow_dir 5_3_eco.spef]}]
+  if {![file exists $spef]} {
+    error "eco: missing $spef"
   }
-  read_spef $routed_spef
+  read_spef $spef
 }
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
@@ -162,6 +164,145 @@ if {$step eq "repair"} {
   write_db [file join $flow_dir $placed_db]
   check_guides $block
   puts "eco: wrote [file join $flow_dir $placed_db]"
+  exit
+}
+
+# The last violations, on the extracted parasitics of the ECO's own detailed routes: swap cells between
+# the LVT and SLVT flavours of one layout, which changes no pin, wire or parasitic. Rerouting every
+# net moves some wires: rel6z's net _059934_ read 17.5 fF in the routing stage's SPEF and 24.9 fF
+# after the ECO's route, which took op_set_hot[123] to plru[145] from +18.9 to -59.8 ps through an
+# INVx1. The resizer's own swap stopped on a routed database (signal 11 in GlobalRouter::addDirtyNet
+# from repair_timing -sequence vt_swap), so the swaps are made here with replace_cell, which the
+# timer follows incrementally. Setup first: every LVT cell on a data path below the margin at the
+# slow corner goes to SLVT, round by round, and a swap that leaves a hold check through the cell below
+# the hold margin at the fast corner is undone. Then hold: an SLVT cell on a data path that misses
+# hold goes back to LVT where setup through it keeps the margin.
+proc flavour_of {cell_name flavour} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $cell_name -> base]} {
+    return ""
+  }
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $cell_name]} {
+      return ""
+    }
+  }
+  set name ${base}_ASAP7_75t_$flavour
+  set cells [get_lib_cells -quiet */$name]
+  return [expr {[llength $cells] > 0 ? $name : ""}]
+}
+# The cells whose outputs a path passes, launching register included: a path's points run from its
+# startpoint, a port or a register's clock pin, without the clock network
+proc data_path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {[llength $inst] == 1} {
+      lappend cells [get_full_name $inst]
+    }
+  }
+  return $cells
+}
+proc output_pins {inst} {
+  return [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"]
+}
+proc pin_slack {inst side} {
+  set worst 1e9
+  foreach pin [output_pins $inst] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc swap_cell {inst cell_name} {
+  replace_cell $inst [lindex [get_lib_cells */$cell_name] 0]
+}
+proc swap_flavours {setup_margin hold_margin rounds} {
+  set block [ord::get_db_block]
+  set to_fast 0
+  set undone 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      foreach inst [data_path_cells $path_end] {
+        set cell [get_property [get_cells $inst] ref_name]
+        set fast [flavour_of $cell SL]
+        if {[string match *_ASAP7_75t_L $cell] && $fast ne ""} {
+          dict set candidates $inst [list $cell $fast]
+        }
+      }
+    }
+    if {[dict size $candidates] == 0} {
+      break
+    }
+    dict for {inst cells} $candidates {
+      swap_cell $inst [lindex $cells 1]
+    }
+    dict for {inst cells} $candidates {
+      if {[pin_slack $inst min] < $hold_margin} {
+        swap_cell $inst [lindex $cells 0]
+        incr undone
+      } else {
+        incr to_fast
+      }
+    }
+    puts [format "eco: swap round %d: %d cells to SLVT tried, %d kept in all; worst setup %.1f ps" \
+      $round [dict size $candidates] $to_fast \
+      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+  }
+  # Collect the cells of every hold miss before any swap, since a swap frees the timer's paths
+  set to_slow 0
+  set hold_cells {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach inst [data_path_cells $path_end] {
+      if {$inst ni $hold_cells} {
+        lappend hold_cells $inst
+      }
+    }
+  }
+  foreach inst $hold_cells {
+    set cell [get_property [get_cells $inst] ref_name]
+    set slow [flavour_of $cell L]
+    if {![string match *_ASAP7_75t_SL $cell] || $slow eq ""} {
+      continue
+    }
+    set hold_before [pin_slack $inst min]
+    swap_cell $inst $slow
+    if {[pin_slack $inst max] < $setup_margin || [pin_slack $inst min] <= $hold_before} {
+      swap_cell $inst $cell
+    } else {
+      incr to_slow
+    }
+  }
+  puts "eco: $to_fast cells swapped to SLVT for setup ($undone undone for hold), $to_slow of [llength $hold_cells]\
+    cells on hold misses to LVT"
+  return [expr {$to_fast + $to_slow}]
+}
+if {$step eq "swap"} {
+  report_slack_summary eco-routed
+  set widths [dict create]
+  foreach inst [$block getInsts] {
+    dict set widths [$inst getName] [[$inst getMaster] getWidth]
+  }
+  swap_flavours [env_or ECO_SWAP_SETUP_MARGIN 5] [env_or ECO_SWAP_HOLD_MARGIN 5] [env_or ECO_SWAP_ROUNDS 4]
+  foreach inst [$block getInsts] {
+    if {[dict get $widths [$inst getName]] != [[$inst getMaster] getWidth]} {
+      error "eco: the swap changed the width of [$inst getName]"
+    }
+  }
+  report_slack_summary swapped
+  report_checks -path_delay max -scenes slow -group_path_count 3 -fields {cap slew} -digits 1 \
+    > [file join $flow_dir 5_3_eco_swap.rpt]
+  report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> [file join $flow_dir 5_3_eco_swap.rpt]
+  write_db [file join $flow_dir 5_3_eco.odb]
+  puts "eco: wrote [file join $flow_dir 5_3_eco.odb] with the swapped cells"
   exit
 }
 

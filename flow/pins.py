@@ -5,9 +5,14 @@ import re
 
 import odb
 
-# Per-lane retire and verdict fields, in their order within a lane group
-LANE_FIELDS = ["rt_lane_valid", "rt_redirect", "rt_pc", "rt_insn", "rt_src1", "rt_src2",
-               "rt_result", "rt_addr", "rt_sdata", "vd_commit"]
+# Per-lane retire and verdict fields, in their order within a lane group from the end that faces the
+# common retire pins. The instruction, lane valid and address fields feed the port's steering and the
+# tag macros' set index in the cycle they arrive, 470 ps after the clock; the other fields go to
+# registers. Run rel5 had lane 0's instruction at the group's north end, 233 um up the west edge, and
+# its decode there drove 177 um of wire to the steering logic by the tag macros (about 135 ps of the
+# 49.5 ps setup miss at global route, rt_insn[3] to u_front.u_port.skid_any)
+LANE_FIELDS = ["rt_insn", "rt_lane_valid", "rt_addr", "rt_redirect", "vd_commit", "rt_sdata",
+               "rt_result", "rt_src2", "rt_src1", "rt_pc"]
 
 
 def split_name(name):
@@ -118,10 +123,15 @@ def place_pins(block, settings, columns):
     lanes, groups = classify(block, settings)
     used = {}
 
-    # West edge: lanes from the north, the shared retire and verdict pins between the middle lanes
-    order = ["lane%d" % lane for lane in range(lanes // 2)] + ["retire_common"] + \
-            ["lane%d" % lane for lane in range(lanes // 2, lanes)]
-    west = [bterm for group in order for bterm in groups.get(group, [])]
+    # West edge: lanes from the north, the shared retire and verdict pins between the middle lanes.
+    # A lane north of the common pins runs its fields in reverse, so that every lane's instruction
+    # field lies at the end of its group nearest the middle of the edge
+    north_lanes = ["lane%d" % lane for lane in range(lanes // 2)]
+    order = north_lanes + ["retire_common"] + ["lane%d" % lane for lane in range(lanes // 2, lanes)]
+    west = []
+    for group in order:
+        members = groups.get(group, [])
+        west += list(reversed(members)) if group in north_lanes else members
     spread(block, west, "west", settings["pin_layers_horizontal"], core.yMin(), core.yMax(), settings, used)
 
     # North edge: L2 pins centred over the channel
