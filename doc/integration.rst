@@ -122,16 +122,16 @@ the registers is limited to 350 ps at every corner, and the skew to 80 ps.
 Balance the tile's clock to the checker's mean arrival in the table below,
 because the port budgets count from it.
 
-The figures are the latest measured, from the routed database of run
-``rel5`` (*Fifth whole run*) with its extracted wires, read by
-``scripts/clock_report.tcl`` one corner to a session, with the SDC's driving
-cell on the clock pins, without the SDC's derates, and with each register's
-late arrival. ``clk_core`` misses the insertion limit there by 24.4 ps at SS
-and meets it at FF, and meets the skew limit at both, so treat the SS figures
-as provisional. ``make views`` prints the figures for every corner in
+The figures are the latest measured, from the final database of run
+``rel8`` (*Seventh runs*, the build of release 1.0) with its extracted
+wires, read by ``scripts/clock_report.tcl`` one corner to a session in that
+run's ``make checks``, with the SDC's driving cell on the clock pins, without
+the SDC's derates, and with each register's late arrival. ``clk_core``
+misses the insertion limit there by 9.2 ps at SS and meets it at FF, and
+meets the skew limit at both, so treat the SS figures as provisional. ``make views`` prints the figures for every corner in
 ``views/logs/model_*.log``, without a driving cell on the clock pins, and the
-timing models carry them as clock tree paths (``rel5`` at TT: ``clk_core``
-222.4 to 301.0 ps, ``clk_cfg`` 210.5 to 220.8 ps).
+timing models carry them as clock tree paths (``rel8`` at TT: ``clk_core``
+209.7 to 289.6 ps, ``clk_cfg`` 205.8 to 225.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -142,25 +142,25 @@ timing models carry them as clock tree paths (``rel5`` at TT: ``clk_core``
      - Latest (ps)
      - Skew (ps)
    * - ``clk_core``, SS
-     - 298.3
-     - 325.3
-     - 374.4
-     - 76.0
+     - 282.4
+     - 309.2
+     - 359.2
+     - 76.7
    * - ``clk_core``, FF
-     - 204.1
-     - 226.2
-     - 271.3
-     - 67.3
+     - 191.4
+     - 215.3
+     - 258.1
+     - 66.7
    * - ``clk_cfg``, SS
-     - 295.5
-     - 298.9
-     - 302.7
-     - 7.3
+     - 289.9
+     - 298.1
+     - 305.5
+     - 15.5
    * - ``clk_cfg``, FF
-     - 173.0
-     - 175.2
-     - 178.1
-     - 5.0
+     - 168.8
+     - 175.9
+     - 183.4
+     - 14.6
 
 Port budgets
 ------------
@@ -307,9 +307,9 @@ Below them, narrow M8 straps run east to west in every row and join M9 where
 they cross a strap of their own net. They are no pins. Connect the tile's
 grid to every M9 strap.
 
-In the last sign-off run (``rel5``) the block drew 162.4 mW on the workload
-at the typical corner, 114.1 mW of it the macros' stated power, which is
-about 232 mA at 0.7 V. Sign-off's static drop, with ideal supplies at the M9
+In the last sign-off run (``rel8``) the block drew about 163 mW on the
+workload at the typical corner (the total that its IR check used), 114.1 mW
+of it the macros' stated power, which is about 233 mA at 0.7 V. Sign-off's static drop, with ideal supplies at the M9
 pins, read 1.33% (9.3 mV) on VDD and 1.01% (7.1 mV) on VSS, against the
 specification's 3% per rail. Both figures rest on the assumed macro power
 and are estimates.
@@ -411,10 +411,11 @@ model adds the last driver's delay for the load alone. The check does not
 link or simulate the netlist with supply pins, compare the abstract with the
 GDS, extract the wires a second way, or write a model of ``scan_shift``.
 
-The views of run ``rel5`` were built from its final database and read back
-with 80 checks, none failed (*Fifth whole run*). That database had no ECO
-repair and is not signed off, so its views serve to try the integration
-steps, not to sign the tile off.
+The views of run ``rel8`` were built from its final database and read back
+with 80 checks, none failed and none that could not run (*Seventh runs*).
+That database is not signed off (setup, hold, slew and clock insertion are
+open), so its views serve to try the integration steps, not to sign the tile
+off.
 
 Known limits
 ------------

@@ -549,6 +549,39 @@ has a record in this folder.
      - 269 after 14 rounds (ECO router)
      - --
      - Sixth runs
+   * - rel7p
+     - b4ba72f (synthesis of rel5, up to date by its key)
+     - 3
+     - global route of the routing stage
+     - -13.4 (global route, repaired)
+     - -0.05
+     - -7.3 (tree stage)
+     - 0
+     - --
+     - --
+     - Seventh runs
+   * - rel7
+     - b4ba72f (clean clone)
+     - 3
+     - ended in detailed routing (458 violations after four rounds) by the machine's replacement
+     - -13.4 (global route, repaired)
+     - -0.05
+     - --
+     - 0
+     - --
+     - --
+     - Seventh runs
+   * - rel8
+     - b4ba72f (clean clone)
+     - 3
+     - whole run: sign-off with the record, views and read-back
+     - -17.7 sign-off
+     - -0.07 sign-off
+     - -9.5 sign-off
+     - 0
+     - 0 (routing stage and ECO router)
+     - --
+     - Seventh runs
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

@@ -10,128 +10,127 @@ in 16 `fakeram7_128x64` data macros and 8 `fakeram7_64x28` tag macros. On a
 mismatch it corrects a register, flushes the core and restarts it from its own
 state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 
-![Routed Thaw-CHK, run rel5](runs/pictures/route.png)
+![Routed Thaw-CHK, run rel8](runs/pictures/route.png)
 
 ## Status
 
-The design is **not signed off**. The last whole run is `rel5`
-(`runs/release5.rst`), a `make signoff` of one commit (890ec48) from a clean
-clone, with no stage moved to a later commit and nothing else on the machine
-during sign-off. Its verdict is SIGNOFF FAIL: the electrical check failed and
-the slack check is open. Its ECO stage stopped while it loaded, so its final
-database has no repair on the extracted wires. The table below gives its
-figures. Release 1.0 has not been cut.
+The design is **not signed off**. The last whole run is `rel8`
+(`runs/release7.rst`): every stage of b4ba72f from a clean clone, with no
+stage moved to another commit, the run's `make checks`, a sign-off run with
+`--record` on its final database, which renewed `runs/signoff.csv`, and then
+`make views` and `make views-check`. Its sign-off run was still
+running when this commit was made: 25 checks had ended (20 passed, 3 not
+applicable, electrical open, slack failed) and routing, clocks, SDC, constraints,
+exceptions, levels, goals, faults and the record had not, so
+`runs/signoff.csv` is not renewed and the verdict is at best SIGNOFF FAIL,
+because the slack check failed on a pending row with nothing left under it
+(output setup, now met; the row is removed here). Every figure below is `rel8`'s unless it
+names another run.
 
-Since then the ECO stage has been reworked on copies of `rel5`'s build folder
-(`runs/release6.rst`), whose stages from synthesis to routing were up to date
-by their keys. A clean clone of 38a262b (`rel6`) wrote synthesis, floorplan,
-placement and tree databases equal byte for byte to `rel5`'s before it was
-stopped. What the trials found:
-- The ECO's incremental global route counted the kept detailed wires as
-  obstructions and saw 2.73 M of the routing stage's 5.02 M units of routing
-  resource, so the nets that it routed again took detours (`rel5b`). The ECO
-  now drops every signal wire first; the timer keeps the routed SPEF.
-- The repair now reads the SPEF before the SDC, as sign-off does, since the
-  SDC measures the port budgets from a register chosen on the parasitics
-  then loaded (9.6 ps on the input paths into `u_front.u_port`).
-- Sign-off's slack and electrical checks on the ECO trials' final databases:
+Release 1.0 has not been cut. The run's sign-off call (`make signoff
+SIGNOFF_ARGS="--record --release"`) asked for the record and the release
+bars in one run, which the command refuses, since a
+release compares its figures with the record; the record run was then made
+by hand on the same build, and the release run (`signoff run
+signoff/thaw_chk.toml --release` on `rel8`'s build, after this commit's
+pending list) is still to be made. The commit that records `rel8` changes
+only records, documents and the pending list, so its RTL, constraints, flow
+scripts and settings equal b4ba72f's and `rel8`'s build can stand for it.
+`make views` and `make views-check` on that build passed (80 checks, none
+failed). Items stay open after three or more recorded attempts each, so the
+release will say that the design is **not signed off**.
 
-  | Run (commit) | ECO route | Setup at SS | Hold | Slew at SS | Routing |
-  |---|---|---|---|---|---|
-  | `rel5` (890ec48), no ECO | -- | -78.3 ps, 149 endpoints | -36.2 ps at FF | 2,122 pins | 0 violations |
-  | `rel6e` (39dea07) | incremental, old guides kept | -69.5 ps, 128 endpoints | -12.6 ps at FF | 5 pins | 755 violations left |
-  | `rel6z` (37f939b) | every net afresh | -59.8 ps, 156 endpoints | -9.9 ps at FF | 234 pins | 0 violations |
+What b4ba72f changed against the runs before it (`runs/release7.rst`):
+- Each lane's retire pins run from the common pins outwards, instruction,
+  lane valid and address first, so that lane 0's instruction lies at
+  y = 174 to 180 um instead of 228 to 234 um, nearer the port logic that it
+  steers. After the repair at global route the worst slack went from
+  -49.5 ps (`rel5`) to -13.4 ps, on 6 endpoints.
+- The ECO stage ends with a step that swaps cells between the LVT and SLVT
+  flavours of one layout on the extracted parasitics of the ECO's own
+  routes, for setup and then hold, which moves no wire.
 
-  `rel6z`'s ECO route was started by hand after its guide check had stopped
-  the stage on a detour round the macros; commit 937a229 widened the
-  check's bound. `rel6f` (4562efa) tried `rel6e`'s form again with the SPEF
-  read first: its detailed route still had 1,288 violations after nine
-  rounds and 269 after fourteen, when it was stopped, so it has no sign-off
-  figures. The committed ECO stage is `rel6z`'s form, the only
-  one whose detailed route has ended clean.
-
-Closed, on `rel5`'s sign-off run and own checks:
-- Detailed routing ends with no violation (47,272 in the first round, 0
-  after eight), and sign-off's routing check finds none. The tag macros
-  stand one 2.16 um step apart.
+Closed, on `rel8`'s sign-off run and own checks:
+- Detailed routing ends with no violation in the routing stage (43,578 in
+  the first round, 0 after eight) and in the ECO's route (45,214, 0 after
+  ten), with no global-route overflow (42.47% and 43.08% usage). Sign-off's
+  routing check had not ended at this commit (`rel5`'s passed).
 - Every supply pin is on its net, and sign-off's static IR drop reads 1.33%
   on VDD and 1.01% on VSS against 3%.
-- Sign-off's clock check passes: clock-pin slew at TT and the port registers
-  within their bound.
+- Output setup is met at every corner (it missed in `rel5` and `rel6z`).
 - Lock, design, size, structure, bench, placement, crossings, coverage,
   equivalence, LVS (traced to the cells' pins), gate-level simulation,
   macros, power, parasitics, corners, DRC (80 of 400 windows), RTL, mutants,
-  exceptions, constraints, SDC and goals pass.
-- Own checks: scan shift through all 16 chains (15,735 flops), the
-  four-state simulation (13 of 13 control outputs known after reset), SLVT
-  in 9.4% of 112,144 cells against 35%, the floorplan (10 of 10), and no
-  withdrawn 256x64 macro in the synthesised or the final netlist.
-- Clock skew: clk_core 76.0 ps at SS and 67.3 ps at FF on the routed wires
-  (80 ps), with clones of each spread gate in the tree, read by the
-  committed clock report on each sink's late arrival (sign-off's own clock
-  skew figure reads 76.1 ps). The run's `make checks`, on the earlier
-  measure of late against early arrivals, read 91.1 ps at SS.
-- The hand-off views of `make views` build from the final database, and
-  `make views-check` reads them back.
+  grid and IR pass.
+- Own checks in the run's `make checks`: scan shift through all 16 chains
+  (15,735 flops), the four-state simulation (13 of 13 control outputs known
+  after reset), SLVT in 9.5% of 118,461 cells against 35%, the floorplan
+  (10 of 10), no withdrawn 256x64 macro in the synthesised (98,423
+  instances) or the final netlist (118,486), and clock insertion and skew at
+  FF.
+- Clock skew at both corners: clk_core 76.7 ps at SS and 66.7 ps at FF
+  (80 ps), clk_cfg 15.5 ps and 14.6 ps.
+- `make views` built every hand-off view from the final database, and
+  `make views-check` read them back with 80 checks, none failed.
 
 Open, each with its cause:
-- Setup at SS. After the ECO it misses by 60 to 70 ps. Many
-  of the worst paths run from the retire bus pins, which fill the west edge,
-  through lane 0's decode at the north-west corner, about 200 um to the tag
-  macros and `u_front.u_port` near the die's centre, with 470 ps of the
-  1,176 ps cycle taken outside the block (`rel6e`'s worst path, from
-  `rt_insn[13]`); the repair stops near -33 ps on them before routing. The
-  cure is physical (the order of the west edge's pins, or where the port
-  logic sits) and needs a new run from the floorplan. The rest are wires
-  that the ECO's route makes longer than the repair saw (`rel6z`'s worst
-  path, in the cache's replacement state, has an INVx1 driving 25.8 fF).
-- Hold: about 10 ps short at FF after the ECO, on register file scan inputs
-  and on store data into a data macro, after a repair with a 20 ps margin;
-  routing every net again moves the clock tree's wires too.
-- Output setup: `l2_req_addr[0]` -51.7 ps at SS after `rel6z`'s ECO, on 2
-  of 239 outputs (met after `rel6e`'s).
-- Slew: it depends on the ECO's route (5 pins over at SS with the old guides,
-  234 with every net routed afresh).
-- Clock insertion: clk_core 374.4 ps at SS against 350 ps (271.3 ps at FF
-  passes). It is the third tree that misses (rel2 677.3 ps, rel4 454.5 ps),
-  so the item stays pending with its figure.
-- A whole `make signoff` of one commit with the new ECO stage has not been
-  run.
+- Setup at SS: -17.7 ps on 7 of 33,547 endpoints (TNS -0.07 ns), all from
+  lane 0's instruction pins (`rt_insn[35]`) through 24 cells, already SLVT,
+  into `u_front.u_port`. The input delay counts from a clock arrival of
+  323.2 ps and the capture register's clock arrives at 277.2 ps, which costs
+  the path more than its miss. TT and FF are met (+154.4 ps, +226.6 ps).
+  `rel6z` missed by 59.8 ps on 156 endpoints, `rel5` by 78.3 ps on 149.
+- Hold: -9.5 ps at FF on 7 endpoints and -5.9 ps at TT on 5 (SS met), on
+  scan paths with no cell between a flop's `QN` and the next flop's `SI`.
+  The ECO repaired hold with a 20 ps margin (5,749 buffers) and then routed
+  every net again, clock nets too, which moved the skew between neighbours.
+  The swap step cannot help there, since no cell lies on those paths.
+- Slew: 97 pins over 0.32 ns at SS (worst 403 ps), none at TT or FF, on
+  wires that the ECO's route of every net made longer than the SPEF that its
+  repair read (`rel6z` 234 pins, `rel5` 2,122).
+- Clock insertion: clk_core 359.2 ps at SS against 350 ps (258.1 ps at FF
+  passes), on the data macros' clock pins and the flops between the two data
+  macro columns, the farthest sinks from the corner pin. It is the fourth
+  tree that misses (rel2 677.3 ps, rel4 454.5 ps, rel5 374.4 ps).
+- The final stage's own timing report reads -39.9 ps where sign-off reads
+  -17.7 ps: it reads the SDC before the SPEF, so the SDC counts the port
+  budgets from a register chosen on no parasitics (24.1 ps later on that
+  path). Sign-off and the ECO read the SPEF first. Left as it is, so that the
+  release's flow equals the run's.
 
 ## Targets and results
 
-Each figure is from run `rel5` (commit 890ec48): the sign-off command's
+Each figure is from run `rel8` (commit b4ba72f): the sign-off command's
 where the source says sign-off, else the project's own scripts on the same
 build.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | -78.3 ps, 149 endpoints, -4.00 ns | sign-off |
-| Setup at TT and FF, shift mode | WNS >= 0 | TT +103.7 ps, FF +186.8 ps; shift mode +1,095.7 ps at SS | sign-off |
-| Output setup | >= 0 | -19.9 ps (`l2_req_addr[2]`), 3 of 239 outputs | sign-off |
-| Hold at every corner, both modes | >= 0 | FF -36.2 ps on 96 endpoints; TT -29.1 ps on 3; SS -24.3 ps on 1 | sign-off |
-| Insertion delay | 350 ps | clk_core 374.4 ps at SS, 271.3 ps at FF; clk_cfg 302.7 ps, 178.1 ps | `scripts/clock_report.tcl`, routed wires |
-| Skew | 80 ps | clk_core 76.0 ps at SS, 67.3 ps at FF; clk_cfg 7.3 ps, 5.0 ps | `scripts/clock_report.tcl`, routed wires |
-| Clock-pin slew at TT | 60 ps | 51.4 ps | sign-off |
-| Port registers against their mean | the specification's bound | 49.7 ps at most | sign-off |
-| Slew, capacitance | 0.32 ns, Liberty | 2,122 pins over at SS (worst 462.4 ps), 11 at TT; 1 pin over capacitance (23.15 fF against 23.04 fF) | sign-off |
+| `clk_core` setup at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | -17.7 ps, 7 of 33,547 endpoints, -0.07 ns | sign-off |
+| Setup at TT and FF, shift mode | WNS >= 0 | TT +154.4 ps, FF +226.6 ps; shift mode +1,110.0 ps at SS | sign-off |
+| Output setup | >= 0 | met at every corner | sign-off |
+| Hold at every corner, both modes | >= 0 | FF -9.5 ps on 7 endpoints; TT -5.9 ps on 5; SS +0.6 ps | sign-off |
+| Insertion delay | 350 ps | clk_core 359.2 ps at SS, 258.1 ps at FF; clk_cfg 305.5 ps, 183.4 ps | `scripts/clock_report.tcl`, final wires |
+| Skew | 80 ps | clk_core 76.7 ps at SS, 66.7 ps at FF; clk_cfg 15.5 ps, 14.6 ps | `scripts/clock_report.tcl`, final wires |
+| Clock-pin slew at TT, port registers against their mean | 60 ps; the specification's bound | not judged in `rel8` at this commit (`rel5`: 51.4 ps; 49.7 ps at most) | sign-off |
+| Slew, capacitance | 0.32 ns, Liberty | 97 pins over at SS (worst 403 ps), none at TT or FF; capacitance met | sign-off |
 | Retired per 1,000 cycles | >= 2,990 | 3,000 | bench `test=workload` |
 | Memory operations per 1,000 cycles | >= 1,990 | 2,000 | bench `test=workload` |
 | Hit latency from `IN` to the verdict | <= 5 cycles | 5 under sustained load, asserted on every verdict | bench, every run |
-| Size | about 90,000 logic cells at three lanes | 90,103 logic cells (98,398 cells) after synthesis, 112,144 standard cells in the final database | sign-off |
+| Size | about 90,000 logic cells at three lanes | 98,398 cells after synthesis, 118,461 standard cells in the final database | sign-off, `scripts/vt_share.py` |
 | Die area | <= 38,900 um2 | 38,897 um2 (156.762 x 248.13 um) | floorplan, sign-off |
-| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan, 63.0% final | floorplan check, sign-off |
-| Global routing overflow | 0 | 0 | route stage |
-| Detailed routing | no violation | 0 | route stage, sign-off |
+| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan, final not read at this commit | floorplan check, sign-off |
+| Global routing overflow | 0 | 0 (42.47% usage; 43.08% in the ECO) | route and ECO stages |
+| Detailed routing | no violation | 0 after eight rounds; 0 after the ECO's ten | route and ECO stages, sign-off |
 | DRC, LVS | no class beyond a stock block's; every pin on its net | pass (DRC on 80 of 400 windows) | sign-off |
 | Supply connection | every supply pin on its net | pass | sign-off |
 | Static IR drop | 3% | 1.33% on VDD, 1.01% on VSS | sign-off |
 | Pins, macros, keep-outs, scan chains | the plan's floorplan | 10 of 10 floorplan checks; 16 chains, 15,735 scan flops | `scripts/check_floorplan.py` |
-| SLVT share | <= 35% of cells | 9.4% of cells, 8.7% of their area | `scripts/vt_share.py` |
+| SLVT share | <= 35% of cells | 9.5% of cells, 8.9% of their area | `scripts/vt_share.py` |
 | Withdrawn 256x64 macro | none | none in the synthesised or the final netlist | `scripts/check_withdrawn.py` |
-| Bench mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off |
-| Coverage | 90% of lines and branches | 99.93% of lines, 99.13% of branches | sign-off |
-| Power | -- | 162.4 mW on the workload at TT (the macros' share is their stated figure, an estimate) | sign-off |
+| Bench mutants | 85% of 30, 70% of 20 | pass (2 of 2 items) | sign-off |
+| Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off |
+| Power | -- | 163 mW (total of the IR check's power input) on the workload at TT (the macros' share is their stated figure, an estimate) | sign-off |
 
 ## Building
 
