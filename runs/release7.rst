@@ -238,8 +238,8 @@ made.
 
 The run was still in its last checks when this record was committed, at
 23:25 UTC: two single-thread timing audits at SS had run for 45 minutes.
-Routing, clocks, SDC, constraints, exceptions, levels, goals, faults and
-the record had not ended, so ``runs/signoff.csv`` is not renewed here and
+Clocks, SDC and constraints passed at 23:34 UTC; routing, exceptions,
+levels, goals, faults and the record had not ended, so ``runs/signoff.csv`` is not renewed here and
 the verdict line is not known; with the slack check failed, it is SIGNOFF
 FAIL at best. The checks that had ended:
 

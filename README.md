@@ -19,9 +19,9 @@ The design is **not signed off**. The last whole run is `rel8`
 stage moved to another commit, the run's `make checks`, a sign-off run with
 `--record` on its final database, which renewed `runs/signoff.csv`, and then
 `make views` and `make views-check`. Its sign-off run was still
-running when this commit was made: 25 checks had ended (20 passed, 3 not
-applicable, electrical open, slack failed) and routing, clocks, SDC, constraints,
-exceptions, levels, goals, faults and the record had not, so
+running when this commit was made: 28 checks had ended (23 passed, 3 not
+applicable, electrical open, slack failed) and routing, exceptions, levels,
+goals, faults and the record had not, so
 `runs/signoff.csv` is not renewed and the verdict is at best SIGNOFF FAIL,
 because the slack check failed on a pending row with nothing left under it
 (output setup, now met; the row is removed here). Every figure below is `rel8`'s unless it
@@ -61,7 +61,8 @@ Closed, on `rel8`'s sign-off run and own checks:
 - Lock, design, size, structure, bench, placement, crossings, coverage,
   equivalence, LVS (traced to the cells' pins), gate-level simulation,
   macros, power, parasitics, corners, DRC (80 of 400 windows), RTL, mutants,
-  grid and IR pass.
+  grid, IR, clocks (clock-pin slew at TT and the port registers within
+  their bound), SDC and constraints pass.
 - Own checks in the run's `make checks`: scan shift through all 16 chains
   (15,735 flops), the four-state simulation (13 of 13 control outputs known
   after reset), SLVT in 9.5% of 118,461 cells against 35%, the floorplan
@@ -112,7 +113,7 @@ build.
 | Hold at every corner, both modes | >= 0 | FF -9.5 ps on 7 endpoints; TT -5.9 ps on 5; SS +0.6 ps | sign-off |
 | Insertion delay | 350 ps | clk_core 359.2 ps at SS, 258.1 ps at FF; clk_cfg 305.5 ps, 183.4 ps | `scripts/clock_report.tcl`, final wires |
 | Skew | 80 ps | clk_core 76.7 ps at SS, 66.7 ps at FF; clk_cfg 15.5 ps, 14.6 ps | `scripts/clock_report.tcl`, final wires |
-| Clock-pin slew at TT, port registers against their mean | 60 ps; the specification's bound | not judged in `rel8` at this commit (`rel5`: 51.4 ps; 49.7 ps at most) | sign-off |
+| Clock-pin slew at TT, port registers against their mean | 60 ps; the specification's bound | pass (sign-off's clock check) | sign-off |
 | Slew, capacitance | 0.32 ns, Liberty | 97 pins over at SS (worst 403 ps), none at TT or FF; capacitance met | sign-off |
 | Retired per 1,000 cycles | >= 2,990 | 3,000 | bench `test=workload` |
 | Memory operations per 1,000 cycles | >= 1,990 | 2,000 | bench `test=workload` |
