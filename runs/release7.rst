@@ -6,7 +6,8 @@ a trial of the ECO's new last step on ``rel6z``'s ECO database, and two
 whole runs of b4ba72f from a clean clone: ``rel7``, which the machine's
 replacement ended in its detailed route, and ``rel8``, a ``make signoff``
 with the record and release bars, then ``make views`` and ``make
-views-check``.
+views-check``, whose sign-off was made again as a record run and then a
+release run on the same build: the build of release 1.0.
 
 The retire pins' order
 ----------------------
@@ -232,16 +233,23 @@ The Makefile's call, ``signoff run signoff/thaw_chk.toml -j 8 --record
 A release run compares its figures with the record, so the record has to be
 written first, by a run of its own. The same command with ``--record``
 alone was then started by hand at 22:13 UTC on the same build, beside the
-run's ``make checks``, ``make views`` and ``make views-check``, and renewed
-``runs/signoff.csv``. The release run on ``rel8``'s build has not been
-made.
+run's ``make checks``, ``make views`` and ``make views-check``. That run
+was ended by the session's stop at 23:35 UTC, with routing, exceptions,
+levels, goals, faults and the record not ended; the checks that had ended
+then agree with the run below.
 
-The run was still in its last checks when this record was committed, at
-23:25 UTC: two single-thread timing audits at SS had run for 45 minutes.
-Clocks, SDC and constraints passed at 23:34 UTC; routing, exceptions,
-levels, goals, faults and the record had not ended, so ``runs/signoff.csv`` is not renewed here and
-the verdict line is not known; with the slack check failed, it is SIGNOFF
-FAIL at best. The checks that had ended:
+The record run was made again on the same build, which the machine had
+kept, from a clone at 1ba1afd (whose RTL, constraints, flow scripts and
+settings equal b4ba72f's): ``signoff run signoff/thaw_chk.toml -j 8
+--record``, from 00:05 to 01:34 UTC on 22 December, with a trial ECO
+session of four to six threads beside it. Its verdict::
+
+  SIGNOFF OPEN thaw_chk (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All that failed is on the pending list, each row with three or more
+recorded attempts. The run renewed ``runs/signoff.csv`` (commit b19e456):
+setup -0.017698 ns, hold -0.009476 ns, 67,572 timed endpoints, cell area
+17,189.8 um2, wire length 1,262,650 um, power 162.7 mW. Its checks:
 
 .. list-table::
    :header-rows: 1
@@ -251,22 +259,25 @@ FAIL at best. The checks that had ended:
    * - Lock, design, size, structure, bench, placement, crossings,
        coverage, equivalence, grid, LVS (traced to the cells' pins),
        gate-level simulation, macros, parasitics, corners, power, mutants,
-       DRC (80 of 400 windows), RTL, IR
-     - pass
+       DRC (80 of 400 windows), RTL, IR, routing, exceptions, clocks, SDC,
+       constraints, goals
+     - pass (26 checks)
    * - IR (static, ideal supplies at the M9 pins)
      - 1.33% on VDD (9.28 mV), 1.01% on VSS (7.08 mV)
    * - Electrical (open, on the pending list)
      - 97 pins over 0.32 ns at SS in both modes (worst 0.403 ns on
        ``_139769_/C`` and ``_158402_/A``); none at TT or FF; capacitance met
-   * - Slack (failed)
+   * - Slack (open, on the pending list)
      - setup -17.7 ps at SS on 7 of 33,547 endpoints (TNS -0.07 ns); hold
        -9.5 ps at FF on 7 endpoints and -5.9 ps at TT on 5, the same in the
-       shift mode, both under their pending rows; output setup met, so the
-       pending row of output setup had nothing under it, which fails the
-       check ("remove the row"). The row is removed in the release commit.
-   * - Rebuilt, frozen, antenna
+       shift mode, all under their pending rows; output setup met. In the
+       first, unfinished run the check failed, because the pending row of
+       output setup had nothing under it ("remove the row"); d6311b2
+       removed it.
+   * - Rebuilt, frozen, antenna, levels, faults, record
      - not applicable (no rebuilt view, nothing frozen, no antenna rules in
-       the kit)
+       the kit, no hardened block, no fault of the project's own listed,
+       and the record written rather than compared)
 
 The worst path of each mode and corner in sign-off's reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
@@ -296,6 +307,29 @@ The worst path of each mode and corner in sign-off's reports
 Both hold misses are scan paths with no cell between a flop's ``QN`` and
 the next flop's ``SI``, which the ECO's hold repair had given 20 ps before
 its route of every net moved the clock wires too.
+
+Release run of rel8
+-------------------
+
+Release 1.0 is commit b19e456, which renews ``runs/signoff.csv`` from the
+record run above; its RTL, constraints, flow scripts and settings equal
+b4ba72f's, so ``rel8``'s build stands for it. The release run was made on
+that build from a clone at b19e456, with an output folder of its own:
+``signoff run signoff/thaw_chk.toml -j 8 --release --out ...``, from 01:34
+to about 02:56 UTC on 22 December, beside a trial ECO session on a copy of
+``rel8``'s ECO database. Its verdict::
+
+  SIGNOFF FAIL thaw_chk (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, so the rows that the record run
+counted as open fail here, with the same figures: setup -17.7 ps at SS on 7
+endpoints, hold -9.5 ps at FF on 7 and -5.9 ps at TT on 5 (both modes),
+and 97 pins over the slew limit at SS (worst 0.403 ns). Every other check
+passed, among them the record: the run's 23 figures lie within their bounds
+of ``runs/signoff.csv``. Clock insertion at SS (359.2 ps against 350 ps)
+is an own check and fails in ``make checks`` below. Release 1.0 therefore
+goes out **not signed off**, with setup, hold, slew and clock insertion
+open on the pending list, each after three or more recorded attempts.
 
 Own checks of rel8
 ------------------

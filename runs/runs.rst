@@ -572,15 +572,15 @@ has a record in this folder.
      - --
      - Seventh runs
    * - rel8
-     - b4ba72f (clean clone)
+     - b4ba72f (clean clone); release 1.0 (b19e456)
      - 3
-     - whole run: sign-off with the record, views and read-back
+     - whole run; sign-off with the record SIGNOFF OPEN, release run SIGNOFF FAIL (slack, electrical); views and read-back
      - -17.7 sign-off
      - -0.07 sign-off
      - -9.5 sign-off
      - 0
-     - 0 (routing stage and ECO router)
-     - --
+     - 0 (routing stage, ECO router and sign-off)
+     - 17,189.8 (cells, sign-off)
      - Seventh runs
 
 The bench and its sign-off checks are recorded in the bench record, and the

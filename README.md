@@ -14,31 +14,27 @@ state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 
 ## Status
 
-The design is **not signed off**. The last whole run is `rel8`
-(`runs/release7.rst`): every stage of b4ba72f from a clean clone, with no
-stage moved to another commit, the run's `make checks`, a sign-off run with
-`--record` on its final database, which renewed `runs/signoff.csv`, and then
-`make views` and `make views-check`. Its sign-off run was still
-running when this commit was made: 28 checks had ended (23 passed, 3 not
-applicable, electrical open, slack failed) and routing, exceptions, levels,
-goals, faults and the record had not, so
-`runs/signoff.csv` is not renewed and the verdict is at best SIGNOFF FAIL,
-because the slack check failed on a pending row with nothing left under it
-(output setup, now met; the row is removed here). Every figure below is `rel8`'s unless it
-names another run.
+The design is **not signed off**. Release 1.0 is commit b19e456, on the
+build of run `rel8` (`runs/release7.rst`): every stage of b4ba72f from a
+clean clone, with no stage moved to another commit. The commits from
+b4ba72f to b19e456 change only records, documents, pictures, the pending
+list and `runs/signoff.csv`, so b19e456's RTL, constraints, flow scripts and
+settings equal b4ba72f's and `rel8`'s build stands for it. On that build:
+- `signoff run signoff/thaw_chk.toml --record` gave **SIGNOFF OPEN**:
+  26 checks passed, and slack and electrical are open, every failure on a
+  pending row with three or more recorded attempts. It renewed
+  `runs/signoff.csv` (b19e456).
+- `signoff run signoff/thaw_chk.toml --release` gave **SIGNOFF FAIL**:
+  27 checks passed, the record among them, and slack and electrical failed,
+  since the release bars allow nothing open.
+- `make checks` passed six of seven scripts; the clock report fails on
+  clk_core insertion at SS, also on the pending list.
+- `make views` built every hand-off view and `make views-check` read them
+  back with 80 checks, none failed.
 
-Release 1.0 has not been cut. The run's sign-off call (`make signoff
-SIGNOFF_ARGS="--record --release"`) asked for the record and the release
-bars in one run, which the command refuses, since a
-release compares its figures with the record; the record run was then made
-by hand on the same build, and the release run (`signoff run
-signoff/thaw_chk.toml --release` on `rel8`'s build, after this commit's
-pending list) is still to be made. The commit that records `rel8` changes
-only records, documents and the pending list, so its RTL, constraints, flow
-scripts and settings equal b4ba72f's and `rel8`'s build can stand for it.
-`make views` and `make views-check` on that build passed (80 checks, none
-failed). Items stay open after three or more recorded attempts each, so the
-release will say that the design is **not signed off**.
+Release 1.0 therefore goes out not signed off, with setup, hold, slew and
+clock insertion open (below). Every figure below is `rel8`'s unless it names
+another run.
 
 What b4ba72f changed against the runs before it (`runs/release7.rst`):
 - Each lane's retire pins run from the common pins outwards, instruction,
@@ -53,8 +49,8 @@ What b4ba72f changed against the runs before it (`runs/release7.rst`):
 Closed, on `rel8`'s sign-off run and own checks:
 - Detailed routing ends with no violation in the routing stage (43,578 in
   the first round, 0 after eight) and in the ECO's route (45,214, 0 after
-  ten), with no global-route overflow (42.47% and 43.08% usage). Sign-off's
-  routing check had not ended at this commit (`rel5`'s passed).
+  ten), with no global-route overflow (42.47% and 43.08% usage); sign-off's
+  routing check passes.
 - Every supply pin is on its net, and sign-off's static IR drop reads 1.33%
   on VDD and 1.01% on VSS against 3%.
 - Output setup is met at every corner (it missed in `rel5` and `rel6z`).
@@ -62,7 +58,8 @@ Closed, on `rel8`'s sign-off run and own checks:
   equivalence, LVS (traced to the cells' pins), gate-level simulation,
   macros, power, parasitics, corners, DRC (80 of 400 windows), RTL, mutants,
   grid, IR, clocks (clock-pin slew at TT and the port registers within
-  their bound), SDC and constraints pass.
+  their bound), SDC, constraints, exceptions, routing, goals and the record
+  pass.
 - Own checks in the run's `make checks`: scan shift through all 16 chains
   (15,735 flops), the four-state simulation (13 of 13 control outputs known
   after reset), SLVT in 9.5% of 118,461 cells against 35%, the floorplan
@@ -120,7 +117,7 @@ build.
 | Hit latency from `IN` to the verdict | <= 5 cycles | 5 under sustained load, asserted on every verdict | bench, every run |
 | Size | about 90,000 logic cells at three lanes | 98,398 cells after synthesis, 118,461 standard cells in the final database | sign-off, `scripts/vt_share.py` |
 | Die area | <= 38,900 um2 | 38,897 um2 (156.762 x 248.13 um) | floorplan, sign-off |
-| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan, final not read at this commit | floorplan check, sign-off |
+| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan; 64% in the final database (23,813 um2 of cells and macros in the 37,167 um2 core) | floorplan check, final stage (`report_design_area`), sign-off |
 | Global routing overflow | 0 | 0 (42.47% usage; 43.08% in the ECO) | route and ECO stages |
 | Detailed routing | no violation | 0 after eight rounds; 0 after the ECO's ten | route and ECO stages, sign-off |
 | DRC, LVS | no class beyond a stock block's; every pin on its net | pass (DRC on 80 of 400 windows) | sign-off |
