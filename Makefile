@@ -158,7 +158,8 @@ ECO_INPUTS = $(ROUTE_ODB) $(STAMP_DIR)/route flow/eco.tcl flow/common.tcl $(SDC_
 eco: route
 	@$(call need_files,flow/eco.tcl)
 	$(call stage_begin,eco,$(ECO_INPUTS),$(ECO_THREADS))
-	rm -f $(ECO_ODB) $(FLOW_DIR)/5_3_eco_placed.odb $(FLOW_DIR)/5_3_eco.spef $(LOG_DIR)/5_3_eco_route*.log $(LOG_DIR)/5_3_eco_swap.log
+	rm -f $(ECO_ODB) $(FLOW_DIR)/5_3_eco_placed.odb $(FLOW_DIR)/5_3_eco.spef $(LOG_DIR)/5_3_eco_route*.log $(LOG_DIR)/5_3_eco_swap*.log
+	rm -f $(FLOW_DIR)/5_3_eco_patch_placed.odb $(LOG_DIR)/5_3_eco_patch.log
 	rm -f $(FLOW_DIR)/5_3_routed.spef
 	ECO_STEP=extract THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_extract.log
 	$(call need_files,$(FLOW_DIR)/5_3_routed.spef)
@@ -170,6 +171,12 @@ eco: route
 	# Swap threshold flavours on the extracted routes for the last setup and hold misses; no wire moves
 	ECO_STEP=swap THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_swap.log
 	grep -q "^eco: wrote .* with the swapped cells" $(LOG_DIR)/5_3_eco_swap.log
+	# Patch the slew and hold misses left, and delay the clock of registers that still miss setup where
+	# their own paths leave room; route only the changed nets again, then swap flavours once more
+	ECO_STEP=patch THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_patch.log
+	grep -q "^eco: wrote .* with the patch" $(LOG_DIR)/5_3_eco_patch.log
+	ECO_STEP=swap THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_swap2.log
+	grep -q "^eco: wrote .* with the swapped cells" $(LOG_DIR)/5_3_eco_swap2.log
 	$(call stage_end,eco)
 
 FINAL_STAGE = $(if $(filter 1,$(ECO)),eco,route)

@@ -167,3 +167,33 @@ proc report_slack_summary {label} {
     puts [format "%s: %s %s worst slack %.1f ps, TNS %.1f ps" $label $scene $side $worst $total]
   }
 }
+
+# Note every cell's master, place and orientation
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Legalise only the cells that a repair added or resized. detailed_placement puts every cell back
+# in its row's orientation: on a legal database it moved no cell but undid the tree stage's
+# mirroring, added 1% of wire, and the incremental route of the nets it touched read setup 46 ps worse
+proc legalise {snapshot label} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "$label: legalised with [llength $locked] cells held in place"
+}

@@ -13,7 +13,7 @@ set routed_spef [file join $flow_dir 5_3_routed.spef]
 # runs in a step of its own (droute), so that the route can be run again from it alone
 set placed_db 5_3_eco_placed.odb
 read_stage_db [dict get {extract 5_route.odb repair 5_route.odb guides 5_3_eco_placed.odb
-  droute 5_3_eco_placed.odb swap 5_3_eco.odb} $step]
+  droute 5_3_eco_placed.odb swap 5_3_eco.odb patch 5_3_eco.odb} $step]
 puts "eco: renamed [rename_colliding_nets] nets that shared a name with an instance"
 
 # Extract the routed wires in a session of their own, and repair in another that reads the SPEF,
@@ -29,8 +29,8 @@ if {$step eq "extract"} {
   write_spef $routed_spef
   puts "eco: wrote $routed_spef"
   exit
-} elseif {$step ni {repair droute guides swap}} {
-  error "unknown ECO_STEP $step (extract, repair, guides, droute or swap)"
+} elseif {$step ni {repair droute guides swap patch}} {
+  error "unknown ECO_STEP $step (extract, repair, guides, droute, swap or patch)"
 }
 
 # Count the nets whose guides reach far beyond their pins: a span over twice the pins' half perimeter
@@ -38,9 +38,12 @@ if {$step eq "extract"} {
 # guides over 113 x 226 um for pins 98 um apart), and the detailed route followed them to -746.8 ps
 # of setup. A fresh global route detours a net around the macros: rel6z's worst net, with pins over
 # 34.3 um, had guides over 88.9 um. The repair step fails on any net over the bound.
-proc guide_detours {block} {
+proc guide_detours {block {nets {}}} {
   set detours {}
-  foreach net [$block getNets] {
+  if {[llength $nets] == 0} {
+    set nets [$block getNets]
+  }
+  foreach net $nets {
     if {[$net isSpecial]} {
       continue
     }
@@ -69,8 +72,8 @@ proc guide_detours {block} {
   }
   return [lsort -real -decreasing -index 2 $detours]
 }
-proc check_guides {block} {
-  set detours [guide_detours $block]
+proc check_guides {block {nets {}}} {
+  set detours [guide_detours $block $nets]
   foreach detour [lrange $detours 0 4] {
     puts [format "eco: detour %s, pins over %.1f um, guides over %.1f um" {*}$detour]
   }
@@ -87,7 +90,7 @@ if {$step eq "guides"} {
 # measures the port budgets from the register clock pin whose arrival lies nearest the mean, and
 # picks it on the parasitics then loaded: on rel6e's repaired database, the input paths to
 # u_front.u_port read -42.2 ps with the SDC read first and -51.8 ps with the SPEF read first
-if {$step in {repair swap}} {
+if {$step in {repair swap patch}} {
   set spef [expr {$step eq "repair" ? $routed_spef : [file join $flow_dir 5_3_eco.spef]}]
   if {![file exists $spef]} {
     error "eco: missing $spef"
@@ -306,33 +309,154 @@ if {$step eq "swap"} {
   exit
 }
 
+# Detailed route inside the guides, with the ECO's rounds; rerouted long nets can break the antenna
+# rule again, so repair as the routing stage does
+proc route_in_detail {drc_report} {
+  set route_args [list -output_drc $drc_report -droute_end_iter [env_or ECO_END_ITERATION 20] -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
+# Fill, tie the new cells to the supplies, write the database, then extract again and report; the
+# final stage extracts afresh
+proc write_eco_result {label note} {
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  connect_supplies
+  if {[catch {check_placement -verbose} message]} {
+    puts "eco: check_placement failed: $message"
+  }
+  write_db [file join $::flow_dir 5_3_eco.odb]
+  puts "eco: wrote [file join $::flow_dir 5_3_eco.odb]$note"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
+  write_spef [file join $::flow_dir 5_3_eco.spef]
+  read_spef [file join $::flow_dir 5_3_eco.spef]
+  report_slack_summary $label
+}
+
+# Patch the last slew and hold misses on the routed database: repair on the ECO route's extracted
+# parasitics, legalise only the added and resized cells, and route again only the nets whose pins
+# changed or moved, incrementally, keeping every other wire
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+if {$step eq "patch"} {
+  report_slack_summary eco-swapped
+  set before [placement_snapshot]
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -verbose -slew_margin [env_or ECO_PATCH_SLEW_MARGIN 10] -cap_margin [env_or ECO_PATCH_CAP_MARGIN 10]
+  # Useful skew for the registers that still miss setup at the slow corner: where every path from the
+  # register keeps at least 25 ps, its clock comes later through one buffer on its leaf net, about
+  # 19 ps at SS on rel8's ECO database. Hold repair follows, and sees the later clock. The SDC's port
+  # budgets follow the clock pin nearest the mean arrival, which the later clocks move a little (0.7 ps
+  # in that trial); this session keeps the budgets that it read first.
+  set skew_loads [dict create]
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    lappend misses [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach name $misses {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $inst/CLK]
+    if {[llength $clock_pin] == 0} {
+      continue
+    }
+    set from [find_timing_paths -path_delay max -scenes slow -from $clock_pin -group_path_count 1]
+    set from_slack [expr {[llength $from] ? [get_property [lindex $from 0] slack] : 1e9}]
+    if {$from_slack < [env_or ECO_PATCH_SKEW_FROM 25]} {
+      puts "eco: $inst misses setup, but paths from it have only $from_slack ps"
+      continue
+    }
+    set net [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+    dict lappend skew_loads $net [get_full_name $clock_pin]
+  }
+  set skewed 0
+  dict for {net pins} $skew_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set n [llength $pins]
+    insert_buffer -buffer_cell [env_or ECO_PATCH_SKEW_CELL BUFx2_ASAP7_75t_L] -net $net -load_pins $pins \
+      -location [list [expr {$x / $n / $dbu}] [expr {$y / $n / $dbu}]] \
+      -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+    puts "eco: clock of [join $pins {, }] delayed through eco_skew_$skewed"
+    incr skewed
+  }
+  report_slack_summary skewed
+  repair_timing -hold -hold_margin [env_or ECO_PATCH_HOLD_MARGIN 20] -max_utilization 75
+  legalise $before eco
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] \
+        || [lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend moved $name
+    }
+  }
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in $moved} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $net
+    }
+  }
+  puts "eco: [llength $moved] cells added, resized or moved; [llength $rerouted] nets to route again"
+  report_slack_summary patched
+  global_route -end_incremental
+  write_db [file join $flow_dir 5_3_eco_patch_placed.odb]
+  check_guides $block $rerouted
+  route_in_detail [file join $flow_dir 5_3_eco_patch_drc.rpt]
+  # The patched database and its extracted parasitics take the ECO route's place, for the second swap
+  write_eco_result patch-routed " with the patch"
+  exit
+}
+
 # Detailed route of every signal net inside its guides; the repair step dropped all wires
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     error "eco: [$net getName] still has wires in $placed_db"
   }
 }
-set route_args [list -output_drc [file join $flow_dir 5_3_eco_drc.rpt] \
-  -droute_end_iter [env_or ECO_END_ITERATION 20] -verbose 1]
-detailed_route {*}$route_args
-# Rerouted long nets can break the antenna rule again: repair as the routing stage does
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-
-# Fill and tie the new cells to the supplies
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-connect_supplies
-if {[catch {check_placement -verbose} message]} {
-  puts "eco: check_placement failed: $message"
-}
-
-# Write the database, then extract again and report; the final stage extracts afresh
-write_db [file join $flow_dir 5_3_eco.odb]
-puts "eco: wrote [file join $flow_dir 5_3_eco.odb]"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
-write_spef [file join $flow_dir 5_3_eco.spef]
-read_spef [file join $flow_dir 5_3_eco.spef]
-report_slack_summary eco
+route_in_detail [file join $flow_dir 5_3_eco_drc.rpt]
+write_eco_result eco ""

@@ -14,21 +14,24 @@ puts "final: renamed $renamed nets that shared a name with an instance"
 
 # Tie the supply pins of cells that repair, the tree and fill added after the grid was built
 connect_supplies
-read_sdc $sdc_func
 
 # Write the database, the DEF for streaming and the netlist without physical-only cells
 write_db [file join $flow_dir 6_final.odb]
 write_def [file join $flow_dir 6_final.def]
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} [file join $flow_dir 6_final.v]
-write_sdc [file join $flow_dir 6_final.sdc]
 
 # Extract the routed wires with the kit's rules and report both corners; sign-off extracts afresh
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
 write_spef [file join $flow_dir 6_final.spef]
 # extract_parasitics does not annotate the timer, so read the SPEF back before reporting: run rel3's
-# reports without it read +88.2 ps setup and -32.1 ps hold where the SPEF gives -95.0 and -126.6
+# reports without it read +88.2 ps setup and -32.1 ps hold where the SPEF gives -95.0 and -126.6.
+# Read it ahead of the SDC, as sign-off and the ECO do, because the SDC measures the port budgets
+# from the register clock pin whose arrival lies nearest the mean on the parasitics then loaded: run
+# rel8's final report, with the SDC read first, read -39.9 ps where sign-off read -17.7 ps.
 read_spef [file join $flow_dir 6_final.spef]
+read_sdc $sdc_func
+write_sdc [file join $flow_dir 6_final.sdc]
 report_slack_summary final
 foreach {scene side label} {slow max setup fast min hold} {
   report_checks -path_delay $side -scenes $scene -group_path_count 5 -format full_clock_expanded \

@@ -23,36 +23,6 @@ proc congestion_picture {path} {
   }
 }
 
-# Note every cell's master, place and orientation
-proc placement_snapshot {} {
-  set snapshot [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $snapshot
-}
-
-# Legalise only the cells that a repair added or resized. detailed_placement puts every cell back
-# in its row's orientation: on a legal database it moved no cell but undid the tree stage's
-# mirroring, added 1% of wire, and the incremental route of the nets it touched read setup 46 ps worse
-proc legalise {snapshot} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "route: legalised with [llength $locked] cells held in place"
-}
-
 proc route_globally {} {
   # Route globally, and leave what overflow remains after ten rounds to the detailed router, because
   # each round took three minutes at this size and fifty did not end within an hour
@@ -80,14 +50,14 @@ proc route_globally {} {
       repair_timing -hold -hold_margin [env_or HOLD_MARGIN 15] -max_utilization 75
     }
     global_route -start_incremental
-    legalise $snapshot
+    legalise $snapshot route
     global_route -end_incremental -allow_congestion \
       -congestion_report_file [file join $::flow_dir 5_1_congestion_repaired.rpt]
   }
   set snapshot [placement_snapshot]
   repair_antennas -iterations 5 -ratio_margin 30
   global_route -start_incremental
-  legalise $snapshot
+  legalise $snapshot route
   global_route -end_incremental -allow_congestion
   if {[catch {check_placement -verbose} message]} {
     puts "route: check_placement failed: $message"

@@ -582,6 +582,39 @@ has a record in this folder.
      - 0 (routing stage, ECO router and sign-off)
      - 17,189.8 (cells, sign-off)
      - Seventh runs
+   * - p1
+     - the ECO's patch step (40 ps, 15 ps) on a copy of rel8's ECO database
+     - 3
+     - patch, second swap
+     - -3.1 (project's session)
+     - --
+     - -0.1 (project's session)
+     - --
+     - 0 (patch router)
+     - --
+     - Eighth runs
+   * - p2
+     - the ECO's patch step as committed, on a copy of rel8's ECO database
+     - 3
+     - patch, second swap, final; sign-off slack, electrical and clocks
+     - -1.8 sign-off
+     - -0.002 sign-off
+     - +8.5 sign-off
+     - --
+     - 0 (patch router)
+     - --
+     - Eighth runs
+   * - p3
+     - p2 with the SDC read again and a setup repair, on a copy of rel8's ECO database
+     - 3
+     - patch, second swap, final; sign-off slack and electrical
+     - -2.8 sign-off
+     - -0.003 sign-off
+     - +8.4 sign-off
+     - --
+     - 0 (patch router)
+     - --
+     - Eighth runs
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

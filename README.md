@@ -36,6 +36,25 @@ Release 1.0 therefore goes out not signed off, with setup, hold, slew and
 clock insertion open (below). Every figure below is `rel8`'s unless it names
 another run.
 
+Since release 1.0 the flow has changed, so HEAD's flow is no longer the
+release's, and no whole run of it exists yet (`runs/release8.rst`):
+- The ECO stage gains a patch step after its swap step: slew repair on the
+  ECO route's extracted wires, a later clock through one buffer for
+  registers that still miss setup where their own paths leave room, hold
+  repair, and an incremental route of only the nets whose pins
+  changed or moved, every other wire kept; then the swap step once more.
+- The final stage reads the SPEF ahead of the SDC, as the ECO and sign-off
+  do, so that its report measures the port budgets as sign-off does.
+
+On a copy of `rel8`'s ECO database, the patch's trials read in sign-off
+(`--only slack,electrical,clocks` on their final databases), trial `p2`,
+whose step HEAD holds: setup -1.8 ps at SS on one port path to a tag macro
+(`rel8` -17.7 ps on 7), hold met at every corner (FF +8.5 ps, TT +17.0 ps),
+no slew miss (`rel8` 97 pins), clocks pass; clock insertion is unchanged
+(clk_core 359.5 ps at SS). These are trial figures, not a signed-off run.
+A whole run of HEAD from a clean clone is the next step; it takes about five
+and a half hours before sign-off.
+
 What b4ba72f changed against the runs before it (`runs/release7.rst`):
 - Each lane's retire pins run from the common pins outwards, instruction,
   lane valid and address first, so that lane 0's instruction lies at
@@ -90,11 +109,10 @@ Open, each with its cause:
   passes), on the data macros' clock pins and the flops between the two data
   macro columns, the farthest sinks from the corner pin. It is the fourth
   tree that misses (rel2 677.3 ps, rel4 454.5 ps, rel5 374.4 ps).
-- The final stage's own timing report reads -39.9 ps where sign-off reads
-  -17.7 ps: it reads the SDC before the SPEF, so the SDC counts the port
-  budgets from a register chosen on no parasitics (24.1 ps later on that
-  path). Sign-off and the ECO read the SPEF first. Left as it is, so that the
-  release's flow equals the run's.
+- In `rel8`, the final stage's own timing report read -39.9 ps where
+  sign-off read -17.7 ps: it read the SDC before the SPEF, so the SDC
+  counted the port budgets from a register chosen on no parasitics (24.1 ps
+  later on that path). HEAD's final stage reads the SPEF first.
 
 ## Targets and results
 
@@ -146,7 +164,7 @@ the repository. `build/` holds every result and is not committed.
 | `make synth` | Yosys synthesis to `build/flow/1_synth.v` |
 | `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair |
 | `make cts`, `make route`, `make final` | Clock tree and repair; global and detailed routing and fill; final database, netlist and GDS |
-| `make eco` | Repair on the extracted routed wires (slew, capacitance, setup, hold), with every signal wire dropped first so that the global router sees the routing stage's resources, then every net routed again, globally with the routing stage's rules and then in detail; the stage fails when a net's guides reach far beyond its pins; last, on the new routes' extracted parasitics, cells swap between the LVT and SLVT flavours of one layout for the setup and hold misses left, which moves no wire; `ECO=1` puts it ahead of `make final` |
+| `make eco` | Repair on the extracted routed wires (slew, capacitance, setup, hold), with every signal wire dropped first so that the global router sees the routing stage's resources, then every net routed again, globally with the routing stage's rules and then in detail; the stage fails when a net's guides reach far beyond its pins; on the new routes' extracted parasitics, cells swap between the LVT and SLVT flavours of one layout for the setup and hold misses left, which moves no wire; then the patch: slew repair, a later clock for registers that still miss setup where their own paths leave room, hold repair, and an incremental route of only the changed nets, then the swap once more; `ECO=1` puts it ahead of `make final` |
 | `make views`, `make views-check` | Hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, kit set-up), and their read-back |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/thaw_chk.toml` and `make checks` |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
