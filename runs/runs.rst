@@ -615,6 +615,17 @@ has a record in this folder.
      - 0 (patch router)
      - --
      - Eighth runs
+   * - rel9
+     - aba578a (clean clone), pending rows of hold and slew removed in 83a5aa7
+     - 3
+     - whole run; sign-off with the record SIGNOFF FAIL (rows to remove), then SIGNOFF OPEN (setup); own checks 6 of 7
+     - -1.8 sign-off
+     - -0.002 sign-off
+     - +8.5 sign-off
+     - 0
+     - 0 (routing stage, ECO router and sign-off)
+     - 17,266.1 (cells, sign-off)
+     - Ninth run
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.
