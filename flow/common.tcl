@@ -123,6 +123,38 @@ proc read_stage_db {name} {
   set_kit_rc
 }
 
+# Load one corner's views and a database, with clocks propagated as after the tree and without the
+# SDC's derates, then read CLOCK_SPEF where given, or else estimate from the global routes
+# (CLOCK_GLOBAL_ROUTES=1) or from placement. A session with several corners mixes their latencies.
+proc read_clock_corner {corner database} {
+  set code [dict get {slow SS fast FF} $corner]
+  foreach lib [corner_libs $code] {
+    read_liberty $lib
+  }
+  foreach macro $::macro_masters {
+    read_liberty [macro_lib $macro $code]
+  }
+  read_db $database
+  rename_colliding_nets
+  set_kit_rc
+  set ::clock_tree_built 1
+  read_sdc [env_or CLOCK_SDC constraints/func.sdc]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set spef [env_or CLOCK_SPEF ""]
+  if {$spef ne ""} {
+    puts "reading $spef"
+    read_spef $spef
+  } elseif {[env_or CLOCK_GLOBAL_ROUTES 0]} {
+    puts "estimating parasitics from the global routes"
+    estimate_parasitics -global_routing
+  } else {
+    puts "estimating parasitics from placement"
+    estimate_parasitics -placement
+  }
+  sta::worst_slack_cmd max
+}
+
 # Rename each net that shares its name with an instance, because Verilog gives both one namespace
 # and SPEF one name map: the clock trunk and the scan enable tree name them alike. Returns the count.
 proc rename_colliding_nets {} {

@@ -3,7 +3,6 @@
 source flow/common.tcl
 
 set corner [env_or CLOCK_CORNER slow]
-set code [dict get {slow SS fast FF} $corner]
 set database [file join $flow_dir [env_or CLOCK_DB 4_cts.odb]]
 set picture [env_or CLOCK_MAP runs/pictures/clock_map.png]
 if {![file exists $database]} {
@@ -13,29 +12,7 @@ if {![file exists $database]} {
 
 # Load one corner, as the clock report does
 puts "clock_map: $corner corner, $database"
-foreach lib [corner_libs $code] {
-  read_liberty $lib
-}
-foreach macro $macro_masters {
-  read_liberty [macro_lib $macro $code]
-}
-read_db $database
-rename_colliding_nets
-set_kit_rc
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-
-# Read extracted wires where a SPEF is given, else estimate from placement
-set spef [env_or CLOCK_SPEF ""]
-if {$spef ne ""} {
-  puts "clock_map: reading $spef"
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
-}
-sta::worst_slack_cmd max
+read_clock_corner $corner $database
 
 # Take the late arrival at every clk_core register and macro clock pin
 set block [ord::get_db_block]
