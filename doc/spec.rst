@@ -661,46 +661,50 @@ the flow builds the tree below it itself, from the flops up:
 * Every flop sits below a clock gate or, if it has none, below a pad buffer
   that groups free flops by place, so that gated and free branches have the
   same depth.
-* A gate or pad whose flops spread over more than 60 um (the register file's,
-  mainly) is cloned, one copy for each part of its flops within 60 um, placed
+* A gate or pad with more than 20 flops, or with flops over more than 30 um,
+  is cloned, one copy for each part of at most 20 flops within 30 um, placed
   at that part's centre with its inputs on the original's nets. One buffer at
   the centre of its flops drives the enables of a cloned gate and its copies.
-* Each gate, copy or pad drives its flops through leaf buffers of at most 32
-  flops within 40 um.
-* Gates and pads are sized for their load, and three levels of buffers group
-  them in fours by place up to the trunk.
-* After the tree is timed, one small buffer is put ahead of every gate or pad
-  whose sinks all arrive more than 20 ps before the latest flop, in up to three
-  rounds, and then ahead of every leaf that is still early, in up to two. No
-  branch is padded past the latest flop.
+* Each gate, copy or pad drives its flops itself, without leaf buffers.
+* Gates and pads are sized for their load. Three levels of buffers group
+  them by place up to the trunk: the lowest in groups of up to eight within
+  30 um, the second into sixteen buffers and the top into four.
+* After the tree is timed, one small buffer is put ahead of every gate, pad or
+  tag macro buffer whose sinks all arrive more than 20 ps before the latest
+  flop, in up to three rounds. No branch is padded past the latest flop.
 
 Every clock cell of ``clk_core``, the gates included, is SLVT. In LVT the nine
 stages from the pin to a flop took about 360 ps on average, above the limit.
 The macros' clock pins are disconnected before the tree is built and joined
-to it after, in groups of up to four behind a pad, each macro with its own
-buffer beside its pin, so that they are clocked with the flops that feed
-them. The four pads of the data macros hang on one root buffer of the top
-level, padded like a gate, so that all sixteen are clocked alike, because a
-data macro's read port feeds another's write port. The tree's nets above the leaves are routed on M6
-and M7, the trunk with double width and spacing there, and the flow estimates
-them on those layers. ``clk_cfg`` has its own short tree in the south band,
+to it after, each macro with its own buffer beside its pin, so that they are
+clocked with the flops that feed them. A tag macro's buffer hangs on the
+lowest level, as deep as a gate. The data macros go in groups of four behind
+a pad, and the four pads hang on one root buffer of the top level, so that
+all sixteen are clocked alike, because a data macro's read port feeds
+another's write port. The data macros are not padded: their nets run along
+both columns and take about 30 ps more on routes than in the placement
+estimate. The tree's nets down to the gates are routed on M6 and M7, the
+trunk with double width and spacing there, and the flow estimates them on
+those layers. ``clk_cfg`` has its own short tree in the south band,
 padded to the mean insertion of ``clk_core``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Insertion at SS
+   * - Insertion at SS, without derate
      - Budget (ps)
-   * - Trunk, corner pin to the centre, about 193 um in three segments
-     - 110
-   * - Balanced tree from the centre to 64 leaf regions, three levels
-     - 120
-   * - Clock gate
-     - 35
-   * - Leaf buffer and wire to the flops
+   * - Trunk, corner pin to the centre, about 206 um in three segments
+     - 100
+   * - Three levels of buffers from the centre to the gates, with their wires
+     - 150
+   * - Clock gate or copy and its wire to the flops
      - 40
-   * - Sum, with the 5% late derate
-     - 320
+   * - Sum in the placement estimate
+     - 290
+   * - Routing, from the estimate to the final wires
+     - 50
+   * - Reserve
+     - 10
    * - Limit, at every corner, from the corner pin
      - 350
 
@@ -714,7 +718,7 @@ SLVT count.
      - Budget (ps)
    * - Branch mismatch of the balanced tree after padding
      - 25
-   * - Load differences between gate clusters of 64 to 128 flops
+   * - Load differences between gates and copies of 1 to 20 flops
      - 25
    * - Macro clock pins joined after the tree
      - 15

@@ -124,13 +124,13 @@ foreach region [split_by_place $free_registers $region_limit $region_span] {
 }
 puts "cts: [llength $free_registers] free registers behind $index pad buffers, [llength $gates] clock gates"
 
-# Clone every gate or pad whose flops spread over more than 60 um, like each of the register file's
-# gates: one copy for each part of its flops within 60 um, placed at that part's centre, with its
-# inputs on the original's nets. A single gate had to drive its leaves across the file, and that
-# net of up to 90 fF took 181 ps on routed wires against 55 ps in the estimate. The long wire then
-# lies on the enable, a data net that repair can buffer, and every clone sees short nets like any
-# other gate.
-set deep_span [expr {[env_or DEEP_SPAN 60] * $dbu}]
+# Clone every gate or pad into parts of at most 20 flops within 30 um, one copy for each part, placed
+# at that part's centre with its inputs on the original's nets, and let each copy drive its flops
+# without a leaf buffer. On rel9's tree the leaf level took 28 to 38 ps of cell and wire below every
+# gate. A single gate across the register file took 181 ps on routed wires, and cloned, the long wire
+# lies on the enable, a data net that repair can buffer.
+set clone_size [env_or CLONE_SIZE 20]
+set clone_span [expr {[env_or CLONE_SPAN 30] * $dbu}]
 set branch_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -150,7 +150,7 @@ foreach net [concat $pad_nets $branch_nets] {
       set output $pin
     }
   }
-  set parts [split_by_place $loads [llength $loads] $deep_span]
+  set parts [split_by_place $loads $clone_size $clone_span]
   lappend clone_nets $net
   if {[llength $parts] == 1} {
     continue
@@ -228,31 +228,11 @@ foreach net [concat $pad_nets $branch_nets] {
   [$buffer findITerm Y] connect $enable_net
 }
 set branch_nets $clone_nets
-puts "cts: [llength $branch_nets] gates and pads after cloning the $spread_count that spread over\
-  [expr {$deep_span / $dbu}] um"
+puts "cts: [llength $branch_nets] gates and pads after cloning the $spread_count with more than $clone_size flops\
+  or [expr {$clone_span / $dbu}] um"
 
-# Give every gate and pad one level of leaf buffers, each for at most 32 flops within 40 um, because
-# the flops of one gate can spread over 60 um and a leaf across 158 um of skid flops took 77 ps
-set leaf_master [$db findMaster [env_or LEAF_CELL BUFx12f_ASAP7_75t_$clock_vt]]
-set leaf_limit [env_or LEAF_SIZE 32]
-set leaf_span [expr {[env_or LEAF_SPAN 40] * $dbu}]
-set index 0
-foreach net $branch_nets {
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend loads $pin
-    }
-  }
-  foreach cluster [split_by_place $loads $leaf_limit $leaf_span] {
-    drive_from_buffer $cluster $leaf_master clk_leaf_$index
-    incr index
-  }
-}
-puts "cts: $index leaf buffers below [llength $branch_nets] gates and pads"
-
-# Estimate the load on a gate or pad from its leaf inputs and the wire across its net
-set leaf_input [expr {[string match BUFx8_* [$leaf_master getName]] ? 0.82 : 2.3}]
+# Estimate the load on a gate or pad from its flops' clock pins (0.47 fF each) and a wire of the
+# net's half perimeter times the square root of its loads
 proc branch_load {net} {
   set x_min 1e12
   set x_max -1e12
@@ -269,13 +249,13 @@ proc branch_load {net} {
       incr loads
     }
   }
-  set wire [expr {($x_max - $x_min + $y_max - $y_min) / double($::dbu)}]
-  return [expr {$loads * $::leaf_input + 0.17 * $wire}]
+  set wire [expr {($x_max - $x_min + $y_max - $y_min) / double($::dbu) * sqrt($loads)}]
+  return [expr {$loads * 0.47 + 0.17 * $wire}]
 }
 
-# Sizes of gates and pads, by units of drive. Each unit drives about 3.5 fF in the time that a
+# Sizes of gates and pads, by units of drive. Each unit drives about 2.5 fF in the time that a
 # lightly loaded gate takes, and the smallest sizes slow the lightest gates down to the others.
-set unit_load [env_or LOAD_PER_DRIVE 3.5]
+set unit_load [env_or LOAD_PER_DRIVE 2.5]
 set sizes(ICG) [list 1 ICGx1_ASAP7_75t_$clock_vt 2 ICGx2_ASAP7_75t_$clock_vt 3 ICGx3_ASAP7_75t_$clock_vt \
   4 ICGx4_ASAP7_75t_$clock_vt 5 ICGx5_ASAP7_75t_$clock_vt]
 set sizes(BUF) [list 2 BUFx2_ASAP7_75t_$clock_vt 3 BUFx3_ASAP7_75t_$clock_vt 4 BUFx4_ASAP7_75t_$clock_vt \
@@ -307,11 +287,13 @@ foreach net $branch_nets {
 }
 puts "cts: $resized gates and pads resized for their load"
 
-# Build the tree up from the gates and pads: each level drives the inputs below it in groups of up to
-# four, split by place, from a buffer at the group's centre, until four or fewer are left for the trunk.
-# Above the lowest level the groups are made large enough to leave at most sixteen buffers, so that
-# the clones add no level.
+# Build the tree up from the gates and pads: each level drives the inputs below it in groups split by
+# place, from a buffer at the group's centre, until four or fewer are left for the trunk. The lowest
+# level takes up to eight gates within 30 um, and above it the groups are made large enough to leave
+# at most sixteen buffers, so that the copies add no level.
 set tree_master [$db findMaster [env_or TREE_CELL BUFx12f_ASAP7_75t_$clock_vt]]
+set group_size [env_or TREE_GROUP 8]
+set group_span [expr {[env_or TREE_SPAN 30] * $dbu}]
 set level 0
 while {1} {
   set inputs {}
@@ -323,9 +305,13 @@ while {1} {
   if {[llength $inputs] <= 4} {
     break
   }
-  set limit [expr {$level == 0 ? 4 : max(4, ([llength $inputs] + 15) / 16)}]
   set index 0
-  foreach group [split_by_place $inputs $limit] {
+  if {$level == 0} {
+    set groups [split_by_place $inputs $group_size $group_span]
+  } else {
+    set groups [split_by_place $inputs [expr {max(4, ([llength $inputs] + 15) / 16)}]]
+  }
+  foreach group $groups {
     drive_from_buffer $group $tree_master clk_core_tree_${level}_$index
     incr index
   }
@@ -400,18 +386,18 @@ foreach buffer $trunk_buffers {
   $buffer setPlacementStatus FIRM
 }
 
-# Build the clk_cfg tree
+# Build the clk_cfg tree without the tree builder's long-wire repair. That repair runs over every clock
+# net, and put a BUFx16f into the net from clk_core's trunk to its top level, one more stage (28 ps)
+# ahead of every clk_core sink.
 clock_tree_synthesis -clk_nets clk_cfg -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -apply_ndr none -no_insertion_delay
 
-# Join the macros' clock pins to the register tree as one more kind of branch: groups of up to four
-# macros by place, each group behind a pad, and each macro behind a leaf buffer beside its pin, so
-# that the macros are clocked with the flops that feed them. A tag group's pad hangs on the nearest
-# net of the lowest tree level. The data groups' pads share one root, so that every data macro sees the
-# same tree: a data macro's read port feeds another's write port, and a clock difference there would
-# need hold buffers on that path. The root hangs on the nearest net of the top level and is padded
-# down to the flops, because its nets run along both data columns and, one level lower, took 10 to
-# 13 ps more on global routes than in the estimate, which made the macros the latest sinks.
+# Join the macros' clock pins to the register tree once it is built, each macro behind a buffer beside
+# its pin, so that the macros are clocked with the flops that feed them. A tag macro's buffer hangs on
+# the nearest net of the lowest level, as deep as a gate. The data macros go in groups of up to four
+# behind a pad, and the pads share one root on the nearest net of the top level, so that every data
+# macro sees the same tree: a data macro's read port feeds another's write port, and a clock
+# difference there would need hold buffers on that path.
 proc nearest_net {prefix x y} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
@@ -460,6 +446,20 @@ foreach pin $macro_clock_pins {
 }
 set macro_pad_master [$db findMaster [env_or MACRO_PAD_CELL BUFx8_ASAP7_75t_$clock_vt]]
 set macro_leaf_master [$db findMaster [env_or MACRO_LEAF_CELL BUFx12f_ASAP7_75t_$clock_vt]]
+
+# Hang each tag macro's buffer on the lowest level
+set tag_nets {}
+set macro_index 0
+foreach pin $tag_pins {
+  lassign [pin_centre [list $pin]] x y
+  set net [place_clock_buffer $macro_leaf_master clk_core_macro_$macro_index $x $y [nearest_net clk_core_tree_0_ $x $y]]
+  $pin connect $net
+  lappend tag_nets $net
+  incr macro_index
+}
+puts "cts: [llength $tag_pins] tag macros on the lowest level"
+
+# Hang the data macros' pads on one root at the top level
 set data_groups [split_by_place $data_pins 4]
 set sum_x 0
 set sum_y 0
@@ -472,23 +472,16 @@ set root_x [expr {$sum_x / [llength $data_groups]}]
 set root_y [expr {$sum_y / [llength $data_groups]}]
 set data_root_net [place_clock_buffer $tree_master clk_core_macro_root $root_x $root_y \
   [nearest_net clk_core_tree_[expr {$level - 1}]_ $root_x $root_y]]
-set macro_pad_nets {}
 set index 0
-set macro_index 0
-foreach group [concat $data_groups [split_by_place $tag_pins 4]] {
+foreach group $data_groups {
   lassign [pin_centre $group] pad_x pad_y
-  set parent [expr {$index < [llength $data_groups] ? $data_root_net : [nearest_net clk_core_tree_0_ $pad_x $pad_y]}]
-  set pad_net [place_clock_buffer $macro_pad_master clk_core_macro_pad_$index $pad_x $pad_y $parent]
+  set pad_net [place_clock_buffer $macro_pad_master clk_core_macro_pad_$index $pad_x $pad_y $data_root_net]
   foreach pin $group {
     lassign [pin_centre [list $pin]] x y
-    set net [place_clock_buffer $macro_leaf_master clk_core_macro_$macro_index $x $y $pad_net]
-    $pin connect $net
+    $pin connect [place_clock_buffer $macro_leaf_master clk_core_macro_$macro_index $x $y $pad_net]
     incr macro_index
   }
-  puts "cts: [llength $group] macros behind clk_core_macro_pad_$index from [$parent getName]"
-  if {$parent ne $data_root_net} {
-    lappend macro_pad_nets $pad_net
-  }
+  puts "cts: [llength $group] data macros behind clk_core_macro_pad_$index"
   incr index
 }
 detailed_placement
@@ -599,19 +592,13 @@ proc pad_early {nets target} {
   return $target
 }
 
-# Pad gates, pads, tag pads and the data macros' root first, then the leaves that are still early
+# Pad gates, pads and tag macros. The data macros stay unpadded, because their nets run along both
+# data columns and take about 30 ps more on routes than in the estimate: on rel9's global routes the
+# wire into one of their pads took 38.0 ps against 7.1 ps, and padded to the flops in the estimate the
+# data macros were the latest sinks (325.3 ps, flops up to 307.9 ps).
 set target ""
 for {set round 0} {$round < [env_or GATE_DELAY_LIMIT 3]} {incr round} {
-  set target [pad_early [concat $branch_nets $macro_pad_nets [list $data_root_net]] $target]
-}
-set leaf_nets {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_(leaf|core_macro)_[0-9]+$} [$inst getName]]} {
-    lappend leaf_nets [[$inst findITerm Y] getNet]
-  }
-}
-for {set round 0} {$round < [env_or LEAF_DELAY_LIMIT 2]} {incr round} {
-  pad_early $leaf_nets $target
+  set target [pad_early [concat $branch_nets $tag_nets] $target]
 }
 detailed_placement
 
