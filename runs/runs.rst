@@ -626,6 +626,28 @@ has a record in this folder.
      - 0 (routing stage, ECO router and sign-off)
      - 17,266.1 (cells, sign-off)
      - Ninth run
+   * - f1
+     - trial settings between 75cd67f and 6784451 (placement of rel9)
+     - 3
+     - clock tree with repair, then global route
+     - +4.2 (-7.2 at global route)
+     - 0.0 (-0.02 at global route)
+     - -11.0 (-11.5 at global route)
+     - 0
+     - --
+     - 23,307 (63%)
+     - Clock budget and a tree without leaf buffers
+   * - f2
+     - 6784451 (placement of rel9)
+     - 3
+     - clock tree with repair, then global route
+     - +6.0 (-6.0 at global route)
+     - 0.0 (-0.02 at global route)
+     - -15.9 (-17.0 at global route)
+     - 0
+     - --
+     - 23,188 (62%)
+     - Clock budget and a tree without leaf buffers
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.
