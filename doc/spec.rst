@@ -670,18 +670,18 @@ the flow builds the tree below it itself, from the flops up:
   them by place up to the trunk: the lowest in groups of up to eight within
   30 um, the second into sixteen buffers and the top into four.
 * After the tree is timed, one small buffer is put ahead of every gate, pad or
-  tag macro buffer whose sinks all arrive more than 20 ps before the latest
+  tag group's pad whose sinks all arrive more than 20 ps before the latest
   flop, in up to three rounds. No branch is padded past the latest flop.
 
 Every clock cell of ``clk_core``, the gates included, is SLVT. In LVT the nine
 stages from the pin to a flop took about 360 ps on average, above the limit.
 The macros' clock pins are disconnected before the tree is built and joined
-to it after, each macro with its own buffer beside its pin, so that they are
-clocked with the flops that feed them. A tag macro's buffer hangs on the
-lowest level, as deep as a gate. The data macros go in groups of four behind
-a pad, and the four pads hang on one root buffer of the top level, so that
-all sixteen are clocked alike, because a data macro's read port feeds
-another's write port. The data macros are not padded: their nets run along
+to it after, in groups of up to four behind a pad, each macro with its own
+buffer beside its pin, so that they are clocked with the flops that feed
+them. The tag groups' pads hang on the lowest level and are padded like a
+gate. The four pads of the data macros hang on one root buffer of the top
+level, so that all sixteen are clocked alike, because a data macro's read
+port feeds another's write port. The data macros are not padded: their nets run along
 both columns and take about 30 ps more on routes than in the placement
 estimate. The tree's nets down to the gates are routed on M6 and M7, the
 trunk with double width and spacing there, and the flow estimates them on

@@ -228,8 +228,8 @@ foreach net [concat $pad_nets $branch_nets] {
   [$buffer findITerm Y] connect $enable_net
 }
 set branch_nets $clone_nets
-puts "cts: [llength $branch_nets] gates and pads after cloning the $spread_count with more than $clone_size flops\
-  or [expr {$clone_span / $dbu}] um"
+puts "cts: [llength $branch_nets] gates and pads after cloning the $spread_count with more than\
+  $clone_size flops or [expr {$clone_span / $dbu}] um"
 
 # Estimate the load on a gate or pad from its flops' clock pins (0.47 fF each) and a wire of the
 # net's half perimeter times the square root of its loads
@@ -392,12 +392,12 @@ foreach buffer $trunk_buffers {
 clock_tree_synthesis -clk_nets clk_cfg -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -apply_ndr none -no_insertion_delay
 
-# Join the macros' clock pins to the register tree once it is built, each macro behind a buffer beside
-# its pin, so that the macros are clocked with the flops that feed them. A tag macro's buffer hangs on
-# the nearest net of the lowest level, as deep as a gate. The data macros go in groups of up to four
-# behind a pad, and the pads share one root on the nearest net of the top level, so that every data
-# macro sees the same tree: a data macro's read port feeds another's write port, and a clock
-# difference there would need hold buffers on that path.
+# Join the macros' clock pins to the register tree once it is built, in groups of up to four behind a
+# pad and each macro behind a buffer beside its pin, so that the macros are clocked with the flops that
+# feed them. A tag group's pad hangs on the nearest net of the lowest level. The data groups' pads
+# share one root on the nearest net of the top level, so that every data macro sees the same tree: a
+# data macro's read port feeds another's write port, and a clock difference there would need hold
+# buffers on that path.
 proc nearest_net {prefix x y} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
@@ -447,17 +447,23 @@ foreach pin $macro_clock_pins {
 set macro_pad_master [$db findMaster [env_or MACRO_PAD_CELL BUFx8_ASAP7_75t_$clock_vt]]
 set macro_leaf_master [$db findMaster [env_or MACRO_LEAF_CELL BUFx12f_ASAP7_75t_$clock_vt]]
 
-# Hang each tag macro's buffer on the lowest level
+# Hang the tag groups' pads on the lowest level
 set tag_nets {}
 set macro_index 0
-foreach pin $tag_pins {
-  lassign [pin_centre [list $pin]] x y
-  set net [place_clock_buffer $macro_leaf_master clk_core_macro_$macro_index $x $y [nearest_net clk_core_tree_0_ $x $y]]
-  $pin connect $net
-  lappend tag_nets $net
-  incr macro_index
+set pad_index 0
+foreach group [split_by_place $tag_pins 4] {
+  lassign [pin_centre $group] pad_x pad_y
+  set pad_net [place_clock_buffer $macro_pad_master clk_core_macro_tag_pad_$pad_index $pad_x $pad_y \
+    [nearest_net clk_core_tree_0_ $pad_x $pad_y]]
+  foreach pin $group {
+    lassign [pin_centre [list $pin]] x y
+    $pin connect [place_clock_buffer $macro_leaf_master clk_core_macro_$macro_index $x $y $pad_net]
+    incr macro_index
+  }
+  lappend tag_nets $pad_net
+  incr pad_index
 }
-puts "cts: [llength $tag_pins] tag macros on the lowest level"
+puts "cts: [llength $tag_pins] tag macros behind $pad_index pads on the lowest level"
 
 # Hang the data macros' pads on one root at the top level
 set data_groups [split_by_place $data_pins 4]
@@ -592,10 +598,10 @@ proc pad_early {nets target} {
   return $target
 }
 
-# Pad gates, pads and tag macros. The data macros stay unpadded, because their nets run along both
-# data columns and take about 30 ps more on routes than in the estimate: on rel9's global routes the
-# wire into one of their pads took 38.0 ps against 7.1 ps, and padded to the flops in the estimate the
-# data macros were the latest sinks (325.3 ps, flops up to 307.9 ps).
+# Pad gates, pads and the tag groups' pads. The data macros stay unpadded, because their nets run
+# along both data columns and take about 30 ps more on routes than in the estimate: on rel9's global
+# routes the wire into one of their pads took 38.0 ps against 7.1 ps, and padded to the flops in the
+# estimate the data macros were the latest sinks (325.3 ps, flops up to 307.9 ps).
 set target ""
 for {set round 0} {$round < [env_or GATE_DELAY_LIMIT 3]} {incr round} {
   set target [pad_early [concat $branch_nets $tag_nets] $target]

@@ -178,9 +178,8 @@ The fifth tree
   unit of drive.
 * The lowest level takes up to eight gates within 30 um (276 buffers), the
   second and top levels are as before (16 and 4).
-* Each tag macro's buffer hangs on the nearest net of the lowest level
-  without a pad, so that the tag macros are as deep as the flops.
-* The data macros' root and leaves are not padded.
+* The data macros' root and leaves are not padded. The tag macros keep their
+  pads on the lowest level.
 * ``clk_cfg``'s tree builder runs without ``-repair_clock_nets``. That repair
   runs over every clock net and, in trial ``t1``, put a ``BUFx16f``
   (``wire7200``) into the net from the trunk to ``clk_core``'s top level,
@@ -246,10 +245,10 @@ lowest level saved.
 Whole tree stage and global route
 ---------------------------------
 
-``f1`` (``t3`` with the data macros' leaves unpadded too) and ``f2`` (the
-committed stage, whose tree equals ``t5``'s to the last padding line) ran the
-whole tree stage and then the routing stage's global step, each in its own
-folder on three threads::
+``f1`` (``t3`` with the data macros' leaves unpadded too), ``f2`` (``t5``,
+to the last padding line) and ``f3`` (``f2`` with the tag macros behind
+their pads again, the committed stage) ran the whole tree stage and then the
+routing stage's global step, each in its own folder on three threads::
 
    FLOW_DIR=<trial> THREADS=3 openroad -no_init -no_splash -threads 3 -exit flow/cts.tcl
    FLOW_DIR=<trial> THREADS=3 ROUTE_STEP=global openroad -no_init -no_splash -threads 3 -exit flow/route.tcl
@@ -266,96 +265,114 @@ on the same ``3_4_place.odb``. Clock figures are the clock report on
    * - Figure
      - ``rel9`` (commit aba578a)
      - ``f1``
-     - ``f2`` (this tree)
+     - ``f2``
+     - ``f3`` (this tree)
    * - ``clk_core`` at SS after the tree stage: max, min, mean, skew (ps)
      - 311.1, 283.5, 293.8, 27.6
      - 293.5, 258.8, 280.6, 34.7
      - 286.4, 256.0, 269.8, 30.4
+     - 290.8, 256.0, 276.1, 34.7
    * - ``clk_core`` at FF after the tree stage: max, skew (ps)
      - 216.4, 29.4
      - 209.2, 31.5
      - 202.7, 30.7
+     - 203.6, 28.6
    * - ``clk_core`` at SS on the global routes: max, min, mean, skew (ps)
      - 325.3, 276.8, 289.6, 48.6
      - 292.4, 264.0, 276.1, 28.4
      - 288.3, 251.0, 265.8, 37.3
+     - 288.8, 257.7, 271.9, 31.1
    * - ``clk_core`` at FF on the global routes: max, skew (ps)
      - 224.6, 44.1
      - 210.0, 34.2
      - 202.3, 36.2
+     - 200.0, 29.8
    * - ``clk_cfg`` on the global routes, SS and FF: max, skew (ps)
      - 320.0, 22.0 and 193.6, 20.6
      - 295.6, 21.5 and 179.3, 20.1
      - 295.1, 21.5 and 179.0, 20.1
+     - 295.6, 21.5 and 179.3, 20.1
    * - Tree before repair: setup at SS, hold at FF (WNS ps, TNS ns)
      - -112.6, -5.60 and -37.6, -71.74
      - -109.7, -8.15 and -41.2, -61.83
      - -117.6, -7.65 and -40.0, -62.04
+     - -100.7, -7.63 and -36.0, -61.58
    * - Tree stage after repair: setup at SS, hold at FF (WNS, TNS ps)
      - +3.0, 0.0 and -7.3, -18.1
      - +4.2, 0.0 and -11.0, -79.3
      - +6.0, 0.0 and -15.9, -168.6
+     - +12.2, 0.0 and -8.4, -22.5
    * - Hold buffers of the tree stage (``RSZ-0032``, and delay cells put
        straight ahead of inputs)
      - 452 and 2
      - 35 and 2
      - 844 and 2
+     - 940 and 2
    * - Global route before its repair: setup, hold (WNS ps, TNS ns)
      - -165.4, -22.66 and -11.0, -0.27
      - -207.9, -49.42 and -11.5, -0.04
      - -206.1, -40.40 and -17.0, -0.15
+     - -206.3, -43.41 and -3.9, -0.01
    * - Global route after its repair: setup, hold (WNS, TNS ps)
      - -13.4, -47.4 and -11.0, -268.4
      - -7.2, -24.5 and -11.5, -38.8
      - -6.0, -24.1 and -17.0, -153.4
+     - -1.2, -3.0 and -3.9, -9.3
    * - Clock tree cells fixed for repair, delay buffers
      - 2,914, 700
      - 4,275, 2,134
      - 2,811, 636
+     - 3,823, 1,646
    * - Area after the tree stage
      - 23,269 um2 (63%)
      - 23,307 um2 (63%)
      - 23,188 um2 (62%)
+     - 23,294 um2 (63%)
    * - Tree stage, global route (s)
      - 876 (4 threads), about 400 (12 threads)
      - 1,042, 514
      - 1,204, 557
+     - 1,191, 570
 
-Insertion at SS falls by 24.7 ps after the tree stage and by 37.0 ps on the
-global routes, where skew falls from 48.6 to 37.3 ps. The data macros are
-no longer the latest sinks on the global routes (276.8 to 281.4 ps, flops up
-to 288.3 ps). On the global routes the estimate and the routes now part by
-1.9 ps at the latest sink, against 14.2 ps for ``rel9``.
+With ``f3``'s tree, insertion at SS falls by 20.3 ps after the tree stage and
+by 36.5 ps on the global routes, where skew falls from 48.6 to 31.1 ps. The
+data macros are no longer the latest sinks on the global routes (267.5 to
+279.0 ps, flops up to 287.6 ps, tag macros 288.8 ps). The estimate and the
+global routes now part by 2.0 ps at the latest sink, against 14.2 ps for
+``rel9``.
 
-Setup after the global route's repair is better (-6.0 ps against -13.4 ps,
-the same retire port path into ``u_front.u_port.head``). Before that repair
+Setup after the global route's repair is better (``f3`` -1.2 ps, ``f2``
+-6.0 ps, against -13.4 ps, the same retire port path into
+``u_front.u_port.head``). Before that repair
 the worst paths are ``scan_en`` into the clock gates' ``SE`` pins (-206.1
 ps): ``scan_en`` now reaches 1,824 gates and copies in place of 660, and the
 flow times it as an input where sign-off holds it by case analysis; the
 repair buffers it.
 
-Hold is worse in its worst endpoint and better in total. After the tree
-stage it reads -15.9 ps at FF against -7.3 ps, at the write data of a tag
+``f2`` made hold worse in its worst endpoint and is not adopted. After the
+tree stage it read -15.9 ps at FF against -7.3 ps, at the write data of a tag
 macro (``l2_req_addr[24]`` into ``u_front.gen_tag_copy[1].gen_tag_way[1]``,
-``wd_in[18]``, 50 ps of library hold): the tag macros now hang on the lowest
-level and are padded with the flops, so their clock comes 30 ps after that
-of the register that feeds them. The stage's hold repair had brought it
-within its 15 ps margin, and the setup repair that follows undid part of it.
-On the global routes the worst is -17.0 ps against -11.0 ps, TNS -0.15 ns
-against -0.27 ns. Read again in a session of its own on the global routes
-(SDC read first), ``f2`` has five endpoints below zero at FF, all tag macro
-write data, worst -3.0 ps, and ``rel9`` none (worst +14.1 ps). Hold at the
-tag macros' write data is left to the ECO's hold repair, whose margin is
-20 ps, and the tree is adopted for its insertion; a later run must show
-that the ECO clears it.
+``wd_in[18]``, 50 ps of library hold): its tag macros hung on the lowest
+level without pads, and their clock came 30 ps after that of the register
+that feeds them. The stage's hold repair had brought it within its 15 ps
+margin, and the setup repair that follows undid part of it. On the global
+routes it read -17.0 ps against -11.0 ps (TNS -0.15 ns against -0.27 ns),
+and read again in a session of its own on the global routes (SDC read
+first), five endpoints below zero at FF, all tag macro write data, where
+``rel9`` has none. ``f3`` puts the tag macros back behind their pads: hold
+reads -8.4 ps after the tree stage and -3.9 ps (TNS -9.3 ps) on the global
+routes, for 4.4 ps more insertion than ``f2`` after the tree stage and
+0.5 ps more on the global routes. The tag macros are then the latest sinks,
+by 2.7 ps after the tree stage (290.8 ps against the flops' 288.1 ps) and by
+1.2 ps on the global routes.
 
 On the final wires
 ------------------
 
 From its estimate to its routed wires ``rel9``'s latest flop gained 27.6 ps
-and its data macros 67.7 ps. The same gains on ``f2``'s estimate (flops to
-286.4 ps, data macros to 260.4 ps) give about 314 ps for the flops and
-328 ps for the data macros, and with the earliest flop near 258 ps a skew of
+and its data macros 67.7 ps. The same gains on ``f3``'s estimate (flops to
+288.1 ps, data macros to 260.4 ps) give about 316 ps for the flops and
+328 ps for the data macros, and with the earliest flop near 260 ps a skew of
 about 70 ps at SS. That is an estimate from another tree's routes, not a
 measurement: the insertion would keep about 20 ps in hand, the skew under
 10 ps.
@@ -363,7 +380,7 @@ measurement: the insertion would keep about 20 ps in hand, the skew under
 Not checked
 -----------
 
-``f2`` was neither routed in detail nor extracted, and the ECO and sign-off
+``f3`` was neither routed in detail nor extracted, and the ECO and sign-off
 did not run on it, so insertion and skew on the final wires, clock-pin slew
 at TT, the spread of the port registers around the mean arrival, and hold
 after the ECO are not known. The scan shift simulation and the equivalence

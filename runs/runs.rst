@@ -648,6 +648,17 @@ has a record in this folder.
      - --
      - 23,188 (62%)
      - Clock budget and a tree without leaf buffers
+   * - f3
+     - f2 with the tag macros behind pads (placement of rel9)
+     - 3
+     - clock tree with repair, then global route
+     - +12.2 (-1.2 at global route)
+     - 0.0 (-0.003 at global route)
+     - -8.4 (-3.9 at global route)
+     - 0
+     - --
+     - 23,294 (63%)
+     - Clock budget and a tree without leaf buffers
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

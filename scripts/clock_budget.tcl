@@ -37,7 +37,7 @@ proc stage_role {inst} {
     {^clk_core_trunk_} {return trunk}
     {^clk_core_tree_([0-9]+)_} {return "tree level [lindex $match 1]"}
     {^clk_core_macro_root$} {return "data macro root"}
-    {^clk_core_macro_pad_} {return "macro pad"}
+    {^clk_core_macro_(tag_)?pad_} {return "macro pad"}
     {^clk_core_macro_[0-9]+$} {return "macro leaf"}
     {^clk_core_delay_} {return "delay buffer"}
     {^clk_core_pad_[0-9]+_clone_} {return "register pad clone"}
