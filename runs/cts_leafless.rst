@@ -162,6 +162,18 @@ the table are spare:
   latest sinks at global route (325.3 ps, flops 307.9 ps) and on the routed
   wires (359.2 ps, flops 338.6 ps).
 
+``rel9``'s final wires (``6_final.odb`` with ``6_final.spef``, after the ECO)
+read as ``rel8``'s: ``clock_report: FAIL slow clk_core: ... insertion max
+359.5 min 282.9 mean 309.6 ps, skew 76.6 ps``, and 258.4 ps with 66.7 ps of
+skew at FF. The budget there names three nets whose wire grows most from the
+estimate: the data macros' root to a pad (46.7 ps against 7.1 ps, the
+latest sink at 359.5 ps), a lowest-level net near the channel
+(``clk_core_tree_0_127``, 56.1 ps against about 10 ps, channel flops to
+347.8 ps), and the trunk's end to a top-level buffer (``clk_core_tree_2_3``,
+50.7 ps against 26.5 ps, other flops to 344.0 ps). From the estimate to the
+final wires the latest flop gained 33 to 37 ps, the tag macros 29 ps and
+the data macros 68 ps.
+
 The trunk is not spare: its 206 um from the corner pin to the centre lie on
 the shortest path to the northwest corner, and a trunk of two buffers would
 trade a 25 ps stage for about 40 ps of wire.
@@ -369,13 +381,15 @@ by 2.7 ps after the tree stage (290.8 ps against the flops' 288.1 ps) and by
 On the final wires
 ------------------
 
-From its estimate to its routed wires ``rel9``'s latest flop gained 27.6 ps
-and its data macros 67.7 ps. The same gains on ``f3``'s estimate (flops to
-288.1 ps, data macros to 260.4 ps) give about 316 ps for the flops and
-328 ps for the data macros, and with the earliest flop near 260 ps a skew of
-about 70 ps at SS. That is an estimate from another tree's routes, not a
-measurement: the insertion would keep about 20 ps in hand, the skew under
-10 ps.
+``rel9``'s gains from the estimate to the final wires, applied to ``f3``'s
+estimate after the tree stage (flops to 288.1 ps, tag macros to 290.8 ps,
+data macros to 260.4 ps), give about 325 ps for the flops, 320 ps for the
+tag macros and 328 ps for the data macros, and with the earliest flop near
+265 ps a skew of about 63 ps at SS. That is an estimate from another tree's
+wires, not a measurement: the insertion would keep about 22 ps in hand and
+the skew about 17 ps. Against the tree stage alone, ``f3``'s 290.8 ps plus
+the 48.5 ps that ``rel9`` gained at its latest sink (311.0 to 359.5 ps)
+leaves 10.7 ps.
 
 Not checked
 -----------
