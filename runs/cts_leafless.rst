@@ -176,7 +176,8 @@ the data macros 68 ps.
 
 The trunk is not spare: its 206 um from the corner pin to the centre lie on
 the shortest path to the northwest corner, and a trunk of two buffers would
-trade a 25 ps stage for about 40 ps of wire.
+trade a 25 ps stage for about 40 ps of wire (a reckoning from the layer
+resistance of M6, not a trial).
 
 The fifth tree
 --------------
