@@ -34,6 +34,16 @@ def read_lengths(path):
     return nets
 
 
+# Give the nets that the routed side renamed (NAME_netN, where an instance is also called NAME) back
+# their names, so that they meet their global routes
+def restore_names(nets):
+    for name in [name for name in nets if re.search(r"_net\d+$", name)]:
+        original = re.sub(r"_net\d+$", "", name)
+        if original not in nets:
+            nets[original] = nets.pop(name)
+    return nets
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -273,10 +283,15 @@ def split_path(path):
         if point["pin"] == start or (start.find("/") < 0 and point["pin"] == start):
             start_index = index
             break
+    # Count a register's clock-to-output delay as a cell's, from the time at its clock pin
+    first = start_index + 1
+    if start.find("/") >= 0 and start_index > 0 and points[start_index]["cap"] is not None:
+        first = start_index
+        start_index -= 1
     launch = points[start_index]["time"]
     cells = 0.0
     wires = 0.0
-    for point in points[start_index + 1:]:
+    for point in points[first:]:
         if point["cap"] is not None:
             cells += point["delay"]
         else:
@@ -284,10 +299,10 @@ def split_path(path):
     capture_time = capture[-1]["time"] if capture else 0.0
     return {"launch": launch, "cells": cells, "wires": wires, "capture": capture_time,
             "setup": path["lines"].get("setup", 0.0), "crpr": path["lines"].get("crpr", 0.0),
-            "slack": path["lines"].get("slack"), "points": points[start_index:]}
+            "slack": path["lines"].get("slack"), "points": points[first - 1:]}
 
 
-def path_table(routed_path, estimate_path, count, routed_spef, estimate_spef):
+def path_table(routed_path, estimate_path, count):
     routed = parse_reports(routed_path)
     estimate = parse_reports(estimate_path)
     rows = []
@@ -338,6 +353,53 @@ def path_table(routed_path, estimate_path, count, routed_spef, estimate_spef):
     return rows
 
 
+# Compare the nets that the worst routed paths drive, layer by layer
+def path_nets(rows, estimate_lengths, routed_lengths, estimate_spef, routed_spef):
+    driven = {}
+    for name, parasitics in routed_spef.items():
+        for driver in parasitics["drivers"]:
+            driven[driver] = name
+    nets = []
+    for routed_split, _, _ in rows:
+        for point in routed_split["points"]:
+            name = driven.get(point["pin"])
+            if name and name not in nets and name in estimate_lengths and name in routed_lengths \
+                    and name in estimate_spef:
+                nets.append(name)
+    if not nets:
+        return
+    print("Nets driven along the worst %d routed paths: %d" % (len(rows), len(nets)))
+    print("%-6s %9s %9s %7s" % ("Layer", "global", "routed", "ratio"))
+    for index, layer in enumerate(LAYERS):
+        global_um = sum(estimate_lengths[name]["layers"][index] for name in nets)
+        routed_um = sum(routed_lengths[name]["layers"][index] for name in nets)
+        print("%-6s %9.1f %9.1f %7s" % (layer, global_um, routed_um,
+                                       "%.3f" % (routed_um / global_um) if global_um > 0 else "-"))
+    global_um = sum(estimate_lengths[name]["total"] for name in nets)
+    routed_um = sum(routed_lengths[name]["total"] for name in nets)
+    estimate_c = sum(estimate_spef[name]["total"] for name in nets)
+    routed_c = sum(routed_spef[name]["total"] for name in nets)
+    coupling = sum(routed_spef[name]["coupling"] for name in nets)
+    estimate_r = sum(estimate_spef[name]["res"] for name in nets)
+    routed_r = sum(routed_spef[name]["res"] for name in nets)
+    print("%-6s %9.1f %9.1f %7.3f" % ("all", global_um, routed_um, routed_um / global_um))
+    print("Vias: global %d, routed %d" % (sum(estimate_lengths[name]["vias"] for name in nets),
+                                          sum(routed_lengths[name]["vias"] for name in nets)))
+    print("C: estimate %.1f fF (%.4f fF/um of global route), routed %.1f fF (%.4f fF/um of routed wire, "
+          "coupling %.0f%%), ratio %.3f" % (estimate_c, estimate_c / global_um, routed_c, routed_c / routed_um,
+                                           100.0 * coupling / routed_c, routed_c / estimate_c))
+    print("R sum: estimate %.0f ohm, routed %.0f ohm, ratio %.3f" % (1e3 * estimate_r, 1e3 * routed_r,
+                                                                   routed_r / estimate_r))
+    print()
+    print("Nets with the largest C added by routing (fF; lengths um)")
+    print("%-40s %7s %7s %7s %7s %6s %6s" % ("net", "C est", "C rcx", "global", "routed", "vias g", "vias r"))
+    for name in sorted(nets, key=lambda n: routed_spef[n]["total"] - estimate_spef[n]["total"], reverse=True)[:12]:
+        print("%-40s %7.2f %7.2f %7.1f %7.1f %6d %6d" % (
+            name[-40:], estimate_spef[name]["total"], routed_spef[name]["total"], estimate_lengths[name]["total"],
+            routed_lengths[name]["total"], estimate_lengths[name]["vias"], routed_lengths[name]["vias"]))
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--wires", required=True, help="folder written by scripts/wire_compare.tcl")
@@ -349,9 +411,9 @@ def main():
 
     # Read the lengths and parasitics of both sides
     estimate_lengths = read_lengths(os.path.join(arguments.wires, "lengths_estimate.csv"))
-    routed_lengths = read_lengths(os.path.join(routed_dir, "lengths_routed.csv"))
+    routed_lengths = restore_names(read_lengths(os.path.join(routed_dir, "lengths_routed.csv")))
     estimate_spef = read_spef(os.path.join(arguments.wires, "estimate_slow.spef"))
-    routed_spef = read_spef(arguments.routed_spef)
+    routed_spef = restore_names(read_spef(arguments.routed_spef))
     layer_rc = read_layer_rc(os.path.join(arguments.wires, "layer_rc_estimate.txt"))
 
     # Fit the routed parasitics to routed and to global lengths
@@ -369,9 +431,9 @@ def main():
     print()
 
     # Compare the worst paths
-    path_table(os.path.join(routed_dir, "report_routed.txt"),
-               os.path.join(arguments.wires, "report_estimate_on_routed.txt"), arguments.paths,
-               routed_spef, estimate_spef)
+    rows = path_table(os.path.join(routed_dir, "report_routed.txt"),
+                      os.path.join(arguments.wires, "report_estimate_on_routed.txt"), arguments.paths)
+    path_nets(rows[:arguments.paths], estimate_lengths, routed_lengths, estimate_spef, routed_spef)
 
 
 if __name__ == "__main__":
