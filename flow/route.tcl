@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 
 proc read_routing_stage {name} {
   read_stage_db $name
+  set_route_estimate_rc
   read_sdc $::sdc_func
   unset_case_analysis [get_ports scan_en]
   set_dont_use $::dont_use_cells

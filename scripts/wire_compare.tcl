@@ -1,9 +1,10 @@
 # Wire estimate against routed wires
 
 # WIRE_SIDE=routed reads the routed database with its extracted SPEF, WIRE_SIDE=estimate the globally
-# routed database with the global-route estimate of set_kit_rc. Each writes its wire lengths by layer,
-# its slack and its worst setup paths into WIRE_OUT; the estimate side also reports the routed side's
-# paths, pin for pin. scripts/wire_compare.py compares the two. Neither database is written.
+# routed database with the routing stage's global-route estimate (WIRE_ESTIMATE_RC=kit for the kit's
+# values alone). Each writes its wire lengths by layer, its slack and its worst setup paths into
+# WIRE_OUT; the estimate side also reports the routed side's paths, pin for pin.
+# scripts/wire_compare.py compares the two. Neither database is written.
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set side [env_or WIRE_SIDE estimate]
@@ -22,6 +23,9 @@ if {$side eq "routed"} {
   error "unknown WIRE_SIDE $side (routed or estimate)"
 }
 set_kit_rc
+if {$side eq "estimate" && [env_or WIRE_ESTIMATE_RC route] eq "route"} {
+  set_route_estimate_rc
+}
 
 # Source a trial setting of the estimate
 set trial_rc [env_or WIRE_RC ""]
