@@ -659,6 +659,17 @@ has a record in this folder.
      - --
      - 23,294 (63%)
      - Clock budget and a tree without leaf buffers
+   * - e1
+     - the routing stage's new global-route estimate, on a copy of rel9's tree database
+     - 3
+     - global route with repair
+     - -31.0 (global route, new estimate)
+     - -0.32
+     - -21.3
+     - 0
+     - --
+     - --
+     - Global-route estimate
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.
