@@ -136,13 +136,13 @@ cts: place
 	$(call need_files,$(CTS_ODB))
 	$(call stage_end,cts)
 
-ROUTE_INPUTS = $(CTS_ODB) $(STAMP_DIR)/cts flow/route.tcl flow/common.tcl $(SDC_FUNC) constraints/common.sdc flow/settings.mk
+ROUTE_INPUTS = $(CTS_ODB) $(STAMP_DIR)/cts flow/route.tcl flow/route_rc.tcl flow/common.tcl $(SDC_FUNC) constraints/common.sdc flow/settings.mk
 
 # Detailed routing takes most of a run, so it gets twelve threads when it runs alone
 ROUTE_THREADS := 12
 
 route: cts
-	@$(call need_files,flow/route.tcl)
+	@$(call need_files,flow/route.tcl flow/route_rc.tcl)
 	$(call stage_begin,route,$(ROUTE_INPUTS),$(ROUTE_THREADS))
 	rm -f $(ROUTE_ODB)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log

@@ -1,6 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_rc.tcl]
 
 set step [env_or ROUTE_STEP all]
 set sdc_func [env_or SDC_FUNC constraints/func.sdc]

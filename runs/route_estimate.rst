@@ -168,7 +168,7 @@ each setting was tried on ``rel9``'s global routes (``WIRE_RC``, a file of
 
 The committed setting is the sixth, with the resistance of M3 to M7 put
 back to the kit's values, from which it differed by 4% at most.
-``set_route_estimate_rc`` (``flow/common.tcl``) sets:
+``set_route_estimate_rc`` (``flow/route_rc.tcl``) sets:
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,9 @@ estimated clock 20 ps after the routed one, because the clock nets run on
 M6 and M7, the trunk with double spacing; 0.225 splits the difference.
 
 The setting belongs to the routing stage alone, which calls it after
-``set_kit_rc`` when it reads its database. Placement repair and the tree
+``set_kit_rc`` when it reads its database. It stands in a file of its own,
+an input of the routing stage only, so that make rebuilds no earlier stage
+for it. Placement repair and the tree
 stage estimate from placement with ``set_wire_rc``, whose clock value is
 averaged over M6 and M7 when ``set_kit_rc`` runs, and their own records
 judge those estimates. The ECO's extraction takes each cut's resistance

@@ -6,6 +6,7 @@
 # WIRE_OUT; the estimate side also reports the routed side's paths, pin for pin.
 # scripts/wire_compare.py compares the two. Neither database is written.
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow route_rc.tcl]
 
 set side [env_or WIRE_SIDE estimate]
 set out_dir [env_or WIRE_OUT [file join $flow_dir wires]]
