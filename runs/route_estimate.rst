@@ -132,11 +132,14 @@ routes' M4 to M7 lengths within 10%, and are shorter on M2 and M3.
 Setting
 -------
 
-The estimate's values were fitted again on the 189 nets of the 52 routed
-paths below -30 ps, as the ratio of the routed wires' fit to the estimate's
-own fit on the same global lengths, so that the fit's bias cancels, and
-each setting was tried on ``rel9``'s global routes (``WIRE_RC``, a file of
-``set_layer_rc`` lines):
+The estimate's values were fitted again on the nets of the worst routed
+paths, as the ratio of the routed wires' fit to the estimate's own fit on
+the same global lengths, so that the fit's bias cancels
+(``wire_compare.py --fit-slack``): 189 nets of the 52 paths below -30 ps
+and 292 nets of the 100 paths below -10 ps. The two agree within 5%
+except on M3 and M4 (up to 8%) and on the vias (1.65 and 1.86 times), where
+the setting lies between them. Each setting was tried on
+``rel9``'s global routes (``WIRE_RC``, a file of ``set_layer_rc`` lines):
 
 .. list-table::
    :header-rows: 1

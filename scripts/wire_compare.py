@@ -354,7 +354,8 @@ def path_table(routed_path, estimate_path, count):
 
 
 # Compare the nets that the worst routed paths drive, layer by layer
-def path_nets(rows, estimate_lengths, routed_lengths, estimate_spef, routed_spef):
+# List the nets that a set of routed paths drive, each once
+def nets_of_paths(rows, estimate_lengths, routed_lengths, estimate_spef, routed_spef):
     driven = {}
     for name, parasitics in routed_spef.items():
         for driver in parasitics["drivers"]:
@@ -364,8 +365,45 @@ def path_nets(rows, estimate_lengths, routed_lengths, estimate_spef, routed_spef
         for point in routed_split["points"]:
             name = driven.get(point["pin"])
             if name and name not in nets and name in estimate_lengths and name in routed_lengths \
-                    and name in estimate_spef:
+                    and name in estimate_spef and estimate_lengths[name]["total"] > 0.0:
                 nets.append(name)
+    return nets
+
+
+# Propose layer values from the nets of the routed paths below a slack: each layer's value of the
+# estimate times the ratio of the routed wires' fit to the estimate's own fit on the same global
+# lengths, so that the fit's bias cancels
+def propose(rows, slack, layer_rc, estimate_lengths, routed_lengths, estimate_spef, routed_spef):
+    chosen = [row for row in rows if row[0]["slack"] <= slack]
+    nets = nets_of_paths(chosen, estimate_lengths, routed_lengths, estimate_spef, routed_spef)
+    if len(nets) < 20:
+        print("Too few nets (%d) on routed paths below %.1f ps to propose values" % (len(nets), slack))
+        return
+    selected = {name: estimate_lengths[name] for name in nets}
+    routed_c, _, _ = fit(routed_spef, selected, "cap", "routed C on the paths' global lengths")
+    estimate_c, _, _ = fit(estimate_spef, selected, "cap", "estimate C on the paths' global lengths")
+    routed_r, _, _ = fit(routed_spef, selected, "res", "routed R on the paths' global lengths")
+    estimate_r, _, _ = fit(estimate_spef, selected, "res", "estimate R on the paths' global lengths")
+    print("Proposed values from %d nets of the %d routed paths below %.1f ps (R ohm/um, C fF/um)" % (
+        len(nets), len(chosen), slack))
+    print("%-6s %9s | %8s %7s %8s | %8s %7s %8s" % ("Layer", "global um", "R now", "ratio", "R new",
+                                                   "C now", "ratio", "C new"))
+    for index, layer in enumerate(LAYERS):
+        length = sum(selected[name]["layers"][index] for name in nets)
+        if length <= 0.0 or estimate_c[index] <= 0.0 or estimate_r[index] <= 0.0:
+            continue
+        resistance, capacitance = layer_rc.get(layer, (0.0, 0.0))
+        r_ratio = routed_r[index] / estimate_r[index]
+        c_ratio = routed_c[index] / estimate_c[index]
+        print("%-6s %9.1f | %8.2f %7.3f %8.2f | %8.4f %7.3f %8.4f" % (
+            layer, length, resistance, r_ratio, resistance * r_ratio, capacitance, c_ratio, capacitance * c_ratio))
+    if estimate_r[7] > 0.0:
+        print("Vias: R ratio %.3f" % (routed_r[7] / estimate_r[7]))
+    print()
+
+
+def path_nets(rows, estimate_lengths, routed_lengths, estimate_spef, routed_spef):
+    nets = nets_of_paths(rows, estimate_lengths, routed_lengths, estimate_spef, routed_spef)
     if not nets:
         return
     print("Nets driven along the worst %d routed paths: %d" % (len(rows), len(nets)))
@@ -406,6 +444,7 @@ def main():
     parser.add_argument("--routed-wires", help="folder of the routed side, if not the same")
     parser.add_argument("--routed-spef", required=True)
     parser.add_argument("--paths", type=int, default=30)
+    parser.add_argument("--fit-slack", type=float, default=-30.0, help="fit on routed paths below this slack (ps)")
     arguments = parser.parse_args()
     routed_dir = arguments.routed_wires or arguments.wires
 
@@ -434,6 +473,7 @@ def main():
     rows = path_table(os.path.join(routed_dir, "report_routed.txt"),
                       os.path.join(arguments.wires, "report_estimate_on_routed.txt"), arguments.paths)
     path_nets(rows[:arguments.paths], estimate_lengths, routed_lengths, estimate_spef, routed_spef)
+    propose(rows, arguments.fit_slack, layer_rc, estimate_lengths, routed_lengths, estimate_spef, routed_spef)
 
 
 if __name__ == "__main__":
