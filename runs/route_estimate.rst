@@ -225,10 +225,9 @@ M6 and M7, the trunk with double spacing; 0.225 splits the difference.
 The setting belongs to the routing stage alone, which calls it after
 ``set_kit_rc`` when it reads its database. It stands in a file of its own,
 an input of the routing stage only, so that make rebuilds no earlier stage
-for it. Placement repair and the tree
-stage estimate from placement with ``set_wire_rc``, whose clock value is
-averaged over M6 and M7 when ``set_kit_rc`` runs, and their own records
-judge those estimates. The ECO's extraction takes each cut's resistance
+for it. Placement repair and the tree stage estimate from placement with
+``set_wire_rc``, whose clock value is averaged over M6 and M7 when
+``set_kit_rc`` runs, and their own records judge those estimates. The ECO's extraction takes each cut's resistance
 from ``set_layer_rc -via``, so the via values above must never reach it:
 ``set_kit_rc`` keeps the kit's values for every stage that extracts.
 
@@ -264,12 +263,14 @@ estimate against the routed SPEF (``build/wires/compare_route.txt``):
 
 Of the remaining differences, 7 ps lie in the wires and 4 ps in the cells,
 and the estimated clock arrives 10 ps late at launch and 3 ps late at
-capture. Two paths stay
-apart by more than 20 ps: ``op_set_hot`` to the ``ce_in`` of data macro
-``gen_bank[7].gen_pair[1]`` (-24.0 ps, all in cells) and a path into
-``s5_group_touch[5]`` (-28.7 ps). Paths with hundreds of ps to spare read
-about 20 ps worse than routed, so the design's TNS on the estimate is 20%
-worse than on the routed wires.
+capture. Two paths stay apart by more than 20 ps: ``u_front.in_wait`` to
+the ``ce_in`` of data macro ``gen_bank[7].gen_pair[1]`` (-24.0 ps, all in
+cells) and ``file_read_select[390]`` to ``s5_group_touch[5]`` (-28.7 ps). Each loses most of it on one long net
+whose routed wire carries more coupling than the layer's new value:
+``_057774_`` (55 um, 0.226 fF/um routed) and ``_028857_`` (137 um, 0.242
+fF/um, 438 ps of slew at its load on the routed wires). Paths with hundreds
+of ps to spare read about 20 ps worse than routed, so the design's TNS on
+the estimate is 20% worse than on the routed wires.
 
 The routing stage with the new estimate
 ---------------------------------------
