@@ -306,6 +306,9 @@ machine during both, so the times compare only roughly.
    * - Hold at FF after repair
      - -11.0 ps, TNS -0.27 ns
      - -21.3 ps, TNS -1.41 ns
+   * - Cells added by the stage (instances, from 116,506)
+     - 329
+     - 681
    * - Slew misses left (``5_1_grt_electrical.rpt``)
      - 1
      - 26, worst -50 ps on the scan enable of the register stage's
@@ -325,6 +328,15 @@ macros' ``ce_in`` (-31.0 ps), and lane 1's instruction into
 ``u_front.u_port`` (-23.2 ps), whose cells are SLVT already. The stage's
 setup repair covers 30% of the violating endpoints (``REPAIR_TNS``).
 
+Trial e2 repeated e1 with the stage's hold repair on (``ROUTE_REPAIR_HOLD=1``,
+15 ps margin at FF). Up to the setup repair it equals e1; the hold repair
+found 1,161 endpoints below the margin, added 1,048 hold buffers and left
+hold at +8.1 ps (TNS 0, the margin not met everywhere) and setup at -29.1 ps
+(TNS -0.27 ns), with 35 slew misses, in 21.5 minutes of repair and
+incremental routes. How the estimate's hold compares with the routed
+wires' is not measured here: on ``rel9``'s global routes the new estimate
+reads -20.3 ps of hold where the routed wires read -35.4 ps.
+
 Not checked
 -----------
 
@@ -332,8 +344,10 @@ Trial e1 went no further than global routing, so its routed figure is a
 prediction, and so are the ECO's setup changes that it saves; a detailed
 route and extraction of ``build/new/5_1_grt.odb`` has to show them. The
 setting is fitted and checked on one run's routes (paths 31 to 100 were
-partly outside the fitting set). Hold is not repaired at global route, and
-the ECO's hold buffers (5,749 in ``rel8``), most of its changes, remain.
+partly outside the fitting set). The committed stage does not repair hold,
+so the ECO's hold buffers (5,749 in ``rel8``), most of its changes, remain;
+trial e2 shows the cost of repairing hold at global route, but not whether
+the routed wires then keep it, because hold paths were not compared.
 The 26 slew misses that the new estimate leaves after the stage were not
 looked into. ``scripts/clock_report.tcl`` still estimates global routes
 with the kit's values.

@@ -670,6 +670,17 @@ has a record in this folder.
      - --
      - --
      - Global-route estimate
+   * - e2
+     - e1 with hold repair at global route (ROUTE_REPAIR_HOLD=1)
+     - 3
+     - global route with repair
+     - -29.1 (global route, new estimate)
+     - -0.27
+     - +8.1
+     - 0
+     - --
+     - --
+     - Global-route estimate
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.
