@@ -26,7 +26,7 @@ times the routed side's worst paths again, pin for pin, and
    cd <clone>; set -a; source <flow.env>; set +a
    FLOW_DIR=build/flow WIRE_SIDE=routed WIRE_OUT=build/wires/routed \
      openroad -no_init -no_splash -threads 3 -exit scripts/wire_compare.tcl
-   cp build/wires/routed/paths_routed.tcl build/wires/route/
+   mkdir -p build/wires/route; cp build/wires/routed/paths_routed.tcl build/wires/route/
    FLOW_DIR=build/flow WIRE_SIDE=estimate WIRE_OUT=build/wires/route \
      openroad -no_init -no_splash -threads 3 -exit scripts/wire_compare.tcl
    python3 scripts/wire_compare.py --wires build/wires/route \
