@@ -191,12 +191,38 @@ proc connect_supplies {} {
   }
 }
 
+# Worst slack and TNS in ps of one corner, from the worst path of each endpoint, as report_checks
+# finds them. The timer's own running figures (sta::worst_slack_scene and
+# sta::total_negative_slack_scene_cmd) are not used, because they keep an endpoint's slack from a
+# moment when its required time was not yet found: after replace_cell with a pin's slack read
+# between the swaps, they read -812.7 ps for a register input whose own slack was +573.6 ps, minus
+# its data arrival, until the next full timing update.
+proc slack_figures {scene side} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  set endpoints [dict create]
+  foreach path_end [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+      dict set endpoints $pin $slack
+    }
+  }
+  set total 0.0
+  foreach slack [dict values $endpoints] {
+    set total [expr {$total + $slack}]
+  }
+  return [list $worst $total [dict size $endpoints]]
+}
+
 # Worst slack and TNS, setup at the slow corner and hold at the fast one
 proc report_slack_summary {label} {
   foreach {scene side} {slow max fast min} {
-    set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
-    set total [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]}]
-    puts [format "%s: %s %s worst slack %.1f ps, TNS %.1f ps" $label $scene $side $worst $total]
+    lassign [slack_figures $scene $side] worst total count
+    puts [format "%s: %s %s worst slack %.1f ps, TNS %.1f ps on %d endpoints" $label $scene $side $worst $total $count]
   }
 }
 

@@ -256,8 +256,7 @@ proc swap_flavours {setup_margin hold_margin rounds} {
       }
     }
     puts [format "eco: swap round %d: %d cells to SLVT tried, %d kept in all; worst setup %.1f ps" \
-      $round [dict size $candidates] $to_fast \
-      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+      $round [dict size $candidates] $to_fast [lindex [slack_figures slow max] 0]]
   }
   # Collect the cells of every hold miss before any swap, since a swap frees the timer's paths
   set to_slow 0

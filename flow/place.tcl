@@ -22,10 +22,8 @@ proc report_mode {mode} {
     -fields {slew capacitance fanout} -digits 1 > $report
   report_checks -scenes slow -path_delay max -format slack_only >> $report
   report_checks -scenes slow -path_delay min -group_path_count 2 -digits 1 >> $report
-  set scene [sta::find_scene slow]
-  set worst [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+  lassign [slack_figures slow max] worst tns
   set wns [expr {min(0.0, $worst)}]
-  set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
   set file [open $report a]
   puts $file [format "worst slack %.1f ps\nwns %.1f ps\ntns %.1f ps" $worst $wns $tns]
   close $file
