@@ -360,17 +360,20 @@ if {$step eq "patch"} {
   remove_fillers
   global_route -start_incremental
   repair_design -verbose -slew_margin [env_or ECO_PATCH_SLEW_MARGIN 10] -cap_margin [env_or ECO_PATCH_CAP_MARGIN 10]
-  # Useful skew for the registers that still miss setup at the slow corner: where every path from the
-  # register keeps at least 25 ps, its clock comes later through one buffer on its leaf net, about
-  # 19 ps at SS on rel8's ECO database. Hold repair follows, and sees the later clock. The SDC's port
-  # budgets follow the clock pin nearest the mean arrival, which the later clocks move a little (0.7 ps
-  # in that trial); this session keeps the budgets that it read first.
+  # Useful skew for the registers and macros within 5 ps of missing setup at the slow corner: where
+  # every path from one keeps at least 25 ps, its clock comes later through one buffer on its leaf
+  # net, about 19 ps at SS for a register's BUFx2 on rel8's ECO database. A macro gets a BUFx12f of
+  # its own at its clock pin, because a BUFx2 ahead of a tag macro's clock pin added 61 ps on rel9's
+  # tree. Hold repair follows, and sees the later clock. The SDC's port budgets follow the clock pin
+  # nearest the mean arrival, which the later clocks move a little (0.7 ps in that trial); this
+  # session keeps the budgets that it read first.
   set skew_loads [dict create]
   set misses {}
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 \
-      -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max [env_or ECO_PATCH_SKEW_BELOW 5] \
+      -group_path_count 1000 -endpoint_path_count 1] {
     lappend misses [get_full_name [get_property $path_end endpoint]]
   }
+  set skewed 0
   foreach name $misses {
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 0} {
@@ -378,19 +381,34 @@ if {$step eq "patch"} {
     }
     set inst [get_full_name [get_cells -of_objects $pin]]
     set clock_pin [get_pins -quiet $inst/CLK]
-    if {[llength $clock_pin] == 0} {
+    set macro_pin [get_pins -quiet $inst/clk]
+    if {[llength $clock_pin] == 0 && [llength $macro_pin] == 0} {
       continue
     }
-    set from [find_timing_paths -path_delay max -scenes slow -from $clock_pin -group_path_count 1]
+    set start [expr {[llength $clock_pin] ? $clock_pin : $macro_pin}]
+    set from [find_timing_paths -path_delay max -scenes slow -from $start -group_path_count 1]
     set from_slack [expr {[llength $from] ? [get_property [lindex $from 0] slack] : 1e9}]
     if {$from_slack < [env_or ECO_PATCH_SKEW_FROM 25]} {
-      puts "eco: $inst misses setup, but paths from it have only $from_slack ps"
+      puts "eco: $inst is near a setup miss, but paths from it have only $from_slack ps"
       continue
     }
-    set net [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
-    dict lappend skew_loads $net [get_full_name $clock_pin]
+    set db_pin [sta::sta_to_db_pin $start]
+    set net [[$db_pin getNet] getName]
+    if {[llength $clock_pin]} {
+      dict lappend skew_loads $net [get_full_name $clock_pin]
+      continue
+    }
+
+    # Delay a macro's clock at its own pin
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set box [$db_pin getBBox]
+    insert_buffer -buffer_cell [env_or ECO_PATCH_MACRO_SKEW_CELL BUFx12f_ASAP7_75t_L] -net $net \
+      -load_pins [list [get_full_name $macro_pin]] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+    puts "eco: clock of [get_full_name $macro_pin] delayed through eco_skew_$skewed"
+    incr skewed
   }
-  set skewed 0
   dict for {net pins} $skew_loads {
     set x 0.0
     set y 0.0
