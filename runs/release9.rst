@@ -242,6 +242,47 @@ What is open
 - Neither closure has the margin that the spread between machines asks
   for.
 
+After the run: macro clocks in the patch
+----------------------------------------
+
+The miss that ``rel9`` left ends at a tag macro, and the patch step only
+delayed registers. Trial p4 ran the patch step again on a copy of
+``rel9``'s ECO database after its first swap, with the step now taking
+macros too (a ``BUFx12f`` of its own at the macro's clock pin, since a
+``BUFx2`` there added 61 ps on ``rel9``'s tree) and every endpoint within
+5 ps of a miss, then the second swap, the final stage and sign-off's slack
+and electrical checks (eight threads, 41 minutes to the final database):
+
+- Skew: the tag macro of copy 1, way 3, and the same six
+  ``u_front.u_port`` registers as ``rel9``; 1,051 cells added, resized or
+  moved, 2,031 nets routed again, clean after eight rounds (7,409 in the
+  first).
+- The session read +2.4 ps after the route and +3.0 ps after the swap;
+  sign-off read **setup +2.0 ps** at SS (now ``rt_insn[35]`` to
+  ``skid_any``), hold +8.5 ps at FF, +17.0 ps at TT, and no slew pin over.
+- Sign-off's clock check was not run on it, so the port registers'
+  distance from their mean with the later macro clock is not measured.
+
+This is not a whole run and its margin is below the 5 ps that the spread
+between machines asks for.
+
+The fixes together at global route
+----------------------------------
+
+Trial i1 ran HEAD's tree stage and the routing stage's global route with
+repair, with the leafless tree and the fitted estimate, on a copy of
+``rel9``'s placement (four threads, then twelve). The tree stage read
+-100.7 ps before and +12.2 ps after its repair, as the tree's own trial
+did. The global route read -264.6 ps before repair on the fitted estimate
+(``rel9`` -165.4 ps on the kit's values) and -17.0 ps after it, TNS
+-0.20 ns on 27 endpoints, hold -6.3 ps at FF, with 42.59% usage and no
+overflow. The worst paths are the retire ports into ``u_front.u_port``
+(-17.0 ps), a data macro's enable from ``op_set_hot`` (-15.3 ps) and
+``scan_en`` into clock-gate clones (-13.3 ps, a path that only the flow
+times, since sign-off holds ``scan_en`` in both modes). On the fitted
+estimate these figures stand for routed wires, where ``rel9``'s -13.4 ps
+became -76.6 ps.
+
 Pictures
 --------
 

@@ -681,6 +681,39 @@ has a record in this folder.
      - --
      - --
      - Global-route estimate
+   * - patch-repair
+     - the ECO's repair step as a patch, on a copy of rel9's routed database
+     - 3
+     - repair and incremental global route; detailed route not finished in the trial
+     - +0.8 (project's session, before routing)
+     - --
+     - +20.0 (project's session, before routing)
+     - --
+     - --
+     - --
+     - ECO repair as a patch
+   * - p4
+     - the patch step with macro clocks and a 5 ps target, on a copy of rel9's ECO database
+     - 3
+     - patch, second swap, final; sign-off slack and electrical
+     - +2.0 sign-off
+     - 0 sign-off
+     - +8.5 sign-off
+     - --
+     - 0 (patch router)
+     - --
+     - Ninth run
+   * - i1
+     - the leafless tree and the fitted estimate together, on a copy of rel9's placement
+     - 3
+     - tree stage with repair, then global route with repair
+     - -17.0 (global route, fitted estimate)
+     - -0.20
+     - -6.3
+     - 0
+     - --
+     - --
+     - Ninth run
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

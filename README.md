@@ -74,6 +74,36 @@ Open, each with its cause:
   flops between the two data macro columns. It is the fourth tree that
   misses (rel2 677.3 ps, rel4 454.5 ps, rel5 374.4 ps, rel8 359.2 ps).
 
+Since `rel9` the flow has changed, so HEAD's flow is not the one that
+`rel9` ran, and no whole run of it exists yet. Each change was judged on
+copies of `rel9`'s databases (`runs/runs.rst`):
+- clk_core's tree has no leaf buffers: every clock gate and free-flop pad
+  is cloned into copies of at most 20 flops within 30 um, which drive their
+  flops, and the data macros lose their two padding buffers
+  (`runs/cts_leafless.rst`). On `rel9`'s placement the latest sink moved
+  from 311.1 to 290.8 ps at SS after the tree stage and from 325.3 to
+  288.8 ps on the global routes, with skew 31.1 ps; `scripts/clock_budget.tcl`
+  writes the budget level by level.
+- The routing stage estimates its global routes with layer RC and via
+  resistance fitted to `rel9`'s routed wires (`runs/route_estimate.rst`), so
+  that its repair sees what detailed routing will cost: on `rel9`'s global
+  routes the worst routed path read -72.2 ps against -76.6 ps routed, where
+  the kit's values read +3.0 ps.
+- The slack summaries in the logs read the worst path of each endpoint, not
+  the timer's running figure, which went stale after cell swaps
+  (`runs/eco_patch_repair.rst`).
+- The ECO's patch step also delays a macro's clock, and takes every
+  endpoint within 5 ps of a miss. On `rel9`'s ECO database (trial p4,
+  `runs/release9.rst`) sign-off read setup +2.0 ps at SS and hold +8.5 ps
+  at FF, where `rel9` read -1.8 ps.
+
+Together, the new tree and estimate read -17.0 ps at SS (TNS -0.20 ns) and
+-6.3 ps hold at FF after the routing stage's repair on `rel9`'s placement,
+against what the routed wires would cost rather than the kit's estimate
+(trial i1). The ECO's repair as an incremental patch and the retire-port
+cone rebuilt in RTL were tried and are not in the flow
+(`runs/eco_patch_repair.rst`, `runs/port_cone.rst`).
+
 ## Targets and results
 
 Each figure is from run `rel9` (commit aba578a, clean clone): the sign-off
@@ -124,7 +154,7 @@ the repository. `build/` holds every result and is not committed.
 | `make synth` | Yosys synthesis to `build/flow/1_synth.v` |
 | `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair |
 | `make cts`, `make route`, `make final` | Clock tree and repair; global and detailed routing and fill; final database, netlist and GDS |
-| `make eco` | Repair on the extracted routed wires (slew, capacitance, setup, hold), with every signal wire dropped first so that the global router sees the routing stage's resources, then every net routed again, globally with the routing stage's rules and then in detail; the stage fails when a net's guides reach far beyond its pins; on the new routes' extracted parasitics, cells swap between the LVT and SLVT flavours of one layout for the setup and hold misses left, which moves no wire; then the patch: slew repair, a later clock for registers that still miss setup where their own paths leave room, hold repair, and an incremental route of only the changed nets, then the swap once more; `ECO=1` puts it ahead of `make final` |
+| `make eco` | Repair on the extracted routed wires (slew, capacitance, setup, hold), with every signal wire dropped first so that the global router sees the routing stage's resources, then every net routed again, globally with the routing stage's rules and then in detail; the stage fails when a net's guides reach far beyond its pins; on the new routes' extracted parasitics, cells swap between the LVT and SLVT flavours of one layout for the setup and hold misses left, which moves no wire; then the patch: slew repair, a later clock for registers and macros within 5 ps of missing setup where their own paths leave room, hold repair, and an incremental route of only the changed nets, then the swap once more; `ECO=1` puts it ahead of `make final` |
 | `make views`, `make views-check` | Hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, kit set-up), and their read-back |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/thaw_chk.toml` and `make checks` |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
