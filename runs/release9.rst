@@ -189,6 +189,52 @@ copy 1, way 3, whose cells are all SLVT (sign-off's ``func/SS/setup.rpt``)::
      - die 38,897 um2, core 37,167 um2, standard cells 17,266 um2;
        1,264,292 um of wire
 
+The worst path of each check in the second sign-off run (``report.json``
+of the run with the rows removed; the first run read the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, mode, corner
+     - Slack (ps)
+     - Path
+   * - setup, func, SS
+     - -1.8
+     - ``rt_insn[13] to u_front.gen_tag_copy[1].gen_tag_way[3].u_tag.u_macro/addr_in[2]``
+   * - hold, func, SS
+     - +32.5
+     - ``rt_insn[46] to u_front.u_port.gen_skid_entry[0].gen_skid_lane[1].u_skid_lane.gen_group[3].held[311]$_DFF_P_/D``
+   * - setup, func, TT
+     - +154.7
+     - ``rt_insn[5] to u_front.gen_tag_copy[1].gen_tag_way[3].u_tag.u_macro/addr_in[2]``
+   * - hold, func, TT
+     - +17.0
+     - ``u_front.gen_pipe[0].u_pipe.s2_pair$_DFF_P_/QN to u_front.gen_pipe[1].u_pipe.s2_pair$_DFF_P_/SI``
+   * - setup, func, FF
+     - +236.8
+     - ``l2_fill_valid to u_front.u_cache.u_fill_data.gen_group[0].u_cg.u_icg/ENA``
+   * - hold, func, FF
+     - +8.5
+     - ``u_front.gen_pipe[0].u_pipe.s2_ctl[70]$_SDFF_PN1_/QN to u_front.gen_bank[7].u_bank.gen_pair[0].u_sram.u_macro/wd_in[55]``
+   * - setup, scan_shift, SS
+     - +1110.0
+     - ``rst_core_n to u_rst_core.stage_n[0]$_DFF_P_/D``
+   * - hold, scan_shift, SS
+     - +32.5
+     - ``rt_insn[46] to u_front.u_port.gen_skid_entry[0].gen_skid_lane[1].u_skid_lane.gen_group[3].held[311]$_DFF_P_/D``
+   * - setup, scan_shift, TT
+     - +1131.2
+     - ``rst_core_n to u_rst_core.stage_n[0]$_DFF_P_/D``
+   * - hold, scan_shift, TT
+     - +17.0
+     - ``u_front.gen_pipe[0].u_pipe.s2_pair$_DFF_P_/QN to u_front.gen_pipe[1].u_pipe.s2_pair$_DFF_P_/SI``
+   * - setup, scan_shift, FF
+     - +1141.8
+     - ``rst_core_n to u_rst_core.stage_n[0]$_DFF_P_/D``
+   * - hold, scan_shift, FF
+     - +8.5
+     - ``u_front.gen_pipe[0].u_pipe.s2_ctl[70]$_SDFF_PN1_/QN to u_front.gen_bank[7].u_bank.gen_pair[0].u_sram.u_macro/wd_in[55]``
+
 Own checks
 ----------
 
