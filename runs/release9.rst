@@ -329,6 +329,16 @@ times, since sign-off holds ``scan_en`` in both modes). On the fitted
 estimate these figures stand for routed wires, where ``rel9``'s -13.4 ps
 became -76.6 ps.
 
+Trial i1 went on to the routing stage's detailed route (twelve threads,
+about 35 minutes): 44,337 violations after the first round, then 10,953,
+9,774, 506, 40, 19, 14, 14 and none. On its routed wires, extracted as the
+ECO extracts them, setup read **-5.7 ps** at SS (TNS -0.04 ns on 11
+endpoints) and hold -12.7 ps at FF (TNS -0.09 ns), against ``rel9``'s
+-76.6 ps and -35.4 ps at the same point. The fitted estimate had read
+-17.0 ps there, so it is now about 11 ps pessimistic, where the kit's
+values were 63 ps optimistic. The trial's ECO was still running when this
+record was written.
+
 Pictures
 --------
 

@@ -706,12 +706,12 @@ has a record in this folder.
    * - i1
      - the leafless tree and the fitted estimate together, on a copy of rel9's placement
      - 3
-     - tree stage with repair, then global route with repair
-     - -17.0 (global route, fitted estimate)
-     - -0.20
-     - -6.3
+     - tree stage with repair, global route with repair, detailed route and extraction
+     - -17.0 (global route, fitted estimate); -5.7 routed
+     - -0.20; -0.04 routed
+     - -6.3; -12.7 routed
      - 0
-     - --
+     - 0 (routing stage)
      - --
      - Ninth run
 
