@@ -330,7 +330,7 @@ estimate these figures stand for routed wires, where ``rel9``'s -13.4 ps
 became -76.6 ps.
 
 Trial i1 went on to the routing stage's detailed route (twelve threads,
-about 35 minutes): 44,337 violations after the first round, then 10,953,
+about 38 minutes): 44,337 violations after the first round, then 10,953,
 9,774, 506, 40, 19, 14, 14 and none. On its routed wires, extracted as the
 ECO extracts them, setup read **-5.7 ps** at SS (TNS -0.04 ns on 11
 endpoints) and hold -12.7 ps at FF (TNS -0.09 ns), against ``rel9``'s
