@@ -336,8 +336,12 @@ ECO extracts them, setup read **-5.7 ps** at SS (TNS -0.04 ns on 11
 endpoints) and hold -12.7 ps at FF (TNS -0.09 ns), against ``rel9``'s
 -76.6 ps and -35.4 ps at the same point. The fitted estimate had read
 -17.0 ps there, so it is now about 11 ps pessimistic, where the kit's
-values were 63 ps optimistic. The trial's ECO was still running when this
-record was written.
+values were 63 ps optimistic. On the same routed wires at SS, ``scripts/clock_report.tcl`` read clk_core's
+insertion at **317.7 ps** (min 272.7 ps, mean 291.7 ps, skew 45.0 ps) and
+clk_cfg's at 280.2 ps (skew 16.7 ps), where ``rel9``'s routing stage read
+359.2 ps and 73.3 ps: the fifth tree keeps 32 ps in hand before the ECO.
+The trial's ECO was still running when this record was written, and the
+fast corner was not read.
 
 Pictures
 --------

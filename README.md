@@ -102,7 +102,8 @@ Together, the new tree and estimate read -17.0 ps at SS (TNS -0.20 ns) and
 against what the routed wires would cost rather than the kit's estimate
 (trial i1). Routed in detail, the same trial read -5.7 ps at SS and -12.7 ps
 hold at FF on its extracted wires, where `rel9` read -76.6 ps and -35.4 ps
-before its ECO. The ECO's repair as an incremental patch and the retire-port
+before its ECO, and clk_core's insertion at SS read 317.7 ps (skew 45.0 ps)
+against `rel9`'s 359.2 ps there. The ECO's repair as an incremental patch and the retire-port
 cone rebuilt in RTL were tried and are not in the flow
 (`runs/eco_patch_repair.rst`, `runs/port_cone.rst`).
 
