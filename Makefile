@@ -53,7 +53,7 @@ for file in $(1); do
 done
 endef
 
-.PHONY: kit synth floorplan gpl place cts route eco final views views-check picture model mutant-proof bench early floorplan-check withdrawn check-cases ci signoff clean
+.PHONY: kit synth floorplan gpl place cts route eco slew final views views-check picture model mutant-proof bench early floorplan-check withdrawn check-cases ci signoff clean
 
 kit:
 	scripts/kit_setup.sh
@@ -179,8 +179,22 @@ eco: route
 	grep -q "^eco: wrote .* with the swapped cells" $(LOG_DIR)/5_3_eco_swap2.log
 	$(call stage_end,eco)
 
-FINAL_STAGE = $(if $(filter 1,$(ECO)),eco,route)
-FINAL_SOURCE = $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTE_ODB))
+# Repair the slew that the patch's own routes left, and route only the changed nets again
+SLEW_ODB = $(FLOW_DIR)/5_4_slew.odb
+SLEW_INPUTS = $(ECO_ODB) $(STAMP_DIR)/eco flow/eco_slew.tcl flow/route_rc.tcl flow/common.tcl $(SDC_FUNC) \
+  constraints/common.sdc flow/settings.mk
+
+slew: eco
+	@$(call need_files,flow/eco_slew.tcl $(FLOW_DIR)/5_3_eco.spef)
+	$(call stage_begin,slew,$(SLEW_INPUTS),$(ECO_THREADS))
+	rm -f $(SLEW_ODB) $(FLOW_DIR)/5_4_slew.spef
+	THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_slew.tcl 2>&1 | tee $(LOG_DIR)/5_4_slew.log
+	grep -q "^slew: wrote " $(LOG_DIR)/5_4_slew.log
+	$(call need_files,$(SLEW_ODB) $(FLOW_DIR)/5_4_slew.spef)
+	$(call stage_end,slew)
+
+FINAL_STAGE = $(if $(filter 1,$(ECO)),slew,route)
+FINAL_SOURCE = $(if $(filter 1,$(ECO)),$(SLEW_ODB),$(ROUTE_ODB))
 FINAL_INPUTS = $(FINAL_SOURCE) $(STAMP_DIR)/$(FINAL_STAGE) flow/final.tcl flow/common.tcl flow/settings.mk
 
 final: $(FINAL_STAGE)

@@ -1,0 +1,112 @@
+# Slew patch after the ECO
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_rc.tcl]
+
+set sdc_func [env_or SDC_FUNC constraints/func.sdc]
+set ::clock_tree_built 1
+set eco_spef [file join $flow_dir 5_3_eco.spef]
+set slew_db 5_4_slew.odb
+set slew_spef [file join $flow_dir 5_4_slew.spef]
+
+# Read the ECO's database with the parasitics of its last routes, ahead of the SDC as the ECO does
+read_stage_db 5_3_eco.odb
+if {![file exists $eco_spef]} {
+  error "missing $eco_spef"
+}
+read_spef $eco_spef
+read_sdc $sdc_func
+set_dont_use $dont_use_cells
+set_route_rules
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set block [ord::get_db_block]
+report_slack_summary slew-start
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# Note every net's pins and every cell's place
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [placement_snapshot]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Estimate the new nets with the routed wires' fitted RC on M2 and M3. The patch step's own routes
+# came out slower than its repair had estimated them: on run rel10 the scan enable net that it had
+# buffered read 373.9 ps at clone17014/A on the routed wires, against the 320 ps limit.
+remove_fillers
+global_route -start_incremental
+set_route_estimate_rc
+set_wire_rc -signal -layers {M2 M3}
+repair_design -verbose -slew_margin [env_or SLEW_PATCH_MARGIN 10] -cap_margin [env_or SLEW_PATCH_MARGIN 10]
+legalise $before slew
+
+# Drop the wires of nets whose pins changed or whose cells moved
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] \
+      || [lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend moved $name
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $moved} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "slew: [llength $moved] cells added, resized or moved; $rerouted nets to route again"
+
+# Route the changed nets, globally and then in detail, keeping every other wire
+global_route -end_incremental
+set route_args [list -output_drc [file join $flow_dir 5_4_slew_drc.rpt] -droute_end_iter 20 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# Fill, tie the new cells, write, then extract with the kit's rules and report
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+connect_supplies
+if {[catch {check_placement -verbose} message]} {
+  puts "slew: check_placement failed: $message"
+}
+write_db [file join $flow_dir $slew_db]
+puts "slew: wrote [file join $flow_dir $slew_db]"
+set_kit_rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
+write_spef $slew_spef
+read_spef $slew_spef
+report_slack_summary slew-routed
+report_check_types -max_slew -max_capacitance -violators -digits 1
