@@ -9,11 +9,18 @@ set eco_spef [file join $flow_dir 5_3_eco.spef]
 set slew_db 5_4_slew.odb
 set slew_spef [file join $flow_dir 5_4_slew.spef]
 
-# Read the ECO's database with the parasitics of its last routes, ahead of the SDC as the ECO does
+# Read the ECO's database, then estimate every net from placement with the routed wires' fitted RC
+# on M2 and M3, and let the SPEF of the ECO's last routes override the estimate on every routed net.
+# Without an estimate the resizer gives the nets that it adds wire load models (EST-0027). The patch
+# step's repair did so, and on run rel10 the scan enable net that it had buffered read 373.9 ps at
+# clone17014/A once routed, against the 320 ps limit.
 read_stage_db 5_3_eco.odb
 if {![file exists $eco_spef]} {
   error "missing $eco_spef"
 }
+set_route_estimate_rc
+set_wire_rc -signal -layers {M2 M3}
+estimate_parasitics -placement
 read_spef $eco_spef
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
@@ -43,13 +50,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Estimate the new nets with the routed wires' fitted RC on M2 and M3. The patch step's own routes
-# came out slower than its repair had estimated them: on run rel10 the scan enable net that it had
-# buffered read 373.9 ps at clone17014/A on the routed wires, against the 320 ps limit.
+# Repair slew and capacitance with a margin
 remove_fillers
 global_route -start_incremental
-set_route_estimate_rc
-set_wire_rc -signal -layers {M2 M3}
 repair_design -verbose -slew_margin [env_or SLEW_PATCH_MARGIN 10] -cap_margin [env_or SLEW_PATCH_MARGIN 10]
 legalise $before slew
 
