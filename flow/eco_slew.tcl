@@ -9,22 +9,28 @@ set eco_spef [file join $flow_dir 5_3_eco.spef]
 set slew_db 5_4_slew.odb
 set slew_spef [file join $flow_dir 5_4_slew.spef]
 
-# Read the ECO's database, then estimate every net from placement with the routed wires' fitted RC
-# on M2 and M3, and let the SPEF of the ECO's last routes override the estimate on every routed net.
-# Without an estimate the resizer gives the nets that it adds wire load models (EST-0027). The patch
-# step's repair did so, and on run rel10 the scan enable net that it had buffered read 373.9 ps at
-# clone17014/A once routed, against the 320 ps limit.
+# Read the ECO's database
 read_stage_db 5_3_eco.odb
 if {![file exists $eco_spef]} {
   error "missing $eco_spef"
 }
+
+# Take the fillers out and set the routing rules ahead of the estimate, because with the estimate
+# made first repair_design stopped with EST-0104 (inconsistent parasitics state)
+remove_fillers
+set_route_rules
+
+# Estimate every net from placement with the routed wires' fitted RC on M2 and M3, and let the SPEF
+# of the ECO's last routes override the estimate on every routed net. Without an estimate the
+# resizer gives the nets that it adds wire load models (EST-0027). The patch step's repair did so,
+# and on run rel10 the scan enable net that it had buffered read 373.9 ps at clone17014/A once
+# routed, against the 320 ps limit.
 set_route_estimate_rc
 set_wire_rc -signal -layers {M2 M3}
 estimate_parasitics -placement
 read_spef $eco_spef
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
-set_route_rules
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set block [ord::get_db_block]
@@ -51,7 +57,6 @@ foreach net [$block getNets] {
 }
 
 # Repair slew and capacitance with a margin
-remove_fillers
 global_route -start_incremental
 repair_design -verbose -slew_margin [env_or SLEW_PATCH_MARGIN 10] -cap_margin [env_or SLEW_PATCH_MARGIN 10]
 legalise $before slew
