@@ -56,8 +56,73 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew and capacitance with a margin
+# Split each net with a pin over the slew limit on the routed wires: its loads more than 25 um from
+# the driver go in 25 um tiles, each driven by a buffer at its loads' centre. repair_design alone
+# put a BUFx24 beside the driver of rel10's scan enable net, which its estimate read at 212 ps
+# and its route at 342.3 ps, because the net's own wire across 50 x 65 um makes the slew.
 global_route -start_incremental
+set over_file [file join $flow_dir 5_4_slew_over.rpt]
+report_check_types -max_slew -scene slow -violators > $over_file
+set over_nets {}
+set handle [open $over_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      lappend over_nets [[sta::sta_to_db_pin $pin] getNet]
+    }
+  }
+}
+close $handle
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set reach [expr {[env_or SLEW_SPLIT_TILE 25] * $dbu}]
+set split 0
+foreach net [lsort -unique $over_nets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set tiles [dict create]
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      dict lappend tiles "[expr {$x / $reach}] [expr {$y / $reach}]" [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+  }
+  foreach key [lsort [dict keys $tiles]] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [dict get $tiles $key] {
+      lassign $load name x y
+      lappend pins $name
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell [env_or SLEW_SPLIT_CELL BUFx12f_ASAP7_75t_L] -net [$net getName] -load_pins $pins \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -buffer_name slew_split_$split -net_name slew_split_net_$split
+    puts "slew: [$net getName] split, $count loads behind slew_split_$split"
+    incr split
+  }
+}
+puts "slew: [llength [lsort -unique $over_nets]] nets over the limit, $split buffers added"
+
+# Repair slew and capacitance with a margin
 repair_design -verbose -slew_margin [env_or SLEW_PATCH_MARGIN 10] -cap_margin [env_or SLEW_PATCH_MARGIN 10]
 legalise $before slew
 
