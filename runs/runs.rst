@@ -714,6 +714,17 @@ has a record in this folder.
      - 0 (routing stage)
      - --
      - Ninth run
+   * - rel10
+     - 90bb86a (clean clone), resumed after the final stage at 8b4ca02 (slew stage, pending rows removed)
+     - 3
+     - whole run; sign-off with the record SIGNOFF FAIL (routing, 3 markers on the clock trunk); own checks 7 of 7; no release run
+     - +6.8 sign-off
+     - 0 sign-off
+     - +6.3 sign-off
+     - 0
+     - 3 (sign-off's routing check, Rect Only on M6 of the clock trunk)
+     - 17,277 (cells, sign-off)
+     - Tenth run
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

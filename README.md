@@ -10,136 +10,101 @@ in 16 `fakeram7_128x64` data macros and 8 `fakeram7_64x28` tag macros. On a
 mismatch it corrects a register, flushes the core and restarts it from its own
 state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 
-![Routed Thaw-CHK, run rel9](runs/pictures/route.png)
+![Routed Thaw-CHK, run rel10](runs/pictures/route.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is still commit b19e456, on
-the build of run `rel8` (`runs/release7.rst`), which went out not signed
-off.
+The design is **not signed off**. Release 1.0 is still commit b19e456 (not
+signed off); no release 1.1 is made. Every figure below is run `rel10`'s
+(`runs/release10.rst`) unless it names another run.
 
-The latest whole run is `rel9` (`runs/release9.rst`): `make signoff` of
-aba578a, the commit that added the ECO's patch step, from a clean clone,
-with no stage moved to another commit. Every figure below is `rel9`'s unless
-it names another run. On that build:
-- The sign-off run of `make signoff` (with `--record`) gave **SIGNOFF
-  FAIL**, because nothing failed any more under the pending rows of hold and
-  slew. Commit 83a5aa7 removed those rows and nothing else.
-- `signoff run signoff/thaw_chk.toml --record` on the same build then gave
-  **SIGNOFF OPEN**: 27 checks passed and slack is open, its one failure the
-  setup miss of -1.8 ps at SS on a pending row. It renewed
-  `runs/signoff.csv`.
-- `make checks` passed six of seven scripts; the clock report fails on
-  clk_core insertion at SS (359.5 ps against 350 ps), also on the pending
-  list.
-- No release run was made, since the release bars allow nothing open.
+`rel10` is `make signoff SIGNOFF_ARGS=--record` from a clean clone. It
+started at 90bb86a and resumed in the same clone at 8b4ca02, which adds the
+slew stage after the ECO and removes the setup and clock insertion rows from
+the pending list. Synthesis to the ECO kept their keys, so only the slew
+stage, the final stage and sign-off ran at 8b4ca02. On that build:
+- `signoff run signoff/thaw_chk.toml --record` gave **SIGNOFF FAIL**: 27
+  checks passed, and routing failed on 3 "Rect Only" markers on M6 of the
+  clock trunk net `clk_core_trunk_1_net0`, now on the pending list. It
+  renewed `runs/signoff.csv`.
+- No release run ended: the one started beside it was stopped, since the
+  routing miss fails it too.
+- `make checks` passed all seven scripts, the clock report at SS included
+  (clk_core 315.2 ps against 350 ps, skew 41.7 ps).
+- `make views` wrote the hand-off views and `make views-check` read them
+  back with 80 checks, none failed.
+- No withdrawn 256x64 macro is in the synthesised netlist (98,423
+  instances) or the final netlist (118,778), and the bench holds the
+  five-cycle hit latency under sustained load (5).
 
-The run repeated `rel8` exactly up to the ECO's swap step, on another
-processor, and the routing stage's global route and repair gave the same
-database on one, four and twelve threads. A run of the same commit on a
-machine with another processor first differed at the routing stage's global
-route and ended 4.8 ps apart in setup and 6.7 ps in hold, which is the
-margin that closure must keep.
-
-Closed, on `rel9`'s sign-off runs and own checks:
-- Hold at every corner and in both modes (FF +8.5 ps, TT +17.0 ps, SS
-  +32.5 ps), and slew and capacitance at every corner (worst slew 297.7 ps
-  at SS against 320 ps): their pending rows are removed.
-- Detailed routing ends with no violation in the routing stage (43,578 in
-  the first round, 0 after eight), in the ECO's route (0 after ten) and in
-  the patch's route (0 after eight), with no global-route overflow; sign-off's
-  routing check passes.
-- Static IR drop 1.33% on VDD and 1.01% on VSS against 3%; every supply pin
-  is on its net.
-- Output setup and hold at every corner.
-- Lock, design, size, structure, bench, placement, crossings, coverage,
-  equivalence, LVS, gate-level simulation, macros, power, parasitics,
-  corners, DRC, RTL, mutants, grid, IR, clocks (clock-pin slew 50.5 ps at TT,
-  port registers within 32.8 ps of their mean), SDC, constraints,
-  exceptions, routing, electrical and goals pass.
-- Own checks: scan shift through all 16 chains (15,735 flops), the
-  four-state simulation (13 of 13 control outputs known after reset), SLVT
-  in 9.5% of 119,498 cells against 35%, the floorplan (10 of 10), no
-  withdrawn 256x64 macro in the synthesised (98,423 instances) or the final
-  netlist (119,523), and clock insertion and skew at FF.
+Closed, on `rel10`'s sign-off run and own checks:
+- Setup in both modes at every corner: +6.8 ps at SS, +156.1 ps at TT and
+  +224.6 ps at FF; scan shift +1,110.8 ps at SS.
+- Hold in both modes at every corner: +6.3 ps at FF, +12.9 ps at TT and
+  +25.9 ps at SS.
+- Slew and capacitance at every corner (worst slew 288.1 ps at SS against
+  320 ps).
+- Clock insertion and skew: clk_core 315.2 ps and 41.7 ps at SS, 227.2 ps
+  and 41.6 ps at FF; clk_cfg 280.0 ps and 15.6 ps, 168.4 ps and 14.6 ps.
+- No global-route overflow, DRC, LVS, the power grid and static IR drop
+  (1.33% on VDD, 1.01% on VSS).
+- Every other sign-off check, and every own check: scan shift through all
+  16 chains, the four-state simulation, the SLVT share (10.2% of 118,753
+  cells), the floorplan (10 of 10) and the withdrawn macro.
 
 Open, each with its cause:
-- Setup at SS: -1.8 ps on 1 of 33,547 endpoints, the port path from
-  `rt_insn[13]` to the address of the tag macro
-  `u_front.gen_tag_copy[1].gen_tag_way[3]`, whose cells are all SLVT. The
-  patch step delays the clocks of registers that miss, and left this macro's
-  clock alone. TT and FF are met (+152.7 ps, +224.1 ps).
-- Clock insertion: clk_core 359.5 ps at SS against 350 ps (258.4 ps at FF
-  passes), at the data macros, which sit behind two padding buffers, and the
-  flops between the two data macro columns. It is the fourth tree that
-  misses (rel2 677.3 ps, rel4 454.5 ps, rel5 374.4 ps, rel8 359.2 ps).
-
-Since `rel9` the flow has changed, so HEAD's flow is not the one that
-`rel9` ran, and no whole run of it exists yet. Each change was judged on
-copies of `rel9`'s databases (`runs/runs.rst`):
-- clk_core's tree has no leaf buffers: every clock gate and free-flop pad
-  is cloned into copies of at most 20 flops within 30 um, which drive their
-  flops, and the data macros lose their two padding buffers
-  (`runs/cts_leafless.rst`). On `rel9`'s placement the latest sink moved
-  from 311.1 to 290.8 ps at SS after the tree stage and from 325.3 to
-  288.8 ps on the global routes, with skew 31.1 ps; `scripts/clock_budget.tcl`
-  writes the budget level by level.
-- The routing stage estimates its global routes with layer RC and via
-  resistance fitted to `rel9`'s routed wires (`runs/route_estimate.rst`), so
-  that its repair sees what detailed routing will cost: on `rel9`'s global
-  routes the worst routed path read -72.2 ps against -76.6 ps routed, where
-  the kit's values read +3.0 ps.
-- The slack summaries in the logs read the worst path of each endpoint, not
-  the timer's running figure, which went stale after cell swaps
+- Routing: the ECO's route of every net left 3 Rect Only markers on the
+  clock trunk's M6 after twenty rounds, and the flow did not stop. The
+  patch and slew stages' incremental routes rework only the regions of the
+  nets they change, so they reported none.
+- Margin. Setup at SS has 6.8 ps and hold at FF 6.3 ps. A run of aba578a
+  on a machine with another processor ended 4.8 ps from `rel9` in setup and
+  6.7 ps in hold (`runs/release9.rst`), so the hold margin may not cover
+  that spread. The spread of this commit between processors is not
+  measured.
+- The ECO still routes every net again, and its route moves the clock
+  sinks' arrivals; keeping the clock wires through the ECO is not done
   (`runs/eco_patch_repair.rst`).
-- The ECO's patch step also delays a macro's clock, and takes every
-  endpoint within 5 ps of a miss. On `rel9`'s ECO database (trial p4,
-  `runs/release9.rst`) sign-off read setup +2.0 ps at SS and hold +8.5 ps
-  at FF, where `rel9` read -1.8 ps.
-
-Together, the new tree and estimate read -17.0 ps at SS (TNS -0.20 ns) and
--6.3 ps hold at FF after the routing stage's repair on `rel9`'s placement,
-against what the routed wires would cost rather than the kit's estimate
-(trial i1). Routed in detail, the same trial read -5.7 ps at SS and -12.7 ps
-hold at FF on its extracted wires, where `rel9` read -76.6 ps and -35.4 ps
-before its ECO, and clk_core's insertion at SS read 317.7 ps (skew 45.0 ps)
-against `rel9`'s 359.2 ps there. The ECO's repair as an incremental patch and the retire-port
-cone rebuilt in RTL were tried and are not in the flow
-(`runs/eco_patch_repair.rst`, `runs/port_cone.rst`).
+- The slew stage repeats the patch step's change-tracking lines, so that
+  the ECO stage kept its key during this run; the two belong in one step.
+- The retire-port cone rebuilt in RTL and its directed test exist on the
+  branches `port6` and `tbport`, not in the design (`runs/release10.rst`).
+- A build with four lanes fails every bench run at its first bundle: the
+  retire port's split handles three lanes only. The design ships at three.
 
 ## Targets and results
 
-Each figure is from run `rel9` (commit aba578a, clean clone): the sign-off
+Each figure is from run `rel10` (commit 8b4ca02, clean clone): the sign-off
 command's where the source says sign-off, else the project's own scripts on
 the same build.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | -1.8 ps, 1 of 33,547 endpoints | sign-off |
-| Setup at TT and FF, shift mode | WNS >= 0 | TT +152.7 ps, FF +224.1 ps; shift mode +1,110.0 ps at SS | sign-off |
-| Output setup and hold | >= 0 | +18.2 ps at SS, +32.9 ps at FF | sign-off |
-| Hold at every corner, both modes | >= 0 | FF +8.5 ps, TT +17.0 ps, SS +32.5 ps | sign-off |
-| Insertion delay | 350 ps | clk_core 359.5 ps at SS, 258.4 ps at FF; clk_cfg 305.9 ps, 183.6 ps | `scripts/clock_report.tcl`, final wires |
-| Skew | 80 ps | clk_core 76.6 ps at SS, 66.7 ps at FF; clk_cfg 15.9 ps, 14.7 ps | `scripts/clock_report.tcl`, final wires |
-| Clock-pin slew at TT, port registers against their mean | 60 ps; the specification's bound | 50.5 ps; 32.8 ps at SS | sign-off |
-| Slew, capacitance | 0.32 ns, Liberty | no pin over at any corner (worst 297.7 ps at SS) | sign-off |
+| `clk_core` setup at SS, 0.63 V, 100 C | 1.176 ns, WNS >= 0 | +6.8 ps, no endpoint misses | sign-off |
+| Setup at TT and FF, shift mode | WNS >= 0 | TT +156.1 ps, FF +224.6 ps; shift mode +1,110.8 ps at SS | sign-off |
+| Output setup and hold | >= 0 | +28.1 ps at SS, +28.7 ps at FF | sign-off |
+| Hold at every corner, both modes | >= 0 | FF +6.3 ps, TT +12.9 ps, SS +25.9 ps | sign-off |
+| Insertion delay | 350 ps | clk_core 315.2 ps at SS, 227.2 ps at FF; clk_cfg 280.0 ps, 168.4 ps | `scripts/clock_report.tcl`, final wires |
+| Skew | 80 ps | clk_core 41.7 ps at SS, 41.6 ps at FF; clk_cfg 15.6 ps, 14.6 ps | `scripts/clock_report.tcl`, final wires |
+| Clock-pin slew at TT, port registers against their mean | 60 ps; the specification's bound | 44.7 ps; port registers within 26.4 ps of their mean at SS | sign-off |
+| Slew, capacitance | 0.32 ns, Liberty | no pin over at any corner (worst 288.1 ps at SS, 297.2 ps at FF) | sign-off |
 | Retired per 1,000 cycles | >= 2,990 | 3,000 | bench `test=workload` |
 | Memory operations per 1,000 cycles | >= 1,990 | 2,000 | bench `test=workload` |
 | Hit latency from `IN` to the verdict | <= 5 cycles | 5 under sustained load, asserted on every verdict | bench, every run |
-| Size | about 90,000 logic cells at three lanes | 98,398 cells after synthesis, 119,498 standard cells in the final database | sign-off, `scripts/vt_share.py` |
+| Size | about 90,000 logic cells at three lanes | 98,398 cells after synthesis, 118,753 standard cells in the final database | sign-off, `scripts/vt_share.py` |
 | Die area | <= 38,900 um2 | 38,897 um2 (156.762 x 248.13 um) | floorplan, sign-off |
-| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan; 64% in the final database (23,889 um2 of cells and macros in the 37,167 um2 core) | floorplan check, final stage (`report_design_area`), sign-off |
-| Global routing overflow | 0 | 0 (42.47% usage; 43.08% in the ECO) | route and ECO stages |
-| Detailed routing | no violation | 0 after eight rounds; 0 after the ECO's ten and the patch's eight | route and ECO stages, sign-off |
+| Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan; 64% in the final database (23,900 um2 of cells and macros in the 37,167 um2 core) | floorplan check, final stage (`report_design_area`), sign-off |
+| Global routing overflow | 0 | 0 (42.59% usage; 42.92% in the ECO) | route and ECO stages |
+| Detailed routing | no violation | 3 Rect Only markers on the clock trunk's M6 (sign-off); the routing stage 0 after nine rounds, the ECO's route 3 after twenty | route and ECO stages, sign-off |
 | DRC, LVS | no class beyond a stock block's; every pin on its net | pass | sign-off |
 | Supply connection | every supply pin on its net | pass | sign-off |
 | Static IR drop | 3% | 1.33% on VDD, 1.01% on VSS | sign-off |
 | Pins, macros, keep-outs, scan chains | the plan's floorplan | 10 of 10 floorplan checks; 16 chains, 15,735 scan flops | `scripts/check_floorplan.py` |
-| SLVT share | <= 35% of cells | 9.5% of cells, 8.9% of their area | `scripts/vt_share.py` |
+| SLVT share | <= 35% of cells | 10.2% of cells, 9.4% of their area | `scripts/vt_share.py` |
 | Withdrawn 256x64 macro | none | none in the synthesised or the final netlist | `scripts/check_withdrawn.py` |
 | Bench mutants | 85% of 30, 70% of 20 | pass (2 of 2 items) | sign-off |
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off |
-| Power | -- | 162.9 mW on the workload at TT, 114.1 mW of it in the macros (their stated figure, an estimate) | sign-off |
+| Power | -- | 162.4 mW on the workload at TT, 114.0 mW of it in the macros (their stated figure, an estimate) | sign-off |
 
 ## Building
 
@@ -158,6 +123,7 @@ the repository. `build/` holds every result and is not committed.
 | `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair |
 | `make cts`, `make route`, `make final` | Clock tree and repair; global and detailed routing and fill; final database, netlist and GDS |
 | `make eco` | Repair on the extracted routed wires (slew, capacitance, setup, hold), with every signal wire dropped first so that the global router sees the routing stage's resources, then every net routed again, globally with the routing stage's rules and then in detail; the stage fails when a net's guides reach far beyond its pins; on the new routes' extracted parasitics, cells swap between the LVT and SLVT flavours of one layout for the setup and hold misses left, which moves no wire; then the patch: slew repair, a later clock for registers and macros within 5 ps of missing setup where their own paths leave room, hold repair, and an incremental route of only the changed nets, then the swap once more; `ECO=1` puts it ahead of `make final` |
+| `make slew` | Slew and capacitance repair on the patch route's extracted wires, with the new nets estimated from placement on the fitted M2 and M3 RC, and an incremental route of only the changed nets; with `ECO=1` the final stage reads its database |
 | `make views`, `make views-check` | Hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, kit set-up), and their read-back |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/thaw_chk.toml` and `make checks` |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
@@ -168,7 +134,7 @@ the repository. `build/` holds every result and is not committed.
 | `make mutant-proof` | The proof that the kill copy survivor is equivalent, and its two failing cases (outside CI, about ten minutes) |
 
 Each stage keeps a database in `build/flow` and is redone only when the content
-of its inputs changes. Runs use four threads, and routing and the ECO stage twelve.
+of its inputs changes. Runs use four threads, and routing, the ECO and the slew stage twelve.
 
 ## Documents
 
