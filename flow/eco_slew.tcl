@@ -159,6 +159,50 @@ foreach net [$block getNets] {
 }
 puts "slew: [llength $moved] cells added, resized or moved; $rerouted nets to route again"
 
+# Route again every net under a marker that an earlier route of the ECO left. The ECO's route of
+# every net can end its rounds with markers, and the patch's incremental route then checks only
+# the regions of the nets that it changes: on rel10 three Rect Only markers on M6 of the clock
+# trunk clk_core_trunk_1_net0 stayed from the ECO's route to sign-off, although the routing stage
+# had routed the same trunk clean. A report that is missing, or a marker whose net is not found,
+# stops the stage.
+set marked {}
+foreach report {5_3_eco_drc.rpt 5_3_eco_patch_drc.rpt} {
+  set path [file join $flow_dir $report]
+  if {![file exists $path]} {
+    error "slew: missing $path"
+  }
+  set handle [open $path]
+  set markers 0
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend marked $name
+      }
+    }
+  }
+  close $handle
+  puts "slew: $report holds $markers markers"
+}
+set marked_rerouted 0
+foreach name [lsort -unique $marked] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "slew: net $name under a marker is not in the database"
+  }
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr marked_rerouted
+    puts "slew: $name routed again for a marker that the ECO's routes left"
+  }
+}
+puts "slew: [llength [lsort -unique $marked]] nets under markers, $marked_rerouted of them routed again"
+
 # Route the changed nets, globally and then in detail, keeping every other wire
 global_route -end_incremental
 set route_args [list -output_drc [file join $flow_dir 5_4_slew_drc.rpt] -droute_end_iter 20 -verbose 1]
@@ -167,6 +211,18 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+# The detailed route checks the regions of the nets that it routes; a marker left there stops the stage
+set drc_report [file join $flow_dir 5_4_slew_drc.rpt]
+if {![file exists $drc_report]} {
+  error "slew: missing $drc_report"
+}
+set handle [open $drc_report]
+set left [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$left > 0} {
+  error "slew: the detailed route left $left markers (see $drc_report)"
+}
+puts "slew: the detailed route left no marker"
 
 # Fill, tie the new cells, write, then extract with the kit's rules and report
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
