@@ -8,7 +8,10 @@ shown with a failing case. The fix is now part of *Thaw-CHK specification*
 and *Thaw-CHK interface*, and the last column names the testbench run
 (``+test=NAME``) or the flow run that must show it. The testbench runs are the
 twelve runs of the sign-off command's bench check, and each passes at three
-and at four lanes. Finding 16 came later, from the first placement at three
+lanes, the width that the design ships at. A build at four lanes fails every
+run at its first bundle, because the retire port's split handles three lanes
+only; the earlier text here said that every run passed at four lanes too,
+which was wrong. Finding 16 came later, from the first placement at three
 lanes, and its fix was reviewed in the same way. Findings 17 to 21 came from a
 second pass over the design, with cases of memory ordering, store data,
 uncached I/O, reset and port timing. The directed cases of 17 to 20 are in
