@@ -187,9 +187,12 @@ SLEW_INPUTS = $(ECO_ODB) $(STAMP_DIR)/eco flow/eco_slew.tcl flow/route_rc.tcl fl
 slew: eco
 	@$(call need_files,flow/eco_slew.tcl $(FLOW_DIR)/5_3_eco.spef)
 	$(call stage_begin,slew,$(SLEW_INPUTS),$(ECO_THREADS))
-	rm -f $(SLEW_ODB) $(FLOW_DIR)/5_4_slew.spef
-	THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_slew.tcl 2>&1 | tee $(LOG_DIR)/5_4_slew.log
-	grep -q "^slew: wrote " $(LOG_DIR)/5_4_slew.log
+	rm -f $(SLEW_ODB) $(FLOW_DIR)/5_4_slew.spef $(FLOW_DIR)/5_4_slew_routed.odb $(FLOW_DIR)/5_4_slew_patch_*.rpt
+	SLEW_STEP=route THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_slew.tcl 2>&1 | tee $(LOG_DIR)/5_4_slew.log
+	grep -q "^slew: wrote the routed database " $(LOG_DIR)/5_4_slew.log
+	# Mend the Rect Only markers that the route left, in a session of its own, and stop on any marker left
+	SLEW_STEP=mend THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_slew.tcl 2>&1 | tee $(LOG_DIR)/5_4_slew_mend.log
+	grep -q "^slew: wrote " $(LOG_DIR)/5_4_slew_mend.log
 	$(call need_files,$(SLEW_ODB) $(FLOW_DIR)/5_4_slew.spef)
 	$(call stage_end,slew)
 

@@ -8,6 +8,198 @@ set ::clock_tree_built 1
 set eco_spef [file join $flow_dir 5_3_eco.spef]
 set slew_db 5_4_slew.odb
 set slew_spef [file join $flow_dir 5_4_slew.spef]
+set routed_db 5_4_slew_routed.odb
+set step [env_or SLEW_STEP route]
+
+# Read a detailed-route report: one {type layer nets {xMin yMin xMax yMax}} for each marker, in
+# database units; a marker line that does not parse stops the stage
+proc read_markers {path} {
+  if {![file exists $path]} {
+    error "slew: missing $path"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  set type ""
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      set nets [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] { set name }]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+        x0 y0 x1 y1 layer]} {
+      set box [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
+      lappend markers [list $type $layer $nets $box]
+    } elseif {[string trim $line] ne ""} {
+      error "slew: unread line in $path: $line"
+    }
+  }
+  if {[regexp -all -line {^violation type:} $text] != [llength $markers]} {
+    error "slew: [regexp -all -line {^violation type:} $text] markers in $path, [llength $markers] read"
+  }
+  return $markers
+}
+
+# A net's shapes on one layer as {xMin yMin xMax yMax}: its wire's segments and the via boxes on that
+# layer. The wire's own patch rectangles are not listed, since the path iterator passes over them.
+proc wire_boxes {net layer_name} {
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set s [$shape cget -shape]
+      if {[$s isVia]} {
+        set via [$s getTechVia]
+        if {$via eq "NULL"} {
+          set via [$s getVia]
+        }
+        lassign [$s getViaXY] vx vy
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+            lappend boxes [list [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
+              [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
+          }
+        }
+      } elseif {[[$s getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$s xMin] [$s yMin] [$s xMax] [$s yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+proc boxes_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+proc box_union {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]
+}
+
+if {$step eq "mend"} {
+  read_stage_db $routed_db
+  set block [ord::get_db_block]
+  set_route_rules
+  # The router leaves Rect Only markers where a net's shapes on a layer that allows only rectangles
+  # meet as a cross or a step, and does not mend them in later rounds: on rel10 the clock trunk's
+  # 64 nm M6 wire between a VIA56 and a VIA67 4 nm apart met a 32 nm taper stub that reached 10 nm
+  # past the wire's end, in the ECO's route of every net and again in this stage's route of the net.
+  # Each group of touching Rect Only markers of one net and layer is mended by adding to the net's
+  # wire one rectangle over the markers and the net's shapes there, which makes their union that
+  # rectangle. The router's own check then runs on a box 2 um around each patch, and a marker that
+  # it finds on the patch stops the stage, as does any other marker that the route left. The mend
+  # runs in a session of its own (SLEW_STEP=mend), because in the routing session the router's check
+  # still saw its own shapes without the patch and read the three markers again.
+  set drc_report [file join $flow_dir 5_4_slew_drc.rpt]
+  set left {}
+  set groups [dict create]
+  foreach marker [read_markers $drc_report] {
+    lassign $marker type layer nets box
+    if {$type ne "Rect Only" || [llength $nets] != 1} {
+      lappend left $marker
+      continue
+    }
+    set key [list [lindex $nets 0] $layer]
+    set joined 0
+    if {[dict exists $groups $key]} {
+      set boxes [dict get $groups $key]
+      for {set i 0} {$i < [llength $boxes]} {incr i} {
+        if {[boxes_touch [lindex $boxes $i] $box]} {
+          lset boxes $i [box_union [lindex $boxes $i] $box]
+          set joined 1
+          break
+        }
+      }
+      if {$joined} {
+        dict set groups $key $boxes
+      }
+    }
+    if {!$joined} {
+      dict lappend groups $key $box
+    }
+  }
+  set patch 0
+  dict for {key boxes} $groups {
+    lassign $key name layer_name
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "slew: Rect Only marker on $name, which has no routed wire"
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach cover $boxes {
+      set shapes [wire_boxes $net $layer_name]
+      set grown 1
+      while {$grown} {
+        set grown 0
+        set rest {}
+        foreach shape $shapes {
+          if {[boxes_touch $shape $cover]} {
+            set cover [box_union $cover $shape]
+            set grown 1
+          } else {
+            lappend rest $shape
+          }
+        }
+        set shapes $rest
+      }
+      lassign $cover x0 y0 x1 y1
+      set encoder [odb::dbWireEncoder]
+      $encoder append [$net getWire]
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x0 $y0
+      $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+      $encoder end
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      puts [format "slew: Rect Only on %s %s mended with a %s rectangle over %.3f %.3f to %.3f %.3f um" $name \
+        $layer_name $layer_name {*}[lmap v $cover { expr {$v / double($dbu)} }]]
+      set check_report [file join $flow_dir 5_4_slew_patch_$patch.rpt]
+      set margin [expr {2 * $dbu}]
+      drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+        -output_file $check_report -marker_name slew_patch_$patch
+      set near [list [expr {$x0 - $dbu / 10}] [expr {$y0 - $dbu / 10}] [expr {$x1 + $dbu / 10}] [expr {$y1 + $dbu / 10}]]
+      foreach marker [read_markers $check_report] {
+        if {[boxes_touch [lindex $marker 3] $near]} {
+          lappend left $marker
+        }
+      }
+      incr patch
+    }
+  }
+  if {[llength $left] > 0} {
+    foreach marker [lrange $left 0 9] {
+      puts "slew: marker left: [lindex $marker 0] on [lindex $marker 1] of [join [lindex $marker 2] {, }] at [lindex $marker 3]"
+    }
+    error "slew: [llength $left] markers left after the detailed route and $patch patches (see $drc_report)"
+  }
+  puts "slew: no marker left after the detailed route and $patch patches"
+
+  # Write, then extract with the kit's rules and report
+  write_db [file join $flow_dir $slew_db]
+  puts "slew: wrote [file join $flow_dir $slew_db]"
+  set_kit_rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
+  write_spef $slew_spef
+  read_spef $slew_spef
+  read_sdc $sdc_func
+  set_dont_use $dont_use_cells
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  report_slack_summary slew-routed
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  exit
+} elseif {$step ne "route"} {
+  error "unknown SLEW_STEP $step (route or mend)"
+}
 
 # Read the ECO's database
 read_stage_db 5_3_eco.odb
@@ -211,183 +403,11 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-# Read a detailed-route report: one {type layer nets {xMin yMin xMax yMax}} for each marker, in
-# database units; a marker line that does not parse stops the stage
-proc read_markers {path} {
-  if {![file exists $path]} {
-    error "slew: missing $path"
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set markers {}
-  set type ""
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      set nets {}
-    } elseif {[regexp {^\s*srcs:} $line]} {
-      set nets [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] { set name }]
-    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
-        x0 y0 x1 y1 layer]} {
-      set box [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
-      lappend markers [list $type $layer $nets $box]
-    } elseif {[string trim $line] ne ""} {
-      error "slew: unread line in $path: $line"
-    }
-  }
-  if {[regexp -all -line {^violation type:} $text] != [llength $markers]} {
-    error "slew: [regexp -all -line {^violation type:} $text] markers in $path, [llength $markers] read"
-  }
-  return $markers
-}
-
-# A net's shapes on one layer as {xMin yMin xMax yMax}: its wire's segments and the via boxes on that
-# layer. The wire's own patch rectangles are not listed, since the path iterator passes over them.
-proc wire_boxes {net layer_name} {
-  set boxes {}
-  set itr [odb::dbWirePathItr]
-  $itr begin [$net getWire]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $shape]} {
-      set s [$shape cget -shape]
-      if {[$s isVia]} {
-        set via [$s getTechVia]
-        if {$via eq "NULL"} {
-          set via [$s getVia]
-        }
-        lassign [$s getViaXY] vx vy
-        foreach box [$via getBoxes] {
-          set layer [$box getTechLayer]
-          if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
-            lappend boxes [list [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
-              [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
-          }
-        }
-      } elseif {[[$s getTechLayer] getName] eq $layer_name} {
-        lappend boxes [list [$s xMin] [$s yMin] [$s xMax] [$s yMax]]
-      }
-    }
-  }
-  return $boxes
-}
-proc boxes_touch {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
-}
-proc box_union {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]
-}
-
-# The router leaves Rect Only markers where a net's shapes on a layer that allows only rectangles
-# meet as a cross or a step, and does not mend them in later rounds: on rel10 the clock trunk's
-# 64 nm M6 wire between a VIA56 and a VIA67 4 nm apart met a 32 nm taper stub that reached 10 nm
-# past the wire's end, in the ECO's route of every net and again in this stage's route of the net.
-# Each group of touching Rect Only markers of one net and layer is mended by adding to the net's
-# wire one rectangle over the markers and the net's shapes there, which makes their union that
-# rectangle. The router's own check then runs on a box 2 um around each patch, and a marker that
-# it finds on the patch stops the stage, as does any other marker that the route left.
-set drc_report [file join $flow_dir 5_4_slew_drc.rpt]
-set left {}
-set groups [dict create]
-foreach marker [read_markers $drc_report] {
-  lassign $marker type layer nets box
-  if {$type ne "Rect Only" || [llength $nets] != 1} {
-    lappend left $marker
-    continue
-  }
-  set key [list [lindex $nets 0] $layer]
-  set joined 0
-  if {[dict exists $groups $key]} {
-    set boxes [dict get $groups $key]
-    for {set i 0} {$i < [llength $boxes]} {incr i} {
-      if {[boxes_touch [lindex $boxes $i] $box]} {
-        lset boxes $i [box_union [lindex $boxes $i] $box]
-        set joined 1
-        break
-      }
-    }
-    if {$joined} {
-      dict set groups $key $boxes
-    }
-  }
-  if {!$joined} {
-    dict lappend groups $key $box
-  }
-}
-set patch 0
-dict for {key boxes} $groups {
-  lassign $key name layer_name
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "slew: Rect Only marker on $name, which has no routed wire"
-  }
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  foreach cover $boxes {
-    set shapes [wire_boxes $net $layer_name]
-    set grown 1
-    while {$grown} {
-      set grown 0
-      set rest {}
-      foreach shape $shapes {
-        if {[boxes_touch $shape $cover]} {
-          set cover [box_union $cover $shape]
-          set grown 1
-        } else {
-          lappend rest $shape
-        }
-      }
-      set shapes $rest
-    }
-    lassign $cover x0 y0 x1 y1
-    set encoder [odb::dbWireEncoder]
-    $encoder append [$net getWire]
-    $encoder newPath $layer ROUTED
-    $encoder addPoint $x0 $y0
-    $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
-    $encoder end
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    puts [format "slew: Rect Only on %s %s mended with a %s rectangle over %.3f %.3f to %.3f %.3f um" $name \
-      $layer_name $layer_name {*}[lmap v $cover { expr {$v / double($dbu)} }]]
-    set check_report [file join $flow_dir 5_4_slew_patch_$patch.rpt]
-    set margin [expr {2 * $dbu}]
-    drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
-      -output_file $check_report -marker_name slew_patch_$patch
-    set near [list [expr {$x0 - $dbu / 10}] [expr {$y0 - $dbu / 10}] [expr {$x1 + $dbu / 10}] [expr {$y1 + $dbu / 10}]]
-    foreach marker [read_markers $check_report] {
-      if {[boxes_touch [lindex $marker 3] $near]} {
-        lappend left $marker
-      }
-    }
-    incr patch
-  }
-}
-if {[llength $left] > 0} {
-  foreach marker [lrange $left 0 9] {
-    puts "slew: marker left: [lindex $marker 0] on [lindex $marker 1] of [join [lindex $marker 2] {, }] at [lindex $marker 3]"
-  }
-  error "slew: [llength $left] markers left after the detailed route and $patch patches (see $drc_report)"
-}
-puts "slew: no marker left after the detailed route and $patch patches"
-
-# Fill, tie the new cells, write, then extract with the kit's rules and report
+# Fill, tie the new cells and write the routed database for the mend step
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 connect_supplies
 if {[catch {check_placement -verbose} message]} {
   puts "slew: check_placement failed: $message"
 }
-write_db [file join $flow_dir $slew_db]
-puts "slew: wrote [file join $flow_dir $slew_db]"
-set_kit_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
-write_spef $slew_spef
-read_spef $slew_spef
-report_slack_summary slew-routed
-report_check_types -max_slew -max_capacitance -violators -digits 1
+write_db [file join $flow_dir $routed_db]
+puts "slew: wrote the routed database [file join $flow_dir $routed_db]"
