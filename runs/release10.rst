@@ -75,9 +75,10 @@ placement equal ``rel9``'s byte for byte.
 
 The ECO's route of every net ended its twenty rounds with three "Rect Only"
 markers on M6 of the clock trunk net ``clk_core_trunk_1_net0``, and the flow
-went on without failing. The patch step's route, which checks the whole
-database, cleared them (0 after seven rounds), and sign-off's routing check
-reads the final database afresh.
+went on without failing. The patch step's route reported none after seven
+rounds, but it checks only the regions of the nets that it changes, so the
+markers stayed to sign-off (below); an earlier form of this paragraph said
+that the patch step had cleared them, which was wrong.
 
 Slew after the patch
 --------------------

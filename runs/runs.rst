@@ -725,6 +725,17 @@ has a record in this folder.
      - 3 (sign-off's routing check, Rect Only on M6 of the clock trunk)
      - 17,277 (cells, sign-off)
      - Tenth run
+   * - rel11
+     - c10e037, in rel10's clone and build; synthesis to the ECO kept their keys from 90bb86a
+     - 3
+     - whole run; slew stage with the Rect Only mend, final stage, sign-off with the record SIGNOFF PASS (28 passed); own checks 7 of 7; release run SIGNOFF PASS (29 passed); views read back
+     - +6.8 sign-off
+     - 0 sign-off
+     - +6.3 sign-off
+     - 0
+     - 0 (sign-off's routing check; the slew stage mended 3 Rect Only markers on the clock trunk's M6)
+     - 17,277 (cells, sign-off)
+     - Eleventh run
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

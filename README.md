@@ -10,25 +10,25 @@ in 16 `fakeram7_128x64` data macros and 8 `fakeram7_64x28` tag macros. On a
 mismatch it corrects a register, flushes the core and restarts it from its own
 state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 
-![Routed Thaw-CHK, run rel10](runs/pictures/route.png)
+![Routed Thaw-CHK, run rel11](runs/pictures/route.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is still commit b19e456 (not
-signed off); no release 1.1 is made. Every figure below is run `rel10`'s
-(`runs/release10.rst`) unless it names another run.
+The design is **signed off**: release 1.1 (tag `v1.1`) comes from run
+`rel11` (`runs/release11.rst`), and every figure below is that run's unless
+it names another. Its design files are those of commit c10e037.
 
-`rel10` is `make signoff SIGNOFF_ARGS=--record` from a clean clone. It
-started at 90bb86a and resumed in the same clone at 8b4ca02, which adds the
-slew stage after the ECO and removes the setup and clock insertion rows from
-the pending list. Synthesis to the ECO kept their keys, so only the slew
-stage, the final stage and sign-off ran at 8b4ca02. On that build:
-- `signoff run signoff/thaw_chk.toml --record` gave **SIGNOFF FAIL**: 27
-  checks passed, and routing failed on 3 "Rect Only" markers on M6 of the
-  clock trunk net `clk_core_trunk_1_net0`, now on the pending list. It
-  renewed `runs/signoff.csv`.
-- No release run ended: the one started beside it was stopped, since the
-  routing miss fails it too.
+`rel11` is `make signoff SIGNOFF_ARGS=--record` at c10e037 in a clean
+clone, in the build that run `rel10` began from an empty folder at 90bb86a.
+Synthesis, floorplan, placement, the tree stage, routing and the ECO kept
+their keys, because their inputs' content is the same at both commits; the
+slew stage, the final stage and sign-off ran at c10e037. On that build:
+- `signoff run signoff/thaw_chk.toml --record` gave **SIGNOFF PASS**: 28
+  checks passed; frozen, antenna, rebuilt, levels, faults and record had
+  nothing to judge. It renewed `runs/signoff.csv`.
+- `signoff run signoff/thaw_chk.toml --release` on the same build, in its
+  own folder, gave **SIGNOFF PASS**: 29 checks passed, the record check
+  against `runs/signoff.csv` among them.
 - `make checks` passed all seven scripts, the clock report at SS included
   (clk_core 315.2 ps against 350 ps, skew 41.7 ps).
 - `make views` wrote the hand-off views and `make views-check` read them
@@ -36,8 +36,9 @@ stage, the final stage and sign-off ran at 8b4ca02. On that build:
 - No withdrawn 256x64 macro is in the synthesised netlist (98,423
   instances) or the final netlist (118,778), and the bench holds the
   five-cycle hit latency under sustained load (5).
+- `signoff/pending` is empty.
 
-Closed, on `rel10`'s sign-off run and own checks:
+Closed, on `rel11`'s sign-off run and own checks:
 - Setup in both modes at every corner: +6.8 ps at SS, +156.1 ps at TT and
   +224.6 ps at FF; scan shift +1,110.8 ps at SS.
 - Hold in both modes at every corner: +6.3 ps at FF, +12.9 ps at TT and
@@ -46,27 +47,30 @@ Closed, on `rel10`'s sign-off run and own checks:
   320 ps).
 - Clock insertion and skew: clk_core 315.2 ps and 41.7 ps at SS, 227.2 ps
   and 41.6 ps at FF; clk_cfg 280.0 ps and 15.6 ps, 168.4 ps and 14.6 ps.
-- No global-route overflow, DRC, LVS, the power grid and static IR drop
-  (1.33% on VDD, 1.01% on VSS).
+- Routing: no global-route overflow, and sign-off's routing check finds no
+  violation. The ECO's route of every net had left 3 Rect Only markers on
+  the clock trunk's M6; the slew stage now routes such a net again and
+  mends any Rect Only marker left with one rectangle over the net's shapes
+  there, and stops on any other marker.
+- DRC, LVS, the power grid and static IR drop (1.33% on VDD, 1.01% on VSS).
 - Every other sign-off check, and every own check: scan shift through all
   16 chains, the four-state simulation, the SLVT share (10.2% of 118,753
   cells), the floorplan (10 of 10) and the withdrawn macro.
 
 Open, each with its cause:
-- Routing: the ECO's route of every net left 3 Rect Only markers on the
-  clock trunk's M6 after twenty rounds, and the flow did not stop. The
-  patch and slew stages' incremental routes rework only the regions of the
-  nets they change, so they reported none.
 - Margin. Setup at SS has 6.8 ps and hold at FF 6.3 ps. A run of aba578a
   on a machine with another processor ended 4.8 ps from `rel9` in setup and
   6.7 ps in hold (`runs/release9.rst`), so the hold margin may not cover
   that spread. The spread of this commit between processors is not
   measured.
-- The ECO still routes every net again, and its route moves the clock
-  sinks' arrivals; keeping the clock wires through the ECO is not done
-  (`runs/eco_patch_repair.rst`).
+- The ECO still routes every net again, clock nets included, and its route
+  moves the clock sinks' arrivals; keeping the clock wires through the ECO
+  is not done (`runs/eco_patch_repair.rst`).
 - The slew stage repeats the patch step's change-tracking lines, so that
-  the ECO stage kept its key during this run; the two belong in one step.
+  the ECO stage kept its key; the two belong in one step.
+- The routing stage and the ECO's routes go on past a marker that they
+  leave; only the slew stage stops on one, and its mend covers Rect Only
+  markers only.
 - The retire-port cone rebuilt in RTL and its directed test exist on the
   branches `port6` and `tbport`, not in the design (`runs/release10.rst`).
 - A build with four lanes fails every bench run at its first bundle: the
@@ -74,7 +78,7 @@ Open, each with its cause:
 
 ## Targets and results
 
-Each figure is from run `rel10` (commit 8b4ca02, clean clone): the sign-off
+Each figure is from run `rel11` (commit c10e037, clean clone): the sign-off
 command's where the source says sign-off, else the project's own scripts on
 the same build.
 
@@ -95,7 +99,7 @@ the same build.
 | Die area | <= 38,900 um2 | 38,897 um2 (156.762 x 248.13 um) | floorplan, sign-off |
 | Outline | 1.6:1, frozen | core 152.442 x 243.81 um, 1.599; 52.62% at the floorplan; 64% in the final database (23,900 um2 of cells and macros in the 37,167 um2 core) | floorplan check, final stage (`report_design_area`), sign-off |
 | Global routing overflow | 0 | 0 (42.59% usage; 42.92% in the ECO) | route and ECO stages |
-| Detailed routing | no violation | 3 Rect Only markers on the clock trunk's M6 (sign-off); the routing stage 0 after nine rounds, the ECO's route 3 after twenty | route and ECO stages, sign-off |
+| Detailed routing | no violation | none (sign-off's routing check, 6 of 6 items); the routing stage 0 after nine rounds, the ECO's route 3 Rect Only after twenty, mended in the slew stage | route, ECO and slew stages, sign-off |
 | DRC, LVS | no class beyond a stock block's; every pin on its net | pass | sign-off |
 | Supply connection | every supply pin on its net | pass | sign-off |
 | Static IR drop | 3% | 1.33% on VDD, 1.01% on VSS | sign-off |
@@ -104,7 +108,7 @@ the same build.
 | Withdrawn 256x64 macro | none | none in the synthesised or the final netlist | `scripts/check_withdrawn.py` |
 | Bench mutants | 85% of 30, 70% of 20 | pass (2 of 2 items) | sign-off |
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off |
-| Power | -- | 162.4 mW on the workload at TT, 114.0 mW of it in the macros (their stated figure, an estimate) | sign-off |
+| Power | -- | 162.4 mW on the workload at TT, 114.1 mW of it in the macros (their stated figure, an estimate) | sign-off |
 
 ## Building
 
@@ -123,7 +127,7 @@ the repository. `build/` holds every result and is not committed.
 | `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair |
 | `make cts`, `make route`, `make final` | Clock tree and repair; global and detailed routing and fill; final database, netlist and GDS |
 | `make eco` | Repair on the extracted routed wires (slew, capacitance, setup, hold), with every signal wire dropped first so that the global router sees the routing stage's resources, then every net routed again, globally with the routing stage's rules and then in detail; the stage fails when a net's guides reach far beyond its pins; on the new routes' extracted parasitics, cells swap between the LVT and SLVT flavours of one layout for the setup and hold misses left, which moves no wire; then the patch: slew repair, a later clock for registers and macros within 5 ps of missing setup where their own paths leave room, hold repair, and an incremental route of only the changed nets, then the swap once more; `ECO=1` puts it ahead of `make final` |
-| `make slew` | Slew and capacitance repair on the patch route's extracted wires, with the new nets estimated from placement on the fitted M2 and M3 RC, and an incremental route of only the changed nets; with `ECO=1` the final stage reads its database |
+| `make slew` | Slew and capacitance repair on the patch route's extracted wires, with the new nets estimated from placement on the fitted M2 and M3 RC, and an incremental route of only the changed nets and of every net under a marker that the ECO's routes left; then, in a session of its own, each Rect Only marker left is mended with one rectangle over the net's shapes there, the router's check runs around each patch, and any marker left stops the stage; with `ECO=1` the final stage reads its database |
 | `make views`, `make views-check` | Hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, kit set-up), and their read-back |
 | `make signoff` | Everything above from a clean checkout, then `signoff run signoff/thaw_chk.toml` and `make checks` |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
