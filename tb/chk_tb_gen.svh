@@ -351,6 +351,130 @@
     send_lanes(q);
   endfunction
 
+  // Directed port bundles
+  // Each operation gets a line of its own set and tag, so that a lookup in any other set misses.
+  // Hot lines come from pages 40 to 43 and cold ones from pages 44 to 47, one of each per set.
+  int port_hot_next = 0;
+  int port_cold_next = 0;
+  int port_base_next = 16;
+  int port_cbase_next = 8;
+  bit port_sp_used = 0;
+
+  function automatic logic [39:0] port_line(int k, int page, int bank);
+    return pa_of(page + k % 4, (k / 4 + 16 * (k % 4)) % 64, bank, 0);
+  endfunction
+
+  function automatic logic [39:0] port_hot(int bank);
+    port_hot_next = (port_hot_next + 1) % 64;
+    return port_line(port_hot_next, 40, bank);
+  endfunction
+
+  function automatic logic [39:0] port_cold(int bank);
+    if (port_cold_next == 64) $display("BENCH FAIL: no cold line left");
+    port_cold_next++;
+    return port_line(port_cold_next - 1, 44, bank);
+  endfunction
+
+  // A line that no case fills
+  function automatic logic [39:0] port_decoy();
+    return pa_of(60 + urand(4), urand(64), urand(8), 0);
+  endfunction
+
+  function automatic int port_rd();
+    int rds[6] = '{1, 3, 4, 5, 6, 7};
+    return rds[urand(6)];
+  endfunction
+
+  // Hand out base registers anew
+  function automatic void port_begin();
+    port_base_next = 16;
+    port_cbase_next = 8;
+    port_sp_used = 0;
+  endfunction
+
+  function automatic tb_recipe_t port_recipe(int lanes);
+    tb_recipe_t r;
+    r = '0;
+    r.lanes = 3'(lanes);
+    return r;
+  endfunction
+
+  // Memory operation in lane j
+  // LR, SC, AMOs and compressed accesses take their page offset from a base register, so they
+  // fall back to a plain load or store when none is left.
+  function automatic void port_op_at(inout tb_recipe_t r, input int j, input int op, input logic [39:0] pa);
+    int base;
+    base = 0;
+    if (op == OP_CLD || op == OP_CSD || op == OP_CLW || op == OP_CSW) begin
+      if (port_cbase_next <= 11) base = port_cbase_next++;
+    end else if (op == OP_CLDSP || op == OP_CSDSP || op == OP_CLWSP || op == OP_CSWSP) begin
+      if (!port_sp_used) base = 2;
+      port_sp_used = 1;
+    end else if (op_is_amo(op) || (op >= OP_LRW && op <= OP_SCD)) begin
+      if (port_base_next <= 27) base = port_base_next++;
+    end else base = -1;
+    if (base == 0) op = (op_is_load(op) || op == OP_LRW || op == OP_LRD || (op_is_amo(op) && chance(50))) ? OP_LD : OP_SD;
+    r.op[j] = 8'(op);
+    r.pa[j] = pa;
+    r.base[j] = (base > 0) ? 5'(base) : 5'd0;
+  endfunction
+
+  function automatic void port_op(inout tb_recipe_t r, input int j, input int op, input int bank, input bit cold = 0);
+    port_op_at(r, j, op, cold ? port_cold(bank) : port_hot(bank));
+    r.cold[j] = cold;
+  endfunction
+
+  // Pick the operands first, so that one build call runs
+  function automatic tb_lane_t port_lane(int op, logic [39:0] pa, int base);
+    tb_lane_t w;
+    int rd, rs1, rs2;
+    bit sc_fail;
+    if (op == 0) begin
+      w = lane_alu();
+      w.addr = port_decoy();
+      return w;
+    end
+    rd = (op_is_store(op) || op == OP_FSD) ? 0 : port_rd();
+    if (op == OP_CLD || op == OP_CLW) rd = 12 + urand(4);
+    rs1 = (base != 0) ? base : 1 + urand(31);
+    rs2 = (op == OP_CSD || op == OP_CSW) ? 8 + urand(8) : urand(32);
+    sc_fail = chance(30);
+    w = g.build(op, rd, rs1, rs2, 0, pa, sc_fail, {$urandom, $urandom});
+    return w;
+  endfunction
+
+  // Invalid lane with a memory encoding
+  function automatic int port_ghost();
+    tb_lane_t w;
+    w = '0;
+    w.insn = chance(50) ? enc_i(12'h0, 9, 3, 5, 7'h03) : enc_s(12'h0, 5, 9, 3, 7'h23);
+    w.pc = {$urandom, $urandom};
+    w.src1 = {$urandom, $urandom};
+    w.src2 = {$urandom, $urandom};
+    w.result = {$urandom, $urandom};
+    w.sdata = {$urandom, $urandom};
+    w.addr = port_decoy();
+    w.uid = next_uid;
+    next_uid = next_uid + 1;
+    lane_pool[w.uid] = w;
+    return w.uid;
+  endfunction
+
+  // Build the next planned bundle
+  function automatic void plan_bundle();
+    tb_recipe_t r;
+    tb_lane_t q[$];
+    tb_lane_t w;
+    r = port_plan.pop_front();
+    for (int j = 0; j < int'(r.lanes); j++) begin
+      w = port_lane(r.op[j], r.pa[j], r.base[j]);
+      if (r.fault[j] && !inject(w, F_VALUE)) fail("bench: value fault not applicable");
+      q.push_back(w);
+    end
+    send_lanes(q);
+    for (int j = int'(r.lanes); j < L; j++) txq[txq.size() - 1].uid[j] = port_ghost();
+  endfunction
+
   // Make every register known with a fresh value
   task automatic write_all_registers();
     tb_lane_t q[$];

@@ -1993,6 +1993,439 @@
     end
   endtask
 
+  // Point base registers, preload hot lines
+  task automatic port_prepare(tb_recipe_t plan[$]);
+    tb_lane_t q[$];
+    logic [39:0] lines[$];
+    foreach (plan[i]) begin
+      for (int j = 0; j < int'(plan[i].lanes); j++) begin
+        if (plan[i].base[j] != 0) begin
+          q.push_back(lane_ptr(plan[i].base[j], plan[i].pa[j]));
+          if (q.size() == L) send_lanes(q);
+        end
+        if (plan[i].op[j] != 0 && !plan[i].cold[j] && !plan[i].pa[j][39]) lines.push_back({plan[i].pa[j][39:3], 3'd0});
+      end
+    end
+    if (q.size() > 0) send_lanes(q);
+    load_lines(lines);
+    wait_idle();
+  endtask
+
+  // Port expectations, replayed on the taken bundles
+  int port_kill_takes = 0;
+  int port_kill_skid_takes = 0;
+  int port_most = 0;
+  int port_skid_takes = 0;
+  int port_ready_low = 0;
+
+  task automatic port_check(int first_bid, int last_bid, int vstart, bit sustained, bit pins, string what);
+    logic [3:0] masks[$];
+    tb_bundle_t b;
+    tb_sub_t s;
+    tb_verdict_t v;
+    int vk, t, e, leave, kill, first_take, last_take, last_cycle, last_entry, subs, held_cycles, ready_checked;
+    logic [7:0] held;
+    int occupied_from[$];
+    int occupied_to[$];
+    bit took[int];
+    bit fresh, missed, ready;
+    int occupancy;
+
+    leave = -1000;
+    held = 0;
+    kill = -1;
+    fresh = 0;
+    vk = vstart;
+    first_take = -1;
+    last_take = -1;
+    last_cycle = -1;
+    subs = 0;
+    held_cycles = 0;
+    for (int id = first_bid; id <= last_bid; id++) begin
+      if (!take_cycle.exists(id)) continue;
+      b = taken_bundle[id];
+      t = take_cycle[id];
+      took[t] = 1;
+      if (first_take < 0) first_take = t;
+      last_take = t;
+
+      // A flushing verdict kills IN, the stages and the skid at the end of its cycle. A bundle
+      // taken at that edge is kept and enters IN one edge later.
+      if (kill >= 0 && t >= kill && !fresh) begin
+        fresh = 1;
+        leave = kill + 1;
+        held = 0;
+        if (t == kill) begin
+          port_kill_takes++;
+          occupancy = 0;
+          foreach (occupied_from[k]) if (occupied_from[k] < kill && occupied_to[k] >= kill) occupancy++;
+          if (occupancy > 0) port_kill_skid_takes++;
+          $display("[%0d] %s: bundle %0d taken at the kill edge %0d with %0d skid entries in use", cyc, what, id, kill,
+                   occupancy);
+        end
+      end
+
+      split_masks(b, masks);
+      last_entry = t;
+      foreach (masks[k]) begin
+        e = (t > leave) ? t : leave;
+        if (e == leave && (held & bank_mask(b, masks[k], 0)) != 0) begin
+          e++;
+          held_cycles++;
+        end
+        if (pins && k == 0 && e != t) fail($sformatf("%s: bundle %0d does not enter IN from the pins", what, id));
+
+        // Discarded without a verdict
+        if (kill >= 0 && t < kill) begin
+          if (e >= kill) begin
+            last_entry = kill;
+            break;
+          end
+          last_entry = e;
+          leave = e + 1;
+          held = bank_mask(b, masks[k], 1);
+          continue;
+        end
+
+        last_entry = e;
+        subs++;
+        if (vk >= verdict_log.size()) begin
+          fail($sformatf("%s: bundle %0d lanes %b has no verdict", what, id, masks[k][L-1:0]));
+          break;
+        end
+        v = verdict_log[vk];
+        vk++;
+        if (int'(v.bid) != id || v.mask != masks[k]) begin
+          fail($sformatf("%s: verdict for bundle %0d lanes %b, expected bundle %0d lanes %b", what, v.bid, v.mask[L-1:0], id,
+                         masks[k][L-1:0]));
+          break;
+        end
+        if (v.last != (k == masks.size() - 1)) fail($sformatf("%s: bundle %0d lanes %b: vd_last %b", what, id, masks[k][L-1:0], v.last));
+        if (v.cause == 0 && v.commit != masks[k]) fail($sformatf("%s: bundle %0d: vd_commit %b, expected %b", what, id, v.commit[L-1:0],
+                                                                  masks[k][L-1:0]));
+        s.b = b;
+        s.mask = masks[k];
+        missed = sub_missed(s, e);
+        if (trace) $display("[%0d] %s: bundle %0d lanes %b taken %0d enters %0d verdict %0d%s", cyc, what, id, masks[k][L-1:0], t, e,
+                            v.cycle, missed ? " after a miss" : "");
+        if (!missed && int'(v.cycle) != e + 6) begin
+          fail($sformatf("%s: bundle %0d lanes %b taken at edge %0d enters IN at edge %0d, verdict in cycle %0d, expected %0d", what, id,
+                         masks[k][L-1:0], t, e, v.cycle, e + 6));
+          e = int'(v.cycle) - 6;
+        end
+        if (missed && int'(v.cycle) <= e + 6) fail($sformatf("%s: bundle %0d lanes %b missed, verdict in cycle %0d", what, id,
+                                                            masks[k][L-1:0], v.cycle));
+        leave = missed ? int'(v.cycle) - 5 : e + 1;
+        held = bank_mask(b, masks[k], 1);
+        last_cycle = int'(v.cycle);
+        if (v.cause != 0) kill = int'(v.cycle);
+      end
+      occupied_from.push_back(t);
+      occupied_to.push_back(last_entry);
+    end
+    if (vk != verdict_log.size()) fail($sformatf("%s: %0d verdicts more than expected", what, verdict_log.size() - vk));
+
+    // Skid entries and rt_ready, cycle by cycle
+    ready_checked = 0;
+    port_most = 0;
+    port_skid_takes = 0;
+    port_ready_low = 0;
+    for (int c = first_take; c < last_cycle; c++) begin
+      occupancy = 0;
+      foreach (occupied_from[k]) if (occupied_from[k] < c && occupied_to[k] >= c) occupancy++;
+      if (occupancy > 2) fail($sformatf("%s: %0d bundles in the skid in cycle %0d", what, occupancy, c));
+      if (occupancy > port_most) port_most = occupancy;
+      if (occupancy > 0 && took.exists(c)) port_skid_takes++;
+      if (!retire_log[c + 1][0]) port_ready_low++;
+      if (sustained && c <= last_take && !retire_log[c][1]) fail($sformatf("%s: rt_valid low in cycle %0d", what, c));
+      ready = occupancy < 2 && !(occupancy == 1 && took.exists(c));
+      if (retire_log[c + 1][0] != ready)
+        fail($sformatf("%s: rt_ready %b in cycle %0d, expected %b (%0d skid entries in use, %0s bundle taken)", what,
+                       retire_log[c + 1][0], c + 1, ready, occupancy, took.exists(c) ? "a" : "no"));
+      ready_checked++;
+    end
+    $display("[%0d] %s: %0d verdicts as expected, %0d held behind a narrow write, %0d taken with the skid in use, %0d skid entries at most, rt_ready checked in %0d cycles (%0d low)",
+             cyc, what, subs, held_cycles, port_skid_takes, port_most, ready_checked, port_ready_low);
+  endtask
+
+  // Run a plan under sustained rt_valid and check it
+  task automatic port_run(tb_recipe_t plan[$], string what, int requests, bit pins = 0);
+    int t0, first_bid, vstart;
+    port_prepare(plan);
+    t0 = cyc;
+    first_bid = next_bid;
+    vstart = verdict_log.size();
+    port_plan = plan;
+    port_plan_on = 1;
+    while (port_plan.size() > 0) tick();
+    port_plan_on = 0;
+    wait_idle();
+    port_check(first_bid, next_bid - 1, vstart, 1, pins, what);
+    expect_total_requests(t0, requests, what);
+  endtask
+
+  task automatic test_port();
+    tb_recipe_t plan[$];
+    tb_recipe_t r, miss, p1, p2;
+    int classes[16];
+    int c, n, slot, half, t0, first_bid, vstart, waited, top, variant, p1_bid;
+    logic [39:0] a, b;
+    string what;
+
+    start_run();
+    write_all_registers();
+    rd_limit = 1;
+    react_lag_max = 0;
+    classes = '{OP_LD, OP_SD, OP_LW, OP_SW, OP_LBU, OP_SB, OP_AMOD + 1, OP_AMOW, OP_LRD, OP_SCW, OP_CLD, OP_CSD, OP_CLDSP,
+                OP_CSWSP, OP_LH, OP_SH};
+
+    // Tag sets from the pins
+    // Each bundle uses the half of the banks that the bundle ahead does not, so none waits.
+    $display("[%0d] port: sets from the pins, every lane with a memory operation, every valid run", cyc);
+    c = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      port_begin();
+      plan.delete();
+      for (int m = 1; m < (1 << L); m++) begin
+        if ($countones(m) > 2) continue;
+        for (top = L - 1; !m[top]; top--) ;
+        for (n = top + 1; n <= L; n++) begin
+          r = port_recipe(n);
+          half = plan.size() % 2;
+          slot = 0;
+          for (int j = 0; j < n; j++) begin
+            if (!m[j]) continue;
+            port_op(r, j, classes[c % 16], 4 * half + 2 * slot + pass);
+            c++;
+            slot++;
+          end
+          plan.push_back(r);
+        end
+      end
+      r = port_recipe(L);
+      half = plan.size() % 2;
+      for (int j = 0; j < L; j++) begin
+        port_op(r, j, classes[c % 16], 4 * half + j);
+        c++;
+      end
+      plan.push_back(r);
+      port_run(plan, $sformatf("pins, pass %0d", pass), 0, 1);
+    end
+
+    // Pin bundles in the cycles around a fill
+    // The bundle with the miss waits in IN. Beat 1 of its fill writes the tags, and IN then reads
+    // its own sets again, so a pin bundle is offered in each cycle from beat 0 to past that read.
+    $display("[%0d] port: pin bundles around a fill's tag write and the repeated tag read", cyc);
+    l2_delay_min = 3;
+    l2_delay_max = 3;
+    l2_gap_max = 0;
+    for (waited = 0; waited < 8; waited++) begin
+      port_begin();
+      miss = port_recipe(L);
+      if (waited % 2 == 0) begin
+        port_op(miss, 0, (waited % 4 == 0) ? OP_LD : OP_SD, 1, 1);
+        port_op(miss, 2, classes[waited % 16], 5);
+      end else begin
+        port_op(miss, 0, classes[(waited + 3) % 16], 2);
+        port_op(miss, 1, (waited % 4 == 1) ? OP_LW : OP_SD, 6, 1);
+      end
+      p1 = port_recipe(L);
+      port_op(p1, 0, classes[(waited + 6) % 16], 3);
+      port_op(p1, 2, classes[(waited + 9) % 16], 7);
+      p2 = port_recipe(2);
+      port_op(p2, waited % 2, classes[(waited + 12) % 16], 0);
+      plan.delete();
+      plan.push_back(miss);
+      plan.push_back(p1);
+      plan.push_back(p2);
+      port_prepare(plan);
+      t0 = cyc;
+      first_bid = next_bid;
+      vstart = verdict_log.size();
+      beat_taken_cycle[1] = -1;
+      port_plan.push_back(miss);
+      port_plan_on = 1;
+      while (!(l2_fill_valid && l2_fill_ready && !l2_fill_inval && l2_fill_beat == 0) && cyc < t0 + 100) tick();
+      repeat (waited) tick();
+      p1_bid = next_bid;
+      port_plan.push_back(p1);
+      port_plan.push_back(p2);
+      while (port_plan.size() > 0) tick();
+      port_plan_on = 0;
+      wait_idle();
+      what = $sformatf("pin bundle %0d cycles after beat 1", take_cycle.exists(p1_bid) ? take_cycle[p1_bid] - beat_taken_cycle[1] : 99);
+      $display("[%0d] %s: beat 1 taken at edge %0d, the bundle with the miss read its tags again at edge %0d", cyc, what,
+               beat_taken_cycle[1], (vstart < verdict_log.size()) ? int'(verdict_log[vstart].cycle) - 6 : -1);
+      port_check(first_bid, next_bid - 1, vstart, 0, 0, what);
+      expect_total_requests(t0, 1, what);
+    end
+    l2_delay_min = 2;
+    l2_delay_max = 6;
+    l2_gap_max = 1;
+
+    // Sets held in the skid while the pins carry the next bundle
+    $display("[%0d] port: split tails in the skid with the next bundle on the pins", cyc);
+    port_begin();
+    plan.delete();
+    for (int k = 0; k < 6; k++) begin
+      r = port_recipe(L);
+      if (k % 2 == 0) begin
+        // Third operation waits in the skid
+        for (int j = 0; j < L; j++) port_op(r, j, classes[(k + 5 * j) % 16], (k + 3 * j) % 8);
+      end else begin
+        // Second and third wait behind a bank
+        a = port_hot(k % 8);
+        port_op_at(r, 0, OP_LD, a);
+        port_op(r, 1, classes[(k + 2) % 16], k % 8);
+        port_op(r, 2, classes[(k + 7) % 16], (k + 4) % 8);
+      end
+      plan.push_back(r);
+      r = port_recipe(1 + k % L);
+      port_op(r, 0, classes[(k + 11) % 16], (k + 1) % 8);
+      plan.push_back(r);
+    end
+    port_run(plan, "split tails", 0);
+    if (port_skid_takes == 0) fail("split tails: no bundle was taken while a tail waited in the skid");
+
+    $display("[%0d] port: bundles held behind a miss, both skid entries full", cyc);
+    for (variant = 0; variant < 4; variant++) begin
+      port_begin();
+      plan.delete();
+      r = port_recipe(L);
+      case (variant)
+        0: begin
+          port_op(r, 0, OP_LD, 2, 1);
+          port_op(r, 2, OP_LD, 5);
+        end
+        1: begin
+          port_op(r, 0, OP_SW, 2);
+          port_op(r, 1, OP_LD, 4, 1);
+        end
+        2: begin
+          // Head misses, tail waits in the skid
+          a = port_cold(3);
+          port_op_at(r, 0, OP_LD, a);
+          r.cold[0] = 1;
+          port_op_at(r, 1, OP_LW, a + 4);
+          r.cold[1] = 1;
+        end
+        default: begin
+          port_op(r, 0, OP_LD, 1, 1);
+          port_op(r, 1, OP_SD, 6, 1);
+        end
+      endcase
+      plan.push_back(r);
+      for (int k = 0; k < 5; k++) begin
+        r = port_recipe((variant == 2 && k == 0) ? L : 1 + (k + variant) % L);
+        if (!(variant == 2 && k == 0)) port_op(r, 0, classes[(k + 4 * variant) % 16], (k + 7) % 8);
+        if (int'(r.lanes) == L && !(variant == 2 && k == 0)) port_op(r, L - 1, classes[(k + 9) % 16], (k + 2) % 8);
+        plan.push_back(r);
+      end
+      port_run(plan, $sformatf("behind a miss, variant %0d", variant), (variant == 3) ? 2 : 1);
+      if (port_most != 2 || port_ready_low == 0) fail($sformatf("behind a miss, variant %0d: both skid entries never filled", variant));
+    end
+
+    // Skid next state for every class of bundle
+    $display("[%0d] port: three memory operations in every bundle", cyc);
+    port_begin();
+    plan.delete();
+    for (int k = 0; k < 6; k++) begin
+      r = port_recipe(L);
+      for (int j = 0; j < L; j++) begin
+        if (k == 4 && j == 1) port_op_at(r, j, OP_SW, io_pa(4));
+        else port_op(r, j, classes[(3 * k + j) % 16], (2 * k + 3 * j) % 8);
+      end
+      plan.push_back(r);
+    end
+    port_run(plan, "three operations", 0);
+
+    $display("[%0d] port: two operations on one doubleword or bank", cyc);
+    port_begin();
+    plan.delete();
+    for (int k = 0; k < 8; k++) begin
+      r = port_recipe(2 + k % 2);
+      a = port_hot(k);
+      b = port_hot(k);
+      case (k % 4)
+        0: begin
+          port_op_at(r, 0, OP_LD, a);
+          port_op_at(r, r.lanes - 1, OP_LD, a);
+        end
+        1: begin
+          port_op_at(r, 0, OP_SD, a);
+          port_op_at(r, r.lanes - 1, OP_LW, a + 4);
+        end
+        2: begin
+          port_op_at(r, 0, OP_SW, a + 4);
+          port_op_at(r, r.lanes - 1, OP_LD, a);
+        end
+        default: begin
+          port_op_at(r, 0, OP_LD, a);
+          port_op_at(r, 1, OP_SB, b + 3);
+          if (r.lanes == 3) port_op(r, 2, OP_LD, (k + 1) % 8);
+        end
+      endcase
+      if (r.lanes == 3 && r.op[1] == 0 && k % 4 != 0) port_op(r, 1, classes[k], (k + 4) % 8);
+      plan.push_back(r);
+    end
+    port_run(plan, "one doubleword or bank", 0);
+
+    $display("[%0d] port: a bank held behind a narrow write in the sub-bundle ahead", cyc);
+    port_begin();
+    plan.delete();
+    for (int k = 0; k < 10; k++) begin
+      int writer[5] = '{OP_SW, OP_AMOW + 1, OP_SCW, OP_SB, OP_SD};
+      int bank;
+      bank = k % 8;
+      r = port_recipe(1 + k % L);
+      port_op(r, r.lanes - 1, writer[k % 5], bank);
+      plan.push_back(r);
+      r = port_recipe(L);
+      port_op(r, k % L, (k % 2) ? OP_SD : OP_LD, (k < 5) ? bank : (bank + 4) % 8);
+      plan.push_back(r);
+    end
+    r = port_recipe(L);
+    port_op(r, 0, OP_LD, 0);
+    port_op(r, 1, OP_LD, 1);
+    port_op(r, 2, OP_SH, 2);
+    plan.push_back(r);
+    r = port_recipe(1);
+    port_op(r, 0, OP_LD, 2);
+    plan.push_back(r);
+    port_run(plan, "held behind a narrow write", 0);
+
+    // A flush with a bundle taken at the kill edge
+    // Loads only, because a squashed store would clear its line.
+    $display("[%0d] port: a flush in the cycle that writes a bundle into the skid", cyc);
+    port_kill_takes = 0;
+    port_kill_skid_takes = 0;
+    for (variant = 0; variant < 6; variant++) begin
+      port_begin();
+      plan.delete();
+      for (int k = 0; k < variant % 3; k++) begin
+        r = port_recipe(1);
+        port_op(r, 0, OP_LD, k);
+        plan.push_back(r);
+      end
+      r = port_recipe(2);
+      r.op[0] = 0;
+      r.fault[0] = 1;
+      port_op(r, 1, OP_LD, 3);
+      plan.push_back(r);
+      for (int k = 0; k < 10; k++) begin
+        r = port_recipe((variant < 3) ? 2 : L);
+        for (int j = 0; j < int'(r.lanes); j++) port_op(r, j, OP_LD, (k + 3 * j) % 8);
+        plan.push_back(r);
+      end
+      port_run(plan, $sformatf("flush, variant %0d", variant), 0);
+    end
+    if (port_kill_takes == 0) fail("flush: no bundle was taken at the kill edge");
+    if (port_kill_skid_takes == 0) fail("flush: no bundle was taken at the kill edge while the skid held another");
+
+    rd_limit = 31;
+    finish_run();
+  endtask
+
   // Main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2014,6 +2447,7 @@
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "encodings": test_encodings();
+      "port": test_port();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) $display("BENCH PASS");

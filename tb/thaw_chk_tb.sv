@@ -262,6 +262,19 @@ module thaw_chk_tb;
   logic [63:0] chk_expect_pc = 0;
   bit         chk_expect_known = 0;
 
+  // Directed bundles, built when offered
+  typedef struct packed {
+    logic [3:0][7:0]  op;
+    logic [3:0][39:0] pa;
+    logic [3:0][4:0]  base;
+    logic [3:0]       cold;
+    logic [3:0]       fault;
+    logic [2:0]       lanes;
+  } tb_recipe_t;
+
+  tb_recipe_t port_plan[$];
+  bit         port_plan_on = 0;
+
   // Chain of entry edges into IN
   bit         chain_valid = 0;
   bit         chain_unknown = 0;
@@ -284,6 +297,20 @@ module thaw_chk_tb;
   int         win_end = -1;
   int         win_retired = 0;
   int         win_memops = 0;
+
+  // Verdicts and handshakes as seen
+  typedef struct packed {
+    logic [31:0] bid;
+    logic [3:0]  mask;
+    logic        last;
+    logic [31:0] cycle;
+    logic [3:0]  commit;
+    logic [2:0]  cause;
+  } tb_verdict_t;
+
+  tb_verdict_t verdict_log[$];
+  logic [1:0]  retire_log[int];
+  tb_bundle_t  taken_bundle[int];
 
   // Counters as the block should hold them
   int         cnt_committed = 0;
@@ -366,6 +393,7 @@ module thaw_chk_tb;
   logic [33:0] inval_planned_line = 0;
   int          inval_planned_cycle = -1;
   int          inval_taken_cycle = -1;
+  int          beat_taken_cycle[2];
 
   // AXI master
   bit          axw_active = 0;
@@ -399,12 +427,12 @@ module thaw_chk_tb;
     return m;
   endfunction
 
-  // Split a bundle as the port does
-  task automatic split_push(tb_bundle_t b, int edge_taken);
-    tb_sub_t s;
+  // Sub-bundle lane masks, as the port splits
+  function automatic void split_masks(tb_bundle_t b, ref logic [3:0] masks[$]);
     logic [3:0] mask;
     logic [7:0] banks;
     int count;
+    masks.delete();
     mask = 0;
     banks = 0;
     count = 0;
@@ -412,11 +440,7 @@ module thaw_chk_tb;
       if (!b.valid[j]) continue;
       if (lane_pool[b.uid[j]].is_mem) begin
         if (count == 2 || (lane_pool[b.uid[j]].cached && banks[lane_pool[b.uid[j]].addr[5:3]])) begin
-          s.b = b;
-          s.mask = mask;
-          s.last = 0;
-          s.accept = edge_taken;
-          sbq.push_back(s);
+          masks.push_back(mask);
           mask = 0;
           banks = 0;
           count = 0;
@@ -426,11 +450,21 @@ module thaw_chk_tb;
       end
       mask[j] = 1;
     end
-    s.b = b;
-    s.mask = mask;
-    s.last = 1;
-    s.accept = edge_taken;
-    sbq.push_back(s);
+    masks.push_back(mask);
+  endfunction
+
+  // Queue the sub-bundles of a taken bundle
+  task automatic split_push(tb_bundle_t b, int edge_taken);
+    tb_sub_t s;
+    logic [3:0] masks[$];
+    split_masks(b, masks);
+    foreach (masks[k]) begin
+      s.b = b;
+      s.mask = masks[k];
+      s.last = (k == masks.size() - 1);
+      s.accept = edge_taken;
+      sbq.push_back(s);
+    end
   endtask
 
   // A request raised just after a flush belongs to a discarded sub-bundle, and its fill
@@ -716,6 +750,7 @@ module thaw_chk_tb;
       miss_verdicts++;
     end
     verdicts++;
+    verdict_log.push_back('{s.b.bid, s.mask, vd_last, cyc, 4'(vd_commit), vd_cause});
     last_verdict_cycle = cyc;
     verdict_cycle[s.b.bid] = cyc;
     chain_valid = 1;
@@ -946,7 +981,7 @@ module thaw_chk_tb;
       rt_lane_valid[j] = b.valid[j];
       rt_redirect[j] = b.valid[j] ? lane_pool[b.uid[j]].redirect : 1'(urand(2));
       rt_pc[64*j +: 64] = lane_pool[b.uid[j]].pc;
-      rt_insn[32*j +: 32] = b.valid[j] ? lane_pool[b.uid[j]].insn : $urandom;
+      rt_insn[32*j +: 32] = (b.valid[j] || b.uid[j] != 0) ? lane_pool[b.uid[j]].insn : $urandom;
       rt_src1[64*j +: 64] = lane_pool[b.uid[j]].src1;
       rt_src2[64*j +: 64] = lane_pool[b.uid[j]].src2;
       rt_result[64*j +: 64] = lane_pool[b.uid[j]].result;
@@ -961,6 +996,9 @@ module thaw_chk_tb;
     bit offer;
     if (gen_random_on && !core_in_reset && rs_state == 0) begin
       while (txq.size() < 3) random_bundle();
+    end
+    if (port_plan_on && !core_in_reset && rs_state == 0) begin
+      while (txq.size() < 2 && port_plan.size() > 0) plan_bundle();
     end
     offer = 0;
     if (txq.size() > 0 && !core_in_reset) begin
@@ -987,6 +1025,7 @@ module thaw_chk_tb;
     end
     if (pending_low) rt_pending = 0;
     else rt_pending = pending_force || gen_random_on || txq.size() > 0;
+    retire_log[cyc] = {rt_valid, rt_ready};
 
     if (resync_expected && rt_ready && !core_in_reset) fail("rt_ready high before the resync verdict");
     if (core_in_reset && cyc > core_rst_assert_cycle + 2 && rt_valid && rt_ready)
@@ -1006,6 +1045,7 @@ module thaw_chk_tb;
         end else if (b.epoch != chk_epoch) fail("bench: bundle sent with a stale epoch");
         split_push(b, cyc);
         take_cycle[b.bid] = cyc;
+        taken_bundle[b.bid] = b;
         if (resync_first) $display("[%0d] bundle %0d taken with rt_resync", cyc, b.bid);
         resync_first = 0;
         if (b.bid == inval_after_bid) begin
@@ -1116,6 +1156,7 @@ module thaw_chk_tb;
         if (l2_jobs[0].owed)
           $display("[%0d] owed beat %0d of line %h taken%s", cyc, l2_msg_beat, l2_msg_addr,
                    l2_req_valid ? " while the next request waits" : "");
+        beat_taken_cycle[l2_msg_beat] = cyc;
         if (l2_jobs[0].beat == 0) begin
           l2_jobs[0].beat = 1;
           l2_jobs[0].ready_at = cyc + 1 + urand(l2_gap_max + 1);
