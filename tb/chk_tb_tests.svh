@@ -2007,7 +2007,13 @@
       end
     end
     if (q.size() > 0) send_lanes(q);
-    load_lines(lines);
+    wait_idle();
+
+    // One load a bundle, so that a fault of the pipe sets cannot stop the preload
+    foreach (lines[k]) begin
+      q.push_back(lane_load(OP_LD, rand_rd(), lines[k]));
+      send_lanes(q);
+    end
     wait_idle();
   endtask
 
@@ -2018,7 +2024,7 @@
   int port_skid_takes = 0;
   int port_ready_low = 0;
 
-  task automatic port_check(int first_bid, int last_bid, int vstart, bit sustained, bit pins, string what);
+  task automatic port_check(int first_bid, int last_bid, int vstart, bit sustained, bit pins, int requests, string what);
     logic [3:0] masks[$];
     tb_bundle_t b;
     tb_sub_t s;
@@ -2106,6 +2112,7 @@
         s.b = b;
         s.mask = masks[k];
         missed = sub_missed(s, e);
+        if (missed && requests == 0) fail($sformatf("%s: bundle %0d lanes %b missed on a preloaded line", what, id, masks[k][L-1:0]));
         if (trace) $display("[%0d] %s: bundle %0d lanes %b taken %0d enters %0d verdict %0d%s", cyc, what, id, masks[k][L-1:0], t, e,
                             v.cycle, missed ? " after a miss" : "");
         if (!missed && int'(v.cycle) != e + 6) begin
@@ -2157,10 +2164,12 @@
     vstart = verdict_log.size();
     port_plan = plan;
     port_plan_on = 1;
-    while (port_plan.size() > 0) tick();
+    while (port_plan.size() > 0 && cyc < t0 + 1000) tick();
+    if (port_plan.size() > 0) fail($sformatf("%s: %0d bundles never offered", what, port_plan.size()));
+    port_plan.delete();
     port_plan_on = 0;
     wait_idle();
-    port_check(first_bid, next_bid - 1, vstart, 1, pins, what);
+    port_check(first_bid, next_bid - 1, vstart, 1, pins, requests, what);
     expect_total_requests(t0, requests, what);
   endtask
 
@@ -2250,13 +2259,14 @@
       p1_bid = next_bid;
       port_plan.push_back(p1);
       port_plan.push_back(p2);
-      while (port_plan.size() > 0) tick();
+      while (port_plan.size() > 0 && cyc < t0 + 1000) tick();
+      port_plan.delete();
       port_plan_on = 0;
       wait_idle();
       what = $sformatf("pin bundle %0d cycles after beat 1", take_cycle.exists(p1_bid) ? take_cycle[p1_bid] - beat_taken_cycle[1] : 99);
       $display("[%0d] %s: beat 1 taken at edge %0d, the bundle with the miss read its tags again at edge %0d", cyc, what,
                beat_taken_cycle[1], (vstart < verdict_log.size()) ? int'(verdict_log[vstart].cycle) - 6 : -1);
-      port_check(first_bid, next_bid - 1, vstart, 0, 0, what);
+      port_check(first_bid, next_bid - 1, vstart, 0, 0, 1, what);
       expect_total_requests(t0, 1, what);
     end
     l2_delay_min = 2;
