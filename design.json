@@ -73,7 +73,7 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=random_mem +seed=10",
-      "+test=random +seed=11",
+      "+test=port +seed=13",
       "+test=random_mem +seed=12"
     ]
   },

@@ -42,7 +42,9 @@ Seventeen findings are serious and six minor.
        pairs and bundles of three memory operations, and the mixed stream of
        ``test=workload`` sends bundles of three hitting ones. No run sends a
        bundle of four memory operations at three lanes, where none can occur.
-       The four-lane build of ``test=memory`` sends them.
+       The four-lane build of ``test=memory`` sends them. ``test=port``
+       predicts the entry edge and verdict cycle of every sub-bundle from the
+       skid rules, in every lane combination and around a fill.
    * - 2
      - Two word stores to the two halves of one doubleword, or a narrow store
        followed in the next bundle by any access to its doubleword. The S2
@@ -53,7 +55,7 @@ Seventeen findings are serious and six minor.
        A sub-bundle that needs that bank in that cycle waits one cycle in the
        skid register.
      - ``test=memory``: both orders, within a bundle and across bundles.
-       Random byte offsets in ``test=random`` (seeds 8, 9 and 11),
+       Random byte offsets in ``test=random`` (seeds 8 and 9),
        ``test=random_mem`` (seeds 10 and 12) and the last part of
        ``test=memory``.
    * - 3
@@ -217,7 +219,9 @@ Seventeen findings are serious and six minor.
        they did in the failing run, so that placement must show them too.
        The pipeline model of *Checker cache protocol models* checks the two
        entries, the order bit and the ready rule, and fails when the rule
-       ignores the bundle taken now (trace B3).
+       ignores the bundle taken now (trace B3). ``test=port`` checks
+       ``rt_ready`` in every cycle of its cases against the rule, with both
+       entries full behind a miss and a bundle taken at the kill edge.
    * - 17
      - An ``sd`` to line A hits and writes the cache in S1. In the next cycle
        an invalidation from the L2 clears A's set, and a load of the same
