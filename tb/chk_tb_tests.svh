@@ -2151,7 +2151,7 @@
                        retire_log[c + 1][0], c + 1, ready, occupancy, took.exists(c) ? "a" : "no"));
       ready_checked++;
     end
-    $display("[%0d] %s: %0d verdicts as expected, %0d held behind a narrow write, %0d taken with the skid in use, %0d skid entries at most, rt_ready checked in %0d cycles (%0d low)",
+    $display("[%0d] %s: %0d verdicts checked, %0d held behind a narrow write, %0d taken with the skid in use, %0d skid entries at most, rt_ready checked in %0d cycles (%0d low)",
              cyc, what, subs, held_cycles, port_skid_takes, port_most, ready_checked, port_ready_low);
   endtask
 
