@@ -412,3 +412,133 @@ Equivalence and the checks of the layout groups need a final netlist and
 database, which no whole run has made yet. The gate-level check has run on
 the synthesised netlist and on the placed stand-in above, but not on a
 routed netlist.
+
+Directed test of the retire port
+--------------------------------
+
+Run ``test=port`` checks the retire port's tag sets and skid against the
+rules of *Thaw-CHK interface* (sections Acceptance and sub-bundles, Verdict
+and Memory) and the decisions of *Checker cache protocol models*. It was
+written from those documents before the rewrite of the port's tag address
+and skid next state was looked at. Bundles are built from a plan when the
+core offers them, so ``rt_valid`` stays high in every cycle of a case, and
+after each case the bench replays the bundles that were taken. From the
+split rule, the bank hold, the ``IN`` hold on a miss and the kill at the end
+of a flushing verdict's cycle, it predicts the edge at which every
+sub-bundle enters ``IN`` and the skid entries in use in every cycle. Each
+verdict must then come in order, with the right ``vd_last`` and
+``vd_commit``, exactly five cycles after its sub-bundle entered ``IN`` when
+its own operations hit, and ``rt_ready`` must follow the ready rule in every
+cycle. Every operation uses a line of its own set and tag, so a lookup in
+any other set misses and raises a line request, which the hit cases forbid.
+Invalid lanes carry a load or store encoding on a line that no case fills.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it sends
+   * - Sets from the pins
+     - Every lane combination of memory operations with every valid run that
+       holds it, two passes over 16 classes (loads, stores, narrow stores,
+       ``amoadd.d``, ``amoswap.w``, ``lr.d``, ``sc.w``, C.LD, C.SD, C.LDSP,
+       C.SWSP), all hitting. Each bundle must enter ``IN`` from the pins.
+   * - Around a fill
+     - A bundle whose operation misses in pipe 0 or pipe 1 beside one that
+       hits, then a pin bundle taken in each cycle from one before the edge
+       that takes beat 1 to six after it, which covers the cycle of the
+       fill's tag write and the edge at which ``IN`` reads its tags again.
+   * - Split tails
+     - Bundles split by a third operation or a repeated bank, each followed
+       on the pins by the next bundle.
+   * - Behind a miss
+     - A miss in pipe 0, in pipe 1, in both pipes, and in the head of a
+       bundle split on one doubleword, with five bundles behind it. Both
+       entries must fill and ``rt_ready`` must fall.
+   * - Three operations, one bank, bank hold
+     - Bundles of three operations (one an uncached store), two operations
+       on one doubleword or bank, and ``sw``, ``amoadd.w``, ``sc.w``, ``sb``
+       and a split tail's ``sh`` followed by an access to their bank, with
+       ``sd`` and other banks as controls.
+   * - Flush at a skid write
+     - A value failure followed by bundles of two or three loads, in six
+       phases, so that a bundle is taken at the kill edge with the skid
+       empty and with one entry in use. That bundle must enter ``IN`` one
+       edge after the kill edge.
+
+The documents leave two cycles open. The interface does not give the edge at
+which ``IN`` reads its tags again after a fill, which the sweep measured at
+two edges after the one that takes beat 1, and it does not give the entry
+edge of the bundle kept at the kill edge, which the test takes as the next
+edge. ``rt_ready`` in the cycle after the kill edge follows the ready rule
+on the skid entries as they were before the kill.
+
+Results
+  The test passes at seeds 1 to 5 and 13 on the present RTL. With seed 13,
+  as it runs in ``design.json``, it takes 2,340 cycles and 0.03 s, and it
+  also passes on the rewrite of the port's tag address and skid next state
+  (*Retire-port cone and capture clocks*, section The cone rebuilt in RTL),
+  where the rest of the twelve runs pass as well. Sign-off allows twelve
+  runs, so ``test=port`` takes the place of the third ``test=random`` run
+  (seed 11). The command's ``--only lock,design,bench,mutants,coverage``
+  gave these figures with three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - RTL
+     - Mutants caught (all)
+     - Mutants caught (control)
+     - Lines
+     - Branches
+     - ``hit_latency_max``
+   * - c3481be
+     - present port
+     - 30 of 30
+     - 19 of 20
+     - 1,470 of 1,471
+     - 570 of 575
+     - 5
+   * - dcb3e98
+     - rewritten port
+     - 30 of 30
+     - 19 of 20
+     - 1,482 of 1,483
+     - 570 of 575
+     - 5
+
+Both draws hold the same three mutants of ``chk_port`` (a skid valid bit in
+the order bit's next state, the block of ``rt_ready`` and a constant in the
+``IN`` reset), and all three are caught. The control survivor is the known
+one of ``rtl/chk_recovery.sv`` line 98. The figures equal those of run
+``rel9``, made on the same RTL and bench with the third random run in place
+of ``test=port``, so the exchange costs nothing here.
+
+Scratch copies
+  Three copies of ``chk_port`` were made wrong on purpose and not kept. With
+  pipe 1's set taken from lane 0 in place of lane 1, the test failed in the
+  first case::
+
+     ERROR cycle 430: pins, pass 0: bundle 47 lanes 011 missed on a preloaded line
+     ERROR cycle 430: pins, pass 0: bundle 48 does not enter IN from the pins
+
+  With the test's first preload, two lines a bundle, the same copy hung in
+  the preload instead, with one line requested again and again, so the
+  preload now sends one load a bundle. With the repeated tag read after a fill losing to
+  the pins, the sweep failed once the pin bundle met that read, the miss was
+  requested twice and a load was corrected to a wrong value::
+
+     ERROR cycle 1523: pin bundle -7 cycles after beat 1: 2 line requests since cycle 1491, expected 1
+     ERROR cycle 1665: bundle 121 mask 0111: vd_cause 1, expected 0 (lane -1)
+
+  With the skid's sets losing to the pins, the tail of the first split
+  bundle missed::
+
+     ERROR cycle 395: pins, pass 0: bundle 52 lanes 100 missed on a preloaded line
+
+Not checked
+  The test sends no unchecked store encoding, because it clears its set,
+  and it runs at three lanes only. A flushing verdict in it is always a
+  value failure, and no case meets a register restore, a dropped bundle or
+  a core-domain reset, which the other runs cover.

@@ -138,3 +138,8 @@ operations, two operations on one doubleword, a bank held behind a merged
 narrow store, a miss that fills both skid entries (``rt_ready`` falls, no
 bundle lost or repeated) and a flush on the edge of a skid write each give
 the right ``vd_last``, ``vd_commit`` and order.
+
+That test is now bench run ``test=port`` (bench record, section Directed
+test of the retire port). The rewrite passes it and the other eleven runs,
+and the sign-off command's mutants and coverage give the same figures as on
+the present port.
