@@ -2151,8 +2151,10 @@
                        retire_log[c + 1][0], c + 1, ready, occupancy, took.exists(c) ? "a" : "no"));
       ready_checked++;
     end
-    $display("[%0d] %s: %0d verdicts checked, %0d held behind a narrow write, %0d taken with the skid in use, %0d skid entries at most, rt_ready checked in %0d cycles (%0d low)",
-             cyc, what, subs, held_cycles, port_skid_takes, port_most, ready_checked, port_ready_low);
+    $display("[%0d] %s: %0d verdicts checked, %0d held behind a narrow write, %0d taken with the skid in use", cyc, what, subs,
+             held_cycles, port_skid_takes);
+    $display("[%0d] %s: %0d skid entries at most, rt_ready checked in %0d cycles (%0d low)", cyc, what, port_most, ready_checked,
+             port_ready_low);
   endtask
 
   // Run a plan under sustained rt_valid and check it
