@@ -380,6 +380,7 @@ module thaw_chk_tb;
   bit          l2_busy = 0;
   bit          l2_owed_wait = 0;
   bit          l2_msg_valid = 0;
+  int          l2_msg_taken_cycle = -10;
   bit          l2_msg_inval = 0;
   bit          l2_msg_beat = 0;
   logic [33:0] l2_msg_addr = 0;
@@ -1108,6 +1109,9 @@ module thaw_chk_tb;
       foreach (l2_jobs[k]) if (l2_jobs[k].owed) l2_jobs[k].ready_at = cyc + 1 + urand(4);
     end
 
+    // Fill channel: at most one message every two cycles
+    if (l2_fill_ready && l2_msg_taken_cycle == cyc - 1) fail("l2_fill_ready high in the cycle after a fill message was taken");
+
     // Fill channel: pick a message
     if (cyc == inval_planned_cycle) begin
       if (l2_msg_valid) fail("bench: fill channel busy at the planned invalidation");
@@ -1144,6 +1148,7 @@ module thaw_chk_tb;
 
     // Taken at the coming edge
     if (l2_msg_valid && l2_fill_ready) begin
+      l2_msg_taken_cycle = cyc;
       if (trace) $display("[%0d] fill message taken: inval %b beat %b line %h", cyc, l2_msg_inval, l2_msg_beat, l2_msg_addr);
       if (core_in_reset && cyc > core_rst_assert_cycle + 2) fail("l2_fill_ready during a core-domain reset");
       if (l2_msg_inval) begin
