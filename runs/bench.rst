@@ -493,14 +493,14 @@ Results
      - Lines
      - Branches
      - ``hit_latency_max``
-   * - c3481be
+   * - 7743b86
      - present port
      - 30 of 30
      - 19 of 20
      - 1,470 of 1,471
      - 570 of 575
      - 5
-   * - dcb3e98
+   * - 9d76802
      - rewritten port
      - 30 of 30
      - 19 of 20
@@ -508,12 +508,64 @@ Results
      - 570 of 575
      - 5
 
-Both draws hold the same three mutants of ``chk_port`` (a skid valid bit in
+The same figures came from the bench before its ``l2_fill_ready`` check
+(commits c3481be and dcb3e98). Both draws hold the same three mutants of
+``chk_port`` (a skid valid bit in
 the order bit's next state, the block of ``rt_ready`` and a constant in the
 ``IN`` reset), and all three are caught. The control survivor is the known
 one of ``rtl/chk_recovery.sv`` line 98. The figures equal those of run
 ``rel9``, made on the same RTL and bench with the third random run in place
 of ``test=port``, so the exchange costs nothing here.
+
+Further draws
+  The command's ``--seed`` draws other mutants for a review. Seeds 2 and 3
+  on the rewritten port met the bars and left these survivors. Only the
+  first showed a gap in the bench, which now checks the interface's rule
+  that ``l2_fill_ready`` is low in the cycle after every message taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Survivor
+     - What it changes
+     - Outcome
+   * - 2
+     - ``fill_ready_q`` stuck at 1 (``rtl/chk_cache_ctrl.sv`` line 207)
+     - ``l2_fill_ready`` stays high in the cycle after a message is taken
+     - Caught once the bench checked the rule::
+
+         ERROR cycle 84: l2_fill_ready high in the cycle after a fill message was taken
+   * - 2
+     - ``!(in_valid & in_wait)`` stuck at 1 in ``tag_read``
+       (``rtl/chk_port.sv``)
+     - The tag macros also read while ``IN`` waits for its fill. ``IN``
+       reads them again after the fill, so no output sees the extra read.
+     - Survives, not proved
+   * - 3
+     - A clock gate's ``test_enable`` stuck at 0
+     - Only the scan shift mode
+     - Survives
+   * - 3
+     - A data macro's enable stuck at 1 (``rtl/chk_mem_bank.sv`` line 70)
+     - Reads that no pipe uses
+     - Survives
+   * - 3
+     - The idle terms of ``watchdog_due`` stuck at 1
+       (``rtl/chk_recovery.sv`` line 264)
+     - The watchdog could fire while the count stands at the limit and the
+       checker is not idle, which needs the core to stop being idle without
+       sending a bundle
+     - Survives, not proved
+   * - 3
+     - ``repeat_pc[1]`` stuck at 1 (``rtl/chk_writeback.sv`` line 116)
+     - A restart at lane 1's PC counts as a repeat. Lane 0 of its bundle
+       commits first, so the count starts again anyway
+     - Survives, not proved
+   * - 3
+     - The reset of ``expected_pc`` lost (``rtl/chk_lanes.sv`` line 120)
+     - The resync bundle's PC is taken unchecked after every reset
+     - Survives, not proved
 
 Scratch copies
   Three copies of ``chk_port`` were made wrong on purpose and not kept. With
