@@ -509,7 +509,7 @@ Results
      - 5
 
 The same figures came from the bench before its ``l2_fill_ready`` check
-(commits c3481be and dcb3e98). Both draws hold the same three mutants of
+(commit c3481be), on both ports. Both draws hold the same three mutants of
 ``chk_port`` (a skid valid bit in
 the order bit's next state, the block of ``rt_ready`` and a constant in the
 ``IN`` reset), and all three are caught. The control survivor is the known
@@ -591,6 +591,10 @@ Scratch copies
 
 Not checked
   The test sends no unchecked store encoding, because it clears its set,
-  and it runs at three lanes only. A flushing verdict in it is always a
+  and it runs at three lanes only. A scratch build at four lanes fails every
+  one of the twelve runs at its first bundle (``vd_commit 0111, expected
+  1111``), because the port's split has been written for three lanes since
+  commit a1aab51, so the runs at four lanes that *Thaw-CHK design review*
+  names no longer pass. A flushing verdict in it is always a
   value failure, and no case meets a register restore, a dropped bundle or
   a core-domain reset, which the other runs cover.
