@@ -519,7 +519,7 @@ of ``test=port``, so the exchange costs nothing here.
 
 Further draws
   The command's ``--seed`` draws other mutants for a review. Seeds 2 and 3
-  on the rewritten port met the bars and left these survivors. Only the
+  met the bars on both ports and left the same survivors on each. Only the
   first showed a gap in the bench, which now checks the interface's rule
   that ``l2_fill_ready`` is low in the cycle after every message taken.
 
