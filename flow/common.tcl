@@ -255,3 +255,61 @@ proc legalise {snapshot label} {
   }
   puts "$label: legalised with [llength $locked] cells held in place"
 }
+
+# Every net's pins by name, and every signal net's pins, so that a repair's changes can be found
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc pins_snapshot {} {
+  set snapshot [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set snapshot [$net getName] [net_pins $net]
+    }
+  }
+  return $snapshot
+}
+
+# Drop the wires of the signal nets whose pins changed, or that reach a cell that was added, resized
+# or moved, since the two snapshots; returns the names of those cells and the nets
+proc drop_changed_wires {snapshot pins_before} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] \
+        || [lrange [dict get $snapshot $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend moved $name
+    }
+  }
+  set dropped {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in $moved} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend dropped $net
+    }
+  }
+  return [list $moved $dropped]
+}

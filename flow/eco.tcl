@@ -338,25 +338,10 @@ proc write_eco_result {label note} {
 # Patch the last slew and hold misses on the routed database: repair on the ECO route's extracted
 # parasitics, legalise only the added and resized cells, and route again only the nets whose pins
 # changed or moved, incrementally, keeping every other wire
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 if {$step eq "patch"} {
   report_slack_summary eco-swapped
   set before [placement_snapshot]
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
-  }
+  set pins_before [pins_snapshot]
   remove_fillers
   global_route -start_incremental
   repair_design -verbose -slew_margin [env_or ECO_PATCH_SLEW_MARGIN 10] -cap_margin [env_or ECO_PATCH_CAP_MARGIN 10]
@@ -428,36 +413,7 @@ if {$step eq "patch"} {
   report_slack_summary skewed
   repair_timing -hold -hold_margin [env_or ECO_PATCH_HOLD_MARGIN 20] -max_utilization 75
   legalise $before eco
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] \
-        || [lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      lappend moved $name
-    }
-  }
-  set rerouted {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getName] in $moved} {
-          set changed 1
-          break
-        }
-      }
-    }
-    if {$changed} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend rerouted $net
-    }
-  }
+  lassign [drop_changed_wires $before $pins_before] moved rerouted
   puts "eco: [llength $moved] cells added, resized or moved; [llength $rerouted] nets to route again"
   report_slack_summary patched
   global_route -end_incremental

@@ -230,23 +230,8 @@ report_slack_summary slew-start
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
 # Note every net's pins and every cell's place
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 set before [placement_snapshot]
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+set pins_before [pins_snapshot]
 
 # Split each net with a pin over the slew limit on the routed wires: its loads more than 25 um from
 # the driver go in 25 um tiles, each driven by a buffer at its loads' centre. repair_design alone
@@ -319,37 +304,8 @@ repair_design -verbose -slew_margin [env_or SLEW_PATCH_MARGIN 10] -cap_margin [e
 legalise $before slew
 
 # Drop the wires of nets whose pins changed or whose cells moved
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] \
-      || [lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend moved $name
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getName] in $moved} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "slew: [llength $moved] cells added, resized or moved; $rerouted nets to route again"
+lassign [drop_changed_wires $before $pins_before] moved rerouted
+puts "slew: [llength $moved] cells added, resized or moved; [llength $rerouted] nets to route again"
 
 # Route again every net under a marker that an earlier route of the ECO left. The ECO's route of
 # every net can end its rounds with markers, and the patch's incremental route then checks only
