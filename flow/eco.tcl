@@ -111,11 +111,10 @@ if {$step eq "repair"} {
   # Report where the ECO starts
   report_slack_summary routed
 
-  # Note every cell's master and place, so that the cells that the repair adds or resizes can be found
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+  # Note every cell's master and place, and every net's pins, so that the cells that the repair adds
+  # or resizes, and the clock nets that reach them, can be found
+  set before [placement_snapshot]
+  set pins_before [pins_snapshot]
 
   # Drop every signal net's wires, and route every net again after the repair, globally and then in
   # detail, as the routing stage does. The global router counts kept wires as obstructions: on rel5's
@@ -125,14 +124,23 @@ if {$step eq "repair"} {
   # rel6e's, with the wires dropped, gave guides that mixed the routing stage's with its own for the
   # changed nets, and its detailed route still had 755 violations after nine rounds. The timer keeps
   # the parasitics read from the SPEF; the slack summary below shows that it is unchanged.
+  # The clock nets keep the routing stage's wires, unless a cell on them is added, resized or moved
+  # (below), so that the clock arrivals that the hold repair reads stay those that the final wires
+  # give: rel8's hold misses at sign-off came from the ECO's new routes of the clock nets, after its
+  # hold repair had set the margins on the old ones.
   set dropped 0
+  set kept 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {[$net getSigType] eq "CLOCK"} {
+        incr kept
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
       incr dropped
     }
   }
-  puts "eco: dropped the wires of all $dropped routed signal nets"
+  puts "eco: dropped the wires of all $dropped routed signal nets, kept those of $kept clock nets"
   report_slack_summary routed-unwired
 
   # Repair slew and capacitance on the routed wires with a margin, because the new nets are timed
@@ -159,13 +167,28 @@ if {$step eq "repair"} {
     $inst setPlacementStatus PLACED
   }
   puts "eco: $changed cells added or resized"
+  set clock_dropped 0
+  foreach net [lindex [drop_changed_wires $before $pins_before] 1] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_dropped
+    }
+  }
+  puts "eco: $clock_dropped clock nets reach a changed cell and are routed again"
   report_slack_summary repaired
 
   # Route every net globally afresh with the routing stage's layer rules and rounds
   global_route -congestion_report_file [file join $flow_dir 5_3_eco_congestion.rpt] -verbose \
     -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 10] -allow_congestion
   write_db [file join $flow_dir $placed_db]
-  check_guides $block
+  # The kept clock nets get guides too; the detailed route leaves a net's standing wires in place, as
+  # the patch step's incremental route does, so the guides checked are those of the nets without wires
+  set unwired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      lappend unwired $net
+    }
+  }
+  check_guides $block $unwired
   puts "eco: wrote [file join $flow_dir $placed_db]"
   exit
 }
@@ -425,11 +448,17 @@ if {$step eq "patch"} {
   exit
 }
 
-# Detailed route of every signal net inside its guides; the repair step dropped all wires
+# Detailed route of every signal net inside its guides; the repair step dropped all wires but those
+# of the clock nets that it kept
+set kept 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    error "eco: [$net getName] still has wires in $placed_db"
+    if {[$net getSigType] ne "CLOCK"} {
+      error "eco: [$net getName] still has wires in $placed_db"
+    }
+    incr kept
   }
 }
+puts "eco: $kept clock nets keep the routing stage's wires"
 route_in_detail [file join $flow_dir 5_3_eco_drc.rpt]
 write_eco_result eco ""
