@@ -64,17 +64,37 @@ Open, each with its cause:
   that spread. The spread of this commit between processors is not
   measured.
 - The ECO still routes every net again, clock nets included, and its route
-  moves the clock sinks' arrivals; keeping the clock wires through the ECO
-  is not done (`runs/eco_patch_repair.rst`).
-- The slew stage repeats the patch step's change-tracking lines, so that
-  the ECO stage kept its key; the two belong in one step.
+  moves the clock sinks' arrivals; in release 1.1 the clock wires are not
+  kept through the ECO (`runs/eco_patch_repair.rst`). Main keeps them, and
+  no whole run of that has ended (below).
+- In release 1.1 the slew stage repeats the patch step's change-tracking
+  lines, so that the ECO stage kept its key; on main they are one set of
+  procedures.
 - The routing stage and the ECO's routes go on past a marker that they
   leave; only the slew stage stops on one, and its mend covers Rect Only
   markers only.
-- The retire-port cone rebuilt in RTL and its directed test exist on the
-  branches `port6` and `tbport`, not in the design (`runs/release10.rst`).
+- The retire-port cone rebuilt in RTL exists on the branch `port6`, not in
+  the design (`runs/release10.rst`).
 - A build with four lanes fails every bench run at its first bundle: the
   retire port's split handles three lanes only. The design ships at three.
+
+### Main since release 1.1
+
+Main differs from `v1.1` in the bench and the flow; no whole run of main's
+flow has ended yet, so the figures above stay `rel11`'s:
+- The bench runs the directed retire-port test `test=port` in place of the
+  third plain random run (seed 11), and its L2 model checks that
+  `l2_fill_ready` is low in the cycle after each fill message taken
+  (`runs/bench.rst`). `make bench` at bfdac83 from a clean clone: lock,
+  design, bench (16 of 16 items), mutants and coverage passed.
+- The change tracking that the ECO's patch step and the slew stage each
+  wrote is one set of procedures in `flow/common.tcl`.
+- The ECO keeps the clock nets' routed wires, unless a cell on them is
+  added, resized or moved. On `rel10`'s routed database its repair step
+  kept 3,822 clock nets' wires, routed 21 again and repaired as before; its
+  detailed route with the clock wires standing has not run yet.
+- `design.json` is an input of synthesis, so the next whole run starts from
+  synthesis.
 
 ## Targets and results
 
