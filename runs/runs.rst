@@ -736,6 +736,17 @@ has a record in this folder.
      - 0 (sign-off's routing check; the slew stage mended 3 Rect Only markers on the clock trunk's M6)
      - 17,277 (cells, sign-off)
      - Eleventh run
+   * - k1
+     - 3b26906, the ECO's extraction and repair steps on a copy of rel10's routed database
+     - 3
+     - ECO repair with the clock nets' wires kept, and the fresh global route
+     - +1.7 (repaired, routed SPEF)
+     - 0
+     - +20.0 (repaired)
+     - 0
+     - --
+     - --
+     - The ECO with the clock nets' wires kept
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.
