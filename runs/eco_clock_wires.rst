@@ -63,8 +63,42 @@ ECO began; the stages before the ECO have the same inputs at both commits.
 Synthesis and global placement equal ``rel10``'s byte for byte, and the
 routing stage's first two rounds read 44,337 and 10,953 violations, as
 ``rel10``'s did. The routed database equals ``rel10``'s byte
-for byte (0 violations after nine rounds). At this record's commit the ECO
-of 3b26906 was running; its detailed route with the clock wires standing,
-and the skew at its end against the table above, are not yet measured.
-The next session resumes ``make`` in the same clone and build, where every
-stage up to the routing stage keeps its key.
+for byte (0 violations after nine rounds). The ECO's repair step gave the
+trial's figures above exactly, and its detailed route of every net, with
+3,801 clock nets' wires standing (``eco: 3801 clock nets keep the routing
+stage's wires``), read 47,585, 7,257, 5,702, 329, 16, 2, 2 and 0 violations:
+clean after eight rounds, where ``rel10``'s route of every net still had 3
+after twenty. On its extraction the flow read::
+
+  eco: slow max worst slack -13.2 ps, TNS -67.5 ps on 13 endpoints
+  eco: fast min worst slack -0.6 ps, TNS -0.7 ps on 2 endpoints
+
+against ``rel10``'s -34.8 ps on 55 endpoints and -0.3 ps. The clock
+figures on that database and SPEF (copied before the swap step overwrote
+them), beside the routing stage's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Routing stage: insertion, skew (ps)
+     - ECO route, clock wires kept (ps)
+   * - clk_core, SS
+     - 317.7, 45.0 (mean 291.7)
+     - 319.5, 45.3 (mean 294.2)
+   * - clk_core, FF
+     - 231.5, 43.5
+     - 233.2, 43.7
+   * - clk_cfg, SS
+     - 280.2, 16.7
+     - 279.1, 15.9
+   * - clk_cfg, FF
+     - 169.0, 15.4
+     - 168.2, 14.7
+
+The skew at the ECO route's end is the routing stage's within 0.8 ps, and
+the latest clk_core sink within 1.8 ps; the mean arrival moved 2.5 ps later.
+At this record's commit ``rel12`` was in the ECO's swap and patch steps, and
+the slew stage, the final stage and sign-off had not run. The next session
+resumes ``make`` in the same clone and build; the ECO stage, which had not
+ended, runs again from its start.

@@ -747,6 +747,17 @@ has a record in this folder.
      - --
      - --
      - The ECO with the clock nets' wires kept
+   * - rel12
+     - 3b26906 (clean clone, started at c404f29; the stages before the ECO have the same inputs)
+     - 3
+     - to the ECO's route of every net with the clock wires kept; stopped in the ECO's patch step
+     - -13.2 (ECO route)
+     - -0.07 (ECO route)
+     - -0.6 (ECO route)
+     - 0
+     - 0 (routing stage after 9 rounds, ECO route after 8)
+     - --
+     - The ECO with the clock nets' wires kept
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

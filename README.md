@@ -90,9 +90,11 @@ flow has ended yet, so the figures above stay `rel11`'s:
 - The change tracking that the ECO's patch step and the slew stage each
   wrote is one set of procedures in `flow/common.tcl`.
 - The ECO keeps the clock nets' routed wires, unless a cell on them is
-  added, resized or moved. On `rel10`'s routed database its repair step
-  kept 3,822 clock nets' wires, routed 21 again and repaired as before; its
-  detailed route with the clock wires standing has not run yet.
+  added, resized or moved. In run `rel12` of main (3b26906), whose routed
+  database equals `rel10`'s, the ECO kept 3,801 clock nets' wires, its
+  route of every net was clean after eight rounds, and clk_core's skew at
+  its end was 45.3 ps at SS against the routing stage's 45.0 ps
+  (`runs/eco_clock_wires.rst`). The run had not reached sign-off.
 - `design.json` is an input of synthesis, so the next whole run starts from
   synthesis.
 
