@@ -65,10 +65,11 @@ Seventeen findings are serious and six minor.
      - ``amoswap.w`` sets a lock word, the checker cache keeps the old word,
        and a later ``lw`` is corrected to the stale value.
      - Serious
-     - AMOs are checked in a memory pipe, the old value as a load, and the
-       checker's new value is written. LR is a load, and a successful SC
-       stores its data. Any other unchecked encoding that writes memory
-       clears the valid bits of its set.
+     - AMOs are checked in a memory pipe on both their old and new values,
+       and the core's new value is written, or cleared by the flush if it is
+       wrong. LR is a load, and a successful SC stores its data. Any other
+       unchecked encoding that writes memory clears the valid bits of its
+       set.
      - ``test=memory``: AMO then load, SC then load, a failed SC, LR, and an
        unchecked store encoding followed by a load of its line.
        ``test=faults``: a wrong AMO value in every lane position.

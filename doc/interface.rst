@@ -116,12 +116,12 @@ Lane 0 is the oldest instruction of a bundle.
      - out
      - LANES
      - core
-     - Lanes that commit, in their retire-bundle positions
+     - Lanes that commit, in their retire-bundle positions, 0 in every cycle without ``vd_valid``
    * - ``vd_last``
      - out
      - 1
      - core
-     - The verdict covers the last lane of its retire bundle
+     - The verdict covers the last lane of its retire bundle, 0 in every cycle without ``vd_valid``
    * - ``vd_flush``
      - out
      - 1
@@ -198,7 +198,7 @@ Retire fields by instruction
    * - AMO
      - old memory value, extended
      - access address
-     - new memory value as the core computed it
+     - new memory value as the core computed it. For a word AMO only bits 31:0 are compared
    * - MUL, MULW
      - low half (MULW: bits 31:0 sign-extended)
      - --
@@ -272,8 +272,8 @@ the same sub-bundle. Each sub-bundle enters ``IN`` one
 cycle after the one ahead of it at the earliest, and gets its own verdict.
 
 A sub-bundle enters ``IN`` one cycle later than it otherwise would when the
-sub-bundle directly ahead of it (entered one edge earlier) holds a narrow
-store, a word SC or an AMO whose bank equals one of this sub-bundle's cached
+sub-bundle directly ahead of it (entered one edge earlier) holds a cached
+narrow store, word SC or AMO whose bank equals one of this sub-bundle's cached
 memory operations. That store writes its merged doubleword in S2, in the cycle
 in which this sub-bundle would read.
 
@@ -309,7 +309,7 @@ resend from the restart PC with its epoch toggled.
      - ``vd_fix`` of rd, ``vd_flush`` and ``vd_restart`` at lane *i*'s next PC, all in the verdict cycle
    * - 2
      - check
-     - residue, effective address, store data (below) or AMO new value differs
+     - residue, effective address, store data (below), or an AMO's old or new value differs
      - no
      - ``vd_flush`` and ``vd_restart`` at lane *i*'s PC in the verdict cycle
    * - 3
@@ -340,8 +340,9 @@ resync verdict.
 
 PC continuity is not checked into a lane whose ``rt_redirect`` bit is set, nor
 after MRET, SRET, ECALL or EBREAK. A lane whose instruction lies outside RV64I,
-M, A, C, Zicsr and Zifencei is not checked, writes nothing into the checker's
-register file and marks the destination register of the instruction unknown.
+M, A, C, Zicsr and Zifencei, other than MRET, SRET and WFI, is not checked,
+writes nothing into the checker's register file and marks the destination
+register of the instruction unknown.
 For a 32-bit encoding that is integer register ``insn[11:7]``. For a 16-bit
 encoding it is the destination register of its 32-bit expansion, which the
 table below gives by quadrant (``insn[1:0]``) and ``insn[15:13]``, whether
@@ -383,16 +384,20 @@ low. Each restore cycle drives only ``vd_fix``, and the cycle after the last
 one drives only ``vd_restart``.
 
 The watchdog counts a cycle when ``rt_pending`` and ``rt_ready`` are high,
-``rt_valid`` is low and no miss is outstanding, and starts again from zero
-after any other cycle. It counts only once the resync bundle has been taken
+``rt_valid`` is low, no miss is outstanding, no sub-bundle is in S5 and no
+flushing verdict is on the pins. It starts again from zero after any other
+cycle and after its own verdict is loaded. A watchdog verdict that falls due
+while a sub-bundle is in S5 is dropped, and the count then starts again.
+It counts only once the resync bundle has been taken
 after the last core-domain reset, because the expected PC is unknown before
 that. Its verdict is loaded at the edge that ends the counting cycle that
 brings the count to the limit, plus one. Its restart PC is the next PC after the last
 committed instruction.
 
-The restart count is the number of consecutive restarts at one PC with no
-commit between them. ``vd_fatal`` is loaded together with the restart that
-brings the count to the retry limit, and stays high until a core-domain reset.
+The restart count is the number of retries, that is, restarts at the PC of
+the previous restart with no commit between them. ``vd_fatal`` is loaded with
+the retry that brings the count to the retry limit, and stays high until a
+core-domain reset.
 The checker goes on taking bundles and giving verdicts while ``vd_fatal`` is
 high.
 
@@ -551,8 +556,10 @@ Flushes and fills in flight
   for it any more. No sub-bundle enters ``IN`` until beat 1 has been written,
   so the bundles that the core resends after the flush wait in the skid
   register. The flush also clears the valid bit of every (set, way) that a
-  squashed store, SC or AMO wrote. If that way has been filled again since,
-  the new line is cleared with it and is requested again when it is next used.
+  squashed store, SC or AMO wrote, or was to write in S2. If that way has
+  been filled again since, the new line is cleared with it and is requested
+  again when it is next used. A sub-bundle still in ``IN`` has written
+  nothing and clears nothing.
 
 One register from both AXI channels
   A write takes effect at the ``clk_cfg`` edge at which ``cfg_bvalid`` rises.
@@ -628,9 +635,13 @@ high cycle is taken.
        ``vd_fix_valid``, ``vd_fix_rd``, ``vd_restart_valid`` and ``vd_fatal``
        are loaded with 0 at every edge at which the core-domain reset is
        active, so they are 0 from its second cycle. ``vd_fix_data`` and
-       ``vd_restart_pc`` keep their last values. The verdicts of sub-bundles
-       still in the pipeline are lost, and a register restore under way
-       stops.
+       ``vd_restart_pc`` are not reset. They can still be loaded at the
+       first edge at which the reset is active, and they keep their values
+       after it. The verdicts of sub-bundles still in the pipeline are lost,
+       and a register restore under way stops. The registers not yet
+       restored stay wrong in the core and are unknown to the checker. The
+       core must treat such a reset as an uncorrectable error, as it treats
+       ``vd_fatal``.
      - No effect. ``WATCHDOG_LIMIT`` and ``RETRY_LIMIT`` take their defaults
        at the first ``clk_cfg`` edge at which the reset is active, and the
        core domain uses them at once. The restart count is kept, so the next
@@ -667,7 +678,11 @@ in read-write registers, and reserved bits read as 0. A write to a counter
 clears it, whatever the data and strobes. The clear takes effect at the
 ``clk_core`` edge that ends the first cycle in which ``cfg_bvalid`` is high,
 and events after that edge are counted.
-Counters are 32 bits, wrap, and live in the core domain.
+Counters are 32 bits, wrap, and live in the core domain. A counter counts a
+verdict's events at the edge that ends the cycle in which the verdict is on
+the pins, and ``MISSES`` a miss at the edge after the one that finds it. A
+read returns the values that stood in the cycle that ends with the edge that
+takes its address.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +701,7 @@ Counters are 32 bits, wrap, and live in the core domain.
      - ``WATCHDOG_LIMIT``
      - RW
      - 0x00000400
-     - Watchdog limit in cycles, in bits 15:0. A limit of 0 disables the watchdog
+     - Watchdog limit in cycles, in bits 15:0. A limit of 0 disables the watchdog. After the limit is lowered to or below the count already reached, the next counting cycle counts as the one that brings the count to the limit
    * - 0x008
      - ``RETRY_LIMIT``
      - RW
@@ -731,7 +746,7 @@ Counters are 32 bits, wrap, and live in the core domain.
      - ``TAKEN``
      - RC
      - 0
-     - Committed lanes whose result or PC was taken as given (CSR, unchecked encodings, redirects, after xRET, ECALL, EBREAK)
+     - Committed lanes whose result or PC was taken as given (CSR, unchecked encodings, redirects, after xRET, ECALL, EBREAK). MRET, SRET and WFI themselves are not counted
    * - 0x02C
      - ``IO``
      - RC
@@ -741,7 +756,7 @@ Counters are 32 bits, wrap, and live in the core domain.
      - ``MISSES``
      - RC
      - 0
-     - Line requests sent
+     - Misses found, one for each line request
    * - 0x034
      - ``RETRIES``
      - RC

@@ -171,9 +171,13 @@ Reads and stores
   way[1] in S2. Stores look up their tag like loads. A doubleword store or
   doubleword SC writes in S1. A narrow store or word SC reads in S1 and writes
   the merged doubleword in S2, because the macros have no write mask. An AMO
-  reads in S1, its old value is checked as a load, and the new value that the
-  checker computes is written in S2. LR is checked as a load, a successful SC
-  stores its data, and a failed SC writes nothing.
+  reads in S1 and writes the core's new value in S2. Its old value (unless rd
+  is x0) is compared with the cached value, and its new value with the one
+  that the checker computes from the cached value and ``rt_src2``. A
+  mismatch in either fails the lane with cause check, so the flush clears the
+  line. LR is checked as a load and a successful SC stores its data. A failed
+  SC writes nothing and makes no lookup, so it never misses. It still counts
+  as a memory operation for the split and bank rules.
 
 Stores ahead of their verdict
   Stores write the cache before their verdict is known. Every written
@@ -227,8 +231,12 @@ from ``insn[1:0]``.
        remainder, with the unreturned half, quotient or remainder as store
        data. A divide also checks the remainder's magnitude and sign and the
        divide-by-zero and overflow results.
-   * - Loads, LR, AMO old value
+   * - Loads, LR
      - Value read from the checker cache, aligned and extended
+   * - AMO
+     - Old value (unless rd is x0) as a load, and new value against the one
+       computed from the cached value and ``rt_src2``. A mismatch in either
+       fails the lane with cause check
    * - Memory accesses
      - Effective address on bits 11 to 0, because translation lies outside
        the checker and is trusted
