@@ -30,8 +30,13 @@ must meet the following rules.
 * On the resync verdict, which follows every core-domain reset of the
   checker, the core resends from its oldest uncommitted instruction and sets
   ``rt_resync`` on the first bundle that it sends. The checker drops every
-  bundle until it takes that one, so a bundle left over from before the reset
-  is never checked in place of the resent one.
+  bundle until it takes that one. A bundle with ``rt_resync`` that is still
+  offered when ``rt_ready`` rises after a later core-domain reset is taken
+  as that reset's resync bundle, because ``rt_ready`` rises in the cycle
+  after the resync verdict. The core counts that bundle as sent. Nothing
+  commits between the two resets, so its content is that of the resend.
+* The core must not retire a misaligned load, store, LR, SC or AMO. The
+  checker reads one naturally aligned doubleword for each access.
 * The core performs an uncached load, LR or AMO only when every older
   instruction has committed, and sends it in lane 0 of its bundle, as
   *Thaw-CHK interface* states in section Memory. Otherwise a flush can repeat
@@ -99,6 +104,11 @@ Software sees the checker through the AXI4-Lite registers listed in
 usable defaults, so you only need to write them to change the policy. After a
 configuration-domain reset they return to their defaults and must be written
 again.
+
+Set the watchdog limit above the number of cycles that your core takes from a
+flushing verdict to its last bundle of the old epoch. With a lower limit a
+second flush can come first, and a bundle sent before both flushes then
+carries the checker's epoch again and is checked as current.
 
 The counters are 32 bits wide and wrap. At three instructions per cycle
 ``COMMITTED`` wraps every 2^32 / (3 x 850 MHz) = 1.68 s, so software that
@@ -234,11 +244,12 @@ synchronous resets, so the clocks must run while a reset is asserted. Hold
 ``rst_core_n`` low for at least four ``clk_core`` cycles, and ``rst_cfg_n``
 low for at least four ``clk_cfg`` cycles.
 
-At power-up, assert both resets and start both clocks. Release ``rst_cfg_n``
-first, write the limits if the defaults do not suit, and then release
-``rst_core_n``. In the second cycle after the checker's core-domain reset
+At power-up, assert both resets and start both clocks. Release ``rst_cfg_n``,
+then ``rst_core_n``. In the second cycle after the checker's core-domain reset
 ends the resync verdict is on the pins, and the core starts sending
-from its first instruction, with ``rt_resync`` set on the first bundle.
+from its first instruction, with ``rt_resync`` set on the first bundle. If the
+default limits do not suit, write them once the AXI ready outputs rise.
+Checking runs on the defaults until the write takes effect.
 
 Each reset may also be asserted alone. A core-domain reset alone clears the
 checker's pipeline, cache, known registers and counters, keeps the
@@ -427,6 +438,8 @@ Known limits
   are taken as given and counted.
 * The effective address is checked on bits 11 to 0 only, because translation
   is trusted.
+* Misaligned loads, stores, LR, SC and AMOs cannot be checked, so the core
+  must not retire them.
 * PC continuity is not checked after MRET, SRET, ECALL and EBREAK, nor into a
   lane marked by ``rt_redirect``.
 * Full throughput needs bundles with at most two cached memory operations on
