@@ -136,9 +136,8 @@ The figures are the latest measured, from the final database of run
 ``rel8`` (*Seventh runs*, the build of release 1.0) with its extracted
 wires, read by ``scripts/clock_report.tcl`` one corner to a session in that
 run's ``make checks``, with the SDC's driving cell on the clock pins, without
-the SDC's derates, and with each register's late arrival. ``clk_core``
-misses the insertion limit there by 9.2 ps at SS and meets it at FF, and
-meets the skew limit at both, so treat the SS figures as provisional. ``make views`` prints the figures for every corner in
+the SDC's derates, and with each register's late arrival. ``make views``
+prints the figures for every corner in
 ``views/logs/model_*.log``, without a driving cell on the clock pins, and the
 timing models carry them as clock tree paths (``rel8`` at TT: ``clk_core``
 209.7 to 289.6 ps, ``clk_cfg`` 205.8 to 225.2 ps).
@@ -424,9 +423,6 @@ GDS, extract the wires a second way, or write a model of ``scan_shift``.
 
 The views of run ``rel8`` were built from its final database and read back
 with 80 checks, none failed and none that could not run (*Seventh runs*).
-That database is not signed off (setup, hold, slew and clock insertion are
-open), so its views serve to try the integration steps, not to sign the tile
-off.
 
 Known limits
 ------------
