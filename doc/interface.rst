@@ -221,7 +221,10 @@ Retire fields by instruction
      - --
 
 Operands that an instruction does not read are not compared, and ``rt_result``
-of an instruction without rd (or with rd = x0) is not compared.
+of an instruction without rd (or with rd = x0) is not compared. An operand
+read from x0 is 0, and its ``rt_src1`` or ``rt_src2`` field is ignored. The
+one exception is an AMO with rs2 = x0, whose new value is formed from
+``rt_src2`` as given, so the core must send 0 there.
 
 Store data is compared in all 64 bits. For every store and every SC, cached or
 uncached, and whether or not the SC succeeds, ``rt_sdata`` must equal
