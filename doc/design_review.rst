@@ -154,8 +154,10 @@ Seventeen findings are serious and six minor.
      - The AXI ready outputs are low while either reset is active.
      - ``test=core_reset`` and ``test=cfg_reset``: an access started during
        each reset, which must wait and then complete after the reset ends.
-       In every run the bench fails an AXI ready output that is high during
-       either reset, once the reset has passed its synchroniser.
+       In every run the bench fails an AXI ready output that is high in any
+       ``clk_core`` cycle after the edge at which either reset becomes
+       active, up to the edge at which it ends (*Thaw-CHK interface*,
+       section Resets).
    * - 11
      - The farthest data macro of a column lies 80 um from the load
        registers, not 40 um.

@@ -355,9 +355,10 @@ module thaw_chk_tb;
   bit         core_in_reset = 1;
   int         core_rst_assert_cycle = 0;
   bit         cfg_in_reset = 1;
-  int         cfg_rst_assert_cycle = 0;
   int         core_rst_release_cycle = 0;
   int         cfg_rst_release_cycle = 0;
+  int         cfg_rst_active_edge = 0;
+  int         cfg_rst_end_edge = 0;
 
   // L2 model
   typedef struct packed {
@@ -1182,10 +1183,6 @@ module thaw_chk_tb;
   // AXI4-Lite master, once per clk_cfg cycle
   task automatic axi_step();
     bit aw, w, ar;
-    bit resetting;
-    resetting = (cfg_in_reset && cyc > cfg_rst_assert_cycle + 6) || (core_in_reset && cyc > core_rst_assert_cycle + 10);
-    if (resetting && (cfg_awready || cfg_wready || cfg_arready))
-      fail($sformatf("AXI ready high during a reset (aw %b w %b ar %b)", cfg_awready, cfg_wready, cfg_arready));
 
     // Write
     aw = axw_active && !axw_aw_done && axw_aw_wait == 0;
@@ -1262,13 +1259,14 @@ module thaw_chk_tb;
     if (cfg_rst_req == 1) begin
       rst_cfg_n = 0;
       cfg_in_reset = 1;
-      cfg_rst_assert_cycle = cyc;
+      cfg_rst_active_edge = cfg_edge_after(cyc) + 2;
       cfg_rst_req = 0;
       $display("[%0d] configuration-domain reset asserted", cyc);
     end else if (cfg_rst_req == 2) begin
       rst_cfg_n = 1;
       cfg_in_reset = 0;
       cfg_rst_release_cycle = cyc;
+      cfg_rst_end_edge = cfg_edge_after(cyc) + 2;
       cfg_rst_req = 0;
       watchdog_limit = 1024;
       retry_limit = 4;
@@ -1278,7 +1276,32 @@ module thaw_chk_tb;
     if (core_in_reset && cyc > core_rst_assert_cycle + 2) begin
       if (rt_ready) fail("rt_ready high during a core-domain reset");
     end
+
+    // Check the AXI readies in every cycle of either reset
+    if (cfg_awready || cfg_wready || cfg_arready) begin
+      if (core_reset_active())
+        fail($sformatf("AXI ready high in a core-domain reset (aw %b w %b ar %b)", cfg_awready, cfg_wready, cfg_arready));
+      else if (cfg_reset_active())
+        fail($sformatf("AXI ready high in a configuration-domain reset (aw %b w %b ar %b)", cfg_awready, cfg_wready, cfg_arready));
+    end
   endtask
+
+  // Name the cycle that ends at the next clk_cfg edge
+  function automatic int cfg_edge_after(int c);
+    return clk_cfg ? c + 1 : c;
+  endfunction
+
+  // The core domain is in reset from the third clk_core edge that samples the pin low to the third
+  // that samples it high, and the configuration domain from the second clk_cfg edge to the second.
+  function automatic bit core_reset_active();
+    if (core_in_reset) return cyc > core_rst_assert_cycle + 2;
+    return cyc <= core_rst_release_cycle + 2;
+  endfunction
+
+  function automatic bit cfg_reset_active();
+    if (cfg_in_reset) return cyc > cfg_rst_active_edge;
+    return cyc <= cfg_rst_end_edge;
+  endfunction
 
   // Leave the core-domain reset: the core resends from its oldest uncommitted instruction
   function automatic void core_release();
