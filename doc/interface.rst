@@ -582,9 +582,8 @@ configuration registers keep their values.
 
 A configuration-domain reset alone returns the configuration registers to
 their defaults, and checking goes on with those limits. The AXI ready outputs
-are low while either synchronised reset is active. They follow the
-core-domain reset one ``clk_cfg`` edge late, so they may stay high for one
-``clk_cfg`` cycle after it rises. Each reset must be held low for at least
+are low in every ``clk_core`` cycle in which either synchronised reset is
+active, the first one included. Each reset must be held low for at least
 four cycles of its own clock. At power-up the outputs of each domain are
 unspecified until its reset has been held low for those four cycles, because
 the flops start with unknown values and take the reset only after the
@@ -640,10 +639,10 @@ high cycle is taken.
      - As section Resets states.
      - No effect.
    * - AXI write
-     - ``cfg_awready`` and ``cfg_wready`` are low, one ``clk_cfg`` edge late
-       as section Resets states. A write whose address and data were both
-       taken before is still performed and answered on ``cfg_b*``. A write of
-       which only one half was taken waits for the reset to end.
+     - ``cfg_awready`` and ``cfg_wready`` are low as section Resets states.
+       A write whose address and data were both taken before is still
+       performed and answered on ``cfg_b*``. A write of which only one half
+       was taken waits for the reset to end.
      - ``cfg_awready``, ``cfg_wready`` and ``cfg_bvalid`` are low. A write
        taken but not yet answered is dropped without a response.
    * - AXI read

@@ -36,7 +36,6 @@ module chk_cfg (
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_DECERR = 2'b11;
 
-  logic        core_reset_seen;
   logic        reset_any;
   logic        aw_held;
   logic [9:0]  aw_word;
@@ -51,12 +50,9 @@ module chk_cfg (
   logic [31:0] read_value;
   logic        read_mapped;
 
-  // Resample the core reset so that the ready outputs start from cfg flops
-  always_ff @(posedge clk) begin
-    core_reset_seen <= rst_core;
-  end
-
-  assign reset_any = rst || core_reset_seen;
+  // Take the core reset straight from its clk_core register, because a clk_cfg copy would
+  // lag it by one clk_cfg edge and let a transfer in during the reset
+  assign reset_any = rst || rst_core;
 
   // Accept one write at a time
   assign cfg_awready = !aw_held && !cfg_bvalid && !reset_any;

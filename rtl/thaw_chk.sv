@@ -71,6 +71,7 @@ module thaw_chk
   logic                         rst_core_sync;
   logic                         rst_core;
   logic                         rst_l2;
+  logic                         rst_axi;
   logic                         rst_cfg;
 
   logic                         in_valid;
@@ -143,14 +144,16 @@ module thaw_chk
   );
 
   // Copy the synchronised core reset
-  // The L2 copy drives only the gates of l2_req_valid and l2_fill_ready, so
-  // the reset net that spans the block stays off those outputs. Both copies
-  // take the synchronised value at one edge, and they are kept because
-  // synthesis would merge them. The rt_ready flop takes the synchronised
-  // value itself, one edge ahead of the copies.
+  // The L2 copy drives only the gates of l2_req_valid and l2_fill_ready, and
+  // the AXI copy only those of the AXI readies, so the reset net that spans
+  // the block stays off those outputs. Every copy takes the synchronised
+  // value at one edge, and they are kept because synthesis would merge them.
+  // The rt_ready flop takes the synchronised value itself, one edge ahead of
+  // the copies.
   (* keep *) always_ff @(posedge clk_core) begin
     rst_core <= rst_core_sync;
     rst_l2 <= rst_core_sync;
+    rst_axi <= rst_core_sync;
   end
 
   chk_reset_sync u_rst_cfg (
@@ -368,7 +371,7 @@ module thaw_chk
   chk_cfg u_cfg (
     .clk(clk_cfg),
     .rst(rst_cfg),
-    .rst_core(rst_core),
+    .rst_core(rst_axi),
     .cfg_awvalid(cfg_awvalid),
     .cfg_awready(cfg_awready),
     .cfg_awaddr(cfg_awaddr),

@@ -1799,6 +1799,65 @@
     finish_run();
   endtask
 
+  // Offer a COMMITTED read from the first clk_cfg edge of a core-domain reset, with rst_core_n first
+  // sampled at a clk_cfg edge and then between two. Edges count from P, the first to sample it low.
+  task automatic core_reset_axi_read();
+    logic [31:0] d;
+    logic [31:0] count_before;
+    int p;
+    int offer;
+    int taken;
+    int first;
+    bit phase_cfg;
+    string where;
+    tb_lane_t q[$];
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_idle();
+      count_before = cnt_committed;
+
+      // Start the reset on the wanted clk_cfg phase
+      while (clk_cfg != (phase == 0)) tick();
+      core_rst_req = 1;
+      tick();
+      p = core_rst_assert_cycle;
+      phase_cfg = !clk_cfg;
+      where = phase_cfg ? "at a clk_cfg edge" : "between clk_cfg edges";
+      if (cyc != p || phase_cfg != (phase == 0)) fail("bench: core-domain reset not on the planned clk_cfg phase");
+      offer = phase_cfg ? p + 4 : p + 3;
+      $display("[%0d] COMMITTED read offered at edge P+%0d of a core-domain reset first sampled %s", cyc, offer - p, where);
+
+      // Offer the read and release the reset after seven cycles
+      while (cyc < offer - 1) tick();
+      axi_read_start(12'h010);
+      while (!axr_ar_done && cyc < p + 40) begin
+        if (cyc == p + 6) core_rst_req = 2;
+        tick();
+      end
+      taken = cyc;
+      while (core_in_reset) begin
+        if (cyc >= p + 6) core_rst_req = 2;
+        tick();
+      end
+      axi_read_finish(d, 2'b00, 12'h010);
+
+      // Expect the read in the first clk_cfg cycle after the reset ends
+      first = core_rst_release_cycle + 3;
+      if ((first - p) % 2 != (phase_cfg ? 0 : 1)) first++;
+      if (taken <= core_rst_release_cycle + 2)
+        fail($sformatf("AXI read taken in a core-domain reset first sampled %s: COMMITTED read at edge P+%0d returned %0d, %0d before the reset",
+                       where, taken - p, d, count_before));
+      else if (taken != first)
+        fail($sformatf("COMMITTED read taken at edge P+%0d, expected P+%0d, the first clk_cfg edge after the reset", taken - p, first - p));
+      else if (d != 0)
+        fail($sformatf("COMMITTED read after a core-domain reset returned %0d, expected 0", d));
+
+      // Resync, and leave COMMITTED above 0 for the next reset
+      for (int r = 1; r <= L; r++) q.push_back(g.build(OP_ADDI, r, 0, 0, 64'(r * 5 + phase), 0, 0, 0));
+      send_lanes(q);
+    end
+    wait_idle();
+  endtask
+
   // Core-domain reset alone, in mid-traffic
   task automatic test_core_reset();
     logic [31:0] d;
@@ -1881,6 +1940,7 @@
       wait_idle();
     end
     fault_pct = 0;
+    core_reset_axi_read();
     finish_run();
   endtask
 
