@@ -24,7 +24,7 @@ DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 # Take a build copy of the package when LANES is given
 LANES ?=
 PACKAGE = $(if $(LANES),$(FLOW_DIR)/src/chk_pkg.sv,rtl/chk_pkg.sv)
-SYNTH_FILES = $(patsubst rtl/chk_clock_gate.sv,flow/cells/chk_clock_gate.v,$(patsubst rtl/chk_pkg.sv,$(PACKAGE),$(DESIGN_FILES)))
+SYNTH_FILES = $(patsubst rtl/chk_ready_gate.sv,flow/cells/chk_ready_gate.v,$(patsubst rtl/chk_clock_gate.sv,flow/cells/chk_clock_gate.v,$(patsubst rtl/chk_pkg.sv,$(PACKAGE),$(DESIGN_FILES))))
 
 # Skip a stage whose stamp holds the hash of its input files $(2) and settings $(3)
 define stage_begin
@@ -60,7 +60,7 @@ kit:
 
 # Synthesis
 
-SYNTH_INPUTS = $(DESIGN_FILES) flow/cells/chk_clock_gate.v flow/synth.tcl flow/settings.mk design.json $(KIT_DIR)/.kit_key $(ABC_SCRIPT)
+SYNTH_INPUTS = $(DESIGN_FILES) flow/cells/chk_clock_gate.v flow/cells/chk_ready_gate.v flow/synth.tcl flow/settings.mk design.json $(KIT_DIR)/.kit_key $(ABC_SCRIPT)
 SYNTH_WORDS = LANES=$(LANES) ABC_SCRIPT=$(ABC_SCRIPT) SLANG_ARGS=$(SLANG_ARGS) $(DONT_USE) $(CLOCK_PERIOD_PS) $(VT_NAMES)
 
 synth: kit
@@ -68,6 +68,10 @@ synth: kit
 	case " $(DESIGN_FILES) " in
 	  *" rtl/chk_clock_gate.sv "*) ;;
 	  *) echo "synth: design.json does not list rtl/chk_clock_gate.sv" >&2; exit 1 ;;
+	esac
+	case " $(DESIGN_FILES) " in
+	  *" rtl/chk_ready_gate.sv "*) ;;
+	  *) echo "synth: design.json does not list rtl/chk_ready_gate.sv" >&2; exit 1 ;;
 	esac
 	if [ -n "$(LANES)" ]; then
 	  mkdir -p $(FLOW_DIR)/src

@@ -17,6 +17,7 @@
     "rtl/chk_mem_pipe.sv",
     "rtl/chk_port.sv",
     "rtl/chk_recovery.sv",
+    "rtl/chk_ready_gate.sv",
     "rtl/chk_regfile.sv",
     "rtl/chk_regstage.sv",
     "rtl/chk_reset_sync.sv",

@@ -48,6 +48,22 @@ switch $step {
 
     # Buffer the ports, then place for timing at the slow corner
     buffer_ports
+
+    # Take the buffers off the AXI readies again
+    # The core reset register reaches them from a clk_core edge between clk_cfg edges, with one
+    # clk_core cycle less the AXI output budget (81 ps at SS), and a port buffer took 36 ps of it.
+    foreach port {cfg_awready cfg_wready cfg_arready} {
+      set driver ""
+      foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      if {![string match output* $driver]} {
+        error "place: $port is not driven by a port buffer ($driver)"
+      }
+      remove_buffers $driver
+    }
     set gpl_args [list -density $place_density]
     if {[env_or GPL_TIMING_DRIVEN 0]} {
       # Keep the resizer's buffering virtual inside placement, since a real

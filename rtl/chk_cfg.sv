@@ -36,7 +36,6 @@ module chk_cfg (
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_DECERR = 2'b11;
 
-  logic        reset_any;
   logic        aw_held;
   logic [9:0]  aw_word;
   logic [3:0]  aw_counter;
@@ -50,13 +49,32 @@ module chk_cfg (
   logic [31:0] read_value;
   logic        read_mapped;
 
-  // Take the core reset straight from its clk_core register, because a clk_cfg copy would
-  // lag it by one clk_cfg edge and let a transfer in during the reset
-  assign reset_any = rst || rst_core;
+  // Gate the readies with the core reset straight from its clk_core register
+  // A clk_cfg copy would lag it by one clk_cfg edge and let a transfer in during the reset. The
+  // register changes at clk_core edges between clk_cfg edges too, and then has one clk_core cycle
+  // less the AXI output budget to reach the pins, so it passes a single gate of its own.
+  logic aw_open;
+  logic w_open;
+  logic ar_open;
+
+  assign aw_open = !aw_held && !cfg_bvalid && !rst;
+  assign w_open = !w_held && !cfg_bvalid && !rst;
+  assign ar_open = !cfg_rvalid && !rst;
+
+  chk_ready_gate u_awready (.open(aw_open), .reset(rst_core), .ready(cfg_awready));
+  chk_ready_gate u_wready (.open(w_open), .reset(rst_core), .ready(cfg_wready));
+  chk_ready_gate u_arready (.open(ar_open), .reset(rst_core), .ready(cfg_arready));
+
+  // Form the handshakes apart from the pins, so that each gate drives its pin alone
+  logic aw_take;
+  logic w_take;
+  logic ar_take;
+
+  assign aw_take = cfg_awvalid && aw_open && !rst_core;
+  assign w_take = cfg_wvalid && w_open && !rst_core;
+  assign ar_take = cfg_arvalid && ar_open && !rst_core;
 
   // Accept one write at a time
-  assign cfg_awready = !aw_held && !cfg_bvalid && !reset_any;
-  assign cfg_wready = !w_held && !cfg_bvalid && !reset_any;
   assign write_now = aw_held && w_held;
   assign aw_counter = 4'(aw_word - 10'h004);
   assign write_mapped = aw_word <= 10'h00D && aw_word != 10'h000 && aw_word != 10'h003;
@@ -68,10 +86,10 @@ module chk_cfg (
       cfg_bvalid <= 1'b0;
       cfg_bresp <= RESP_OKAY;
     end else begin
-      if (cfg_awvalid && cfg_awready) begin
+      if (aw_take) begin
         aw_held <= 1'b1;
       end
-      if (cfg_wvalid && cfg_wready) begin
+      if (w_take) begin
         w_held <= 1'b1;
       end
       if (write_now) begin
@@ -86,10 +104,10 @@ module chk_cfg (
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_awvalid && cfg_awready) begin
+    if (aw_take) begin
       aw_word <= cfg_awaddr[11:2];
     end
-    if (cfg_wvalid && cfg_wready) begin
+    if (w_take) begin
       w_data <= cfg_wdata;
       w_strb <= cfg_wstrb;
     end
@@ -147,14 +165,12 @@ module chk_cfg (
   end
 
   // Answer one read at a time
-  assign cfg_arready = !cfg_rvalid && !reset_any;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_rvalid <= 1'b0;
       cfg_rresp <= RESP_OKAY;
       cfg_rdata <= 32'd0;
-    end else if (cfg_arvalid && cfg_arready) begin
+    end else if (ar_take) begin
       cfg_rvalid <= 1'b1;
       cfg_rresp <= read_mapped ? RESP_OKAY : RESP_DECERR;
       cfg_rdata <= read_value;
