@@ -851,7 +851,8 @@ class Checker:
             if branch_taken(name, a, b):
                 outcome["next_pc"] = (lane.pc + decoded.imm) & MASK64
         elif group == "muldiv":
-            check_ok = muldiv_ok(name, a, b, lane.result, lane.sdata)
+            # With rd = x0 rt_result is not compared, and the residue check needs it
+            check_ok = not decoded.writes_rd or muldiv_ok(name, a, b, lane.result, lane.sdata)
         else:
             offset = 0 if name in ("lr", "sc") or group == "amo" else decoded.imm
             address = (a + offset) & MASK64

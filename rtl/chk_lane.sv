@@ -341,7 +341,8 @@ module chk_lane (
 
   assign address_fail = s2_checks_address && (s2_address != s2_core_address);
   assign store_data_fail = s2_checks_store_data && (s2_sdata != (s2_uses_rs2 ? s2_src2 : 64'd0));
-  assign check_fail = s2_valid && (address_fail || store_data_fail || s2_operand_fail);
+  // Drop the residue of a lane without rd, because its rt_result is not compared
+  assign check_fail = s2_valid && (address_fail || store_data_fail || (s2_writes_rd && s2_operand_fail));
 
   // Check PC continuity
   logic continuity_checked;

@@ -48,6 +48,8 @@
     int op;
     logic [63:0] a, b;
     logic [31:0] aw, bw;
+    // A lane with rd = x0 has no residue check
+    if (ln.rd == 0) return 0;
     op = ln.op;
     a = ln.src1;
     b = ln.src2;

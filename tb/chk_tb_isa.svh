@@ -549,8 +549,7 @@ package chk_tb_pkg;
         ln.uses_rs2 = 1;
         ln.sdata = md[127:64];
         ln.muldiv = 1;
-        // The residue check needs the true result even when rd is x0
-        ln.result = md[63:0];
+        // With rd = x0 rt_result is not compared, so it keeps its random value
         set_rd(ln, rd, md[63:0], 0);
       end else if (op >= OP_LRW && op <= OP_SCD) begin
         word = (op == OP_LRW || op == OP_SCW);

@@ -1538,6 +1538,34 @@
     wait_idle();
   endtask
 
+  // Multiply and divide with rd = x0, whose rt_result is not compared
+  task automatic muldiv_without_rd();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    logic [127:0] md;
+    int bid;
+    int first;
+    $display("[%0d] multiply and divide with rd = x0 and a wrong rt_result", cyc);
+    for (int op = OP_MUL; op <= OP_REMUW; op++) begin
+      for (int j = 0; j < op % L; j++) q.push_back(lane_alu());
+      w = g.build(op, 0, 1 + urand(31), 1 + urand(31), 0, 0, 0, 0);
+      md = muldiv(op, w.src1, w.src2);
+      if (w.result == md[63:0]) w.result = ~w.result;
+      q.push_back(w);
+      first = verdict_log.size();
+      send_lanes(q);
+      bid = next_bid - 1;
+      wait_idle();
+
+      // Check the verdict against the rule for rd = x0
+      for (int k = first; k < verdict_log.size(); k++) begin
+        if (verdict_log[k].bid == bid && verdict_log[k].cause != 0)
+          fail($sformatf("insn %h with rd = x0 and rt_result %h: cause %0d, but rt_result of rd = x0 is not compared",
+                         w.insn, w.result, verdict_log[k].cause));
+      end
+    end
+  endtask
+
   // Control flow: xRET, ECALL, EBREAK, redirects, compressed code, CSRs, watchdog
   task automatic test_control();
     tb_lane_t q[$];
@@ -1545,6 +1573,7 @@
     start_run();
     write_all_registers();
     clear_counters();
+    muldiv_without_rd();
 
     $display("[%0d] ECALL and EBREAK in each lane position", cyc);
     for (int k = 0; k < L; k++) begin
