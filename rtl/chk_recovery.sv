@@ -62,7 +62,6 @@ module chk_recovery
   logic [15:0] watchdog_count;
   logic [16:0] watchdog_count_next;
   logic        watchdog_idle;
-  logic        watchdog_clear;
   logic        watchdog_due;
   logic        watchdog_fire;
   logic        restart_seen;
@@ -243,15 +242,15 @@ module chk_recovery
 
   assign block_input = restoring || resync_pending;
 
-  // Count idle cycles while the core holds work
-  assign watchdog_idle = rt_pending && rt_ready && !rt_valid && !miss_outstanding;
-  assign watchdog_clear = epoch_any || resync_pending || restoring || kill || s5_busy || rt_valid || !rt_pending;
+  // Count idle cycles while the core holds work, and start again after any other cycle
+  assign watchdog_idle = rt_pending && rt_ready && !rt_valid && !miss_outstanding && !s5_busy && !kill
+                      && !epoch_any && !resync_pending && !restoring;
   assign watchdog_count_next = {1'b0, watchdog_count} + 17'd1;
 
   always_ff @(posedge clk) begin
-    if (rst || watchdog_clear || watchdog_due) begin
+    if (rst || !watchdog_idle || watchdog_due) begin
       watchdog_count <= 16'd0;
-    end else if (watchdog_idle && watchdog_count_next[16] == 1'b0) begin
+    end else if (watchdog_count_next[16] == 1'b0) begin
       watchdog_count <= watchdog_count_next[15:0];
     end
   end
@@ -261,7 +260,7 @@ module chk_recovery
     if (rst) begin
       watchdog_due <= 1'b0;
     end else begin
-      watchdog_due <= !watchdog_clear && !watchdog_due && watchdog_idle && watchdog_limit != 16'd0 && watchdog_count_next >= {1'b0, watchdog_limit};
+      watchdog_due <= watchdog_idle && !watchdog_due && watchdog_limit != 16'd0 && watchdog_count_next >= {1'b0, watchdog_limit};
     end
   end
 

@@ -1566,6 +1566,34 @@
     end
   endtask
 
+  // Watchdog at limit 2 around a load that misses: the count before the miss must not survive it
+  task automatic watchdog_after_miss();
+    tb_lane_t q[$];
+    int fired;
+    int t0;
+    $display("[%0d] watchdog: limit 2 across a miss", cyc);
+    axi_write(12'h004, 32'd2);
+    watchdog_limit = 2;
+    l2_delay_min = 18;
+    l2_delay_max = 18;
+    wait_idle();
+    wd_exact = 1;
+    fired = wd_fired;
+    t0 = cyc;
+    pending_force = 1;
+    q.push_back(lane_load(OP_LD, rand_rd(), pa_of(11, 37, 2, 0)));
+    send_lanes(q);
+    while (wd_fired == fired && cyc < t0 + 200) tick();
+    pending_force = 0;
+    if (wd_fired == fired) fail("watchdog: no verdict after the miss at limit 2");
+    wait_idle();
+    wd_exact = 0;
+    axi_write(12'h004, 32'h400);
+    watchdog_limit = 1024;
+    l2_delay_min = 2;
+    l2_delay_max = 12;
+  endtask
+
   // Control flow: xRET, ECALL, EBREAK, redirects, compressed code, CSRs, watchdog
   task automatic test_control();
     tb_lane_t q[$];
@@ -1574,6 +1602,7 @@
     write_all_registers();
     clear_counters();
     muldiv_without_rd();
+    watchdog_after_miss();
 
     $display("[%0d] ECALL and EBREAK in each lane position", cyc);
     for (int k = 0; k < L; k++) begin

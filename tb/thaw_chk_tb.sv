@@ -349,6 +349,22 @@ module thaw_chk_tb;
   int         resync_deadline = 0;
   int         resync_seen_cycle = 0;
 
+  // Watchdog count by the interface's rule, followed one cycle behind the pins
+  // because S5 is seen only when its verdict leaves. A directed case sets
+  // wd_exact to demand the verdict in exactly the predicted cycle. The miss is
+  // taken as outstanding from the cycle before l2_req_valid rises, so such a
+  // case must not hold its request behind a store.
+  bit         wd_exact = 0;
+  int         wd_count = 0;
+  bit         wd_due = 0;
+  bit         wd_ready = 0;
+  bit         wd_base = 0;
+  int         wd_base_cycle = -1;
+  int         wd_expect_cycle = -1;
+  bit         wd_expect_loose = 0;
+  int         wd_miss_from = -1;
+  int         wd_miss_until = -1;
+
   // Reset tracking
   int         core_rst_req = 0;
   int         cfg_rst_req = 0;
@@ -835,6 +851,38 @@ module thaw_chk_tb;
     end
   endtask
 
+  // Count the previous cycle, now that a verdict on the pins tells whether it had a sub-bundle in S5
+  function automatic void watchdog_follow();
+    int c;
+    bit in_s5;
+    bit miss;
+    c = cyc - 1;
+    if (wd_base_cycle != c) return;
+    in_s5 = vd_valid && vd_cause != 5 && vd_cause != 6;
+    miss = wd_miss_from >= 0 && wd_miss_from <= c && (wd_miss_until < 0 || c <= wd_miss_until);
+    if (wd_miss_until >= 0 && c >= wd_miss_until) begin
+      wd_miss_from = -1;
+      wd_miss_until = -1;
+    end
+
+    // The verdict is loaded at the edge after the count reaches the limit, unless S5 loads its own
+    if (wd_due) begin
+      wd_due = 0;
+      wd_count = 0;
+      if (in_s5) wd_expect_loose = 1;
+    end else if (wd_base && !in_s5 && !miss) begin
+      wd_count++;
+      if (watchdog_limit != 0 && wd_count >= watchdog_limit) begin
+        wd_due = 1;
+        wd_expect_cycle = c + 2;
+        wd_expect_loose = 0;
+        if (wd_exact) $display("[%0d] watchdog count %0d reached in cycle %0d, verdict expected in cycle %0d", cyc, wd_count, c, c + 2);
+      end
+    end else begin
+      wd_count = 0;
+    end
+  endfunction
+
   // Verdict pins, every cycle
   task automatic verdict_step();
     tb_sub_t s;
@@ -905,9 +953,16 @@ module thaw_chk_tb;
       if (resync_expected) fail("verdict before the resync verdict");
       if (vd_cause == 5) begin
         wd_fired++;
-        if (!wd_armed) fail("unexpected watchdog verdict");
-        else if (cyc < wd_earliest) fail($sformatf("watchdog verdict early, expected from cycle %0d", wd_earliest));
-        if (sbq.size() != 0) fail("watchdog verdict with sub-bundles waiting");
+        if (wd_exact) begin
+          if (cyc != wd_expect_cycle)
+            fail($sformatf("watchdog verdict in cycle %0d, but the count by the interface's rule gives it in cycle %0d (limit %0d)",
+                           cyc, wd_expect_cycle, watchdog_limit));
+          wd_expect_cycle = -1;
+        end else begin
+          if (!wd_armed) fail("unexpected watchdog verdict");
+          else if (cyc < wd_earliest) fail($sformatf("watchdog verdict early, expected from cycle %0d", wd_earliest));
+          if (sbq.size() != 0) fail("watchdog verdict with sub-bundles waiting");
+        end
         if (vd_commit != 0 || !vd_last || !vd_flush || vd_fix_valid || !vd_restart_valid || vd_restart_pc != chk_expect_pc)
           fail($sformatf("watchdog verdict fields: commit %b last %b flush %b fix %b restart %b pc %h, expected pc %h",
                          vd_commit, vd_last, vd_flush, vd_fix_valid, vd_restart_valid, vd_restart_pc, chk_expect_pc));
@@ -938,6 +993,11 @@ module thaw_chk_tb;
           fail($sformatf("bundle %0d mask %b: no verdict 5 cycles after entering IN at edge %0d", s.b.bid, s.mask, e));
         end
       end
+    end
+    if (wd_exact && cyc == wd_expect_cycle && !wd_expect_loose && !(vd_valid && vd_cause == 5)) begin
+      fail($sformatf("watchdog verdict missing in cycle %0d, where the count by the interface's rule reached limit %0d",
+                     cyc, watchdog_limit));
+      wd_expect_cycle = -1;
     end
     if (wd_armed && cyc > wd_latest) begin
       fail($sformatf("watchdog verdict missing by cycle %0d", wd_latest));
@@ -1081,6 +1141,8 @@ module thaw_chk_tb;
         end
         l2_req_pending = 1;
         l2_req_addr_seen = l2_req_addr;
+        wd_miss_from = cyc;
+        wd_miss_until = -1;
         if (l2_req_addr[33]) fail($sformatf("line request for an uncached address %h", l2_req_addr));
       end else if (l2_req_addr != l2_req_addr_seen) fail("l2_req_addr changed before l2_req_ready");
     end else if (l2_req_pending && core_in_reset && cyc > core_rst_assert_cycle + 2) begin
@@ -1162,6 +1224,7 @@ module thaw_chk_tb;
           $display("[%0d] owed beat %0d of line %h taken%s", cyc, l2_msg_beat, l2_msg_addr,
                    l2_req_valid ? " while the next request waits" : "");
         beat_taken_cycle[l2_msg_beat] = cyc;
+        if (l2_msg_beat && !l2_jobs[0].spurious) wd_miss_until = cyc + 1;
         if (l2_jobs[0].beat == 0) begin
           l2_jobs[0].beat = 1;
           l2_jobs[0].ready_at = cyc + 1 + urand(l2_gap_max + 1);
@@ -1331,6 +1394,10 @@ module thaw_chk_tb;
     consec_retries = 0;
     fatal_expected = 0;
     wd_armed = 0;
+    wd_count = 0;
+    wd_due = 0;
+    wd_miss_from = -1;
+    wd_miss_until = -1;
     rst_core_n = 1;
     core_in_reset = 0;
     core_rst_release_cycle = cyc;
@@ -1346,7 +1413,9 @@ module thaw_chk_tb;
     amb_this_cycle = 0;
     if (l2_req_valid && !l2_req_pending) snapshot_request();
     reset_step();
+    watchdog_follow();
     verdict_step();
+    wd_ready = !core_in_reset && !epoch_any;
     if (!core_in_reset) begin
       if (fatal_expected && cyc > fatal_since + 8 && !vd_fatal) fail("vd_fatal low after the retry limit was reached");
       if (!fatal_expected && vd_fatal && cyc > core_rst_release_cycle + 4) fail("vd_fatal high before the retry limit");
@@ -1354,6 +1423,8 @@ module thaw_chk_tb;
     l2_step();
     if (!clk_cfg) axi_step();
     core_step();
+    wd_base = wd_ready && rt_pending && rt_ready && !rt_valid && !(vd_valid && vd_flush);
+    wd_base_cycle = cyc;
     if (cyc >= max_cycles) begin
       $display("BENCH FAIL: watchdog, %0d cycles without finishing %s", cyc, test_name);
       $finish;
