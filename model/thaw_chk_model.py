@@ -540,6 +540,7 @@ class Checker:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.epoch = 0
         self.expected_pc = None
+        self.resync_pc = None
         self.continuity_free = False
         self.adopt_epoch = True
         self.fatal = False
@@ -582,6 +583,8 @@ class Checker:
             if self.adopt_epoch and bundle.get("resync", False):
                 self.epoch = epoch
                 self.adopt_epoch = False
+                # Lane 0 is taken unchecked, and a flush before its verdict restarts there
+                self.resync_pc = number(bundle["lanes"][0].get("pc", 0))
             if self.adopt_epoch or epoch != self.epoch:
                 self.output.append({"dropped": hex(number(bundle["lanes"][0].get("pc", 0)))})
                 continue
@@ -673,6 +676,8 @@ class Checker:
         self.waiting = None
         self.queue = []
         self.counters["ERR_WATCHDOG"] += 1
+        if self.expected_pc is None:
+            self.expected_pc = self.resync_pc
         self.emit_verdict(0, True, True, CAUSE_WATCHDOG, [], self.expected_pc, None, 0)
 
     def restart(self, pc):

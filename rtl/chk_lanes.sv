@@ -28,7 +28,6 @@ module chk_lanes (
   logic [LANES-1:0] s2_mask;
   logic [63:0]      expected_pc;
   logic             expected_known;
-  logic             stream_started;
   logic             take;
 
   assign take = in_valid && in_advance;
@@ -101,9 +100,8 @@ module chk_lanes (
     end
   end
 
-  // Update the stage control and the expected PC. A kill before the first
-  // sub-bundle after reset leaves the PC unknown, so that the flush that
-  // follows reset does not load a restart PC that nothing has set.
+  // Update the stage control and the expected PC. Every kill carries a known
+  // restart PC, because none comes before the resync bundle has been taken.
   always_ff @(posedge gclk_control) begin
     if (rst || kill) begin
       s2_valid <= 1'b0;
@@ -119,14 +117,12 @@ module chk_lanes (
 
     if (rst) begin
       expected_known <= 1'b0;
-      stream_started <= 1'b0;
     end else if (kill) begin
       expected_pc <= kill_pc;
-      expected_known <= stream_started;
+      expected_known <= 1'b1;
     end else if (s2_valid) begin
       expected_pc <= youngest_next_pc;
       expected_known <= !youngest_skip;
-      stream_started <= 1'b1;
     end
   end
 

@@ -1594,15 +1594,82 @@
     l2_delay_max = 12;
   endtask
 
+  // Watchdog flush of the resync sub-bundle while it waits for its line: the
+  // lane sent next at the restart PC, or 8 bytes past it, has its PC checked
+  task automatic watchdog_kills_resync(bit wrong_pc);
+    tb_lane_t q[$];
+    tb_lane_t w;
+    int fired;
+    int t0;
+    int first;
+    int bid;
+    int lag;
+    logic [31:0] d;
+    if (wrong_pc) $display("[%0d] watchdog: limit 1 flushes the resync sub-bundle, then a lane 8 bytes past the restart PC", cyc);
+    else $display("[%0d] watchdog: limit 1 flushes the resync sub-bundle, then a lane at the restart PC", cyc);
+    lag = react_lag_max;
+    react_lag_max = 0;
+    axi_write(12'h004, 32'd1);
+    watchdog_limit = 1;
+    wait_idle();
+
+    // Reset the core domain and send the resync bundle with a load that misses
+    core_rst_req = 1;
+    tick(6);
+    core_rst_req = 2;
+    tick();
+    wd_exact = 1;
+    fired = wd_fired;
+    pending_force = 1;
+    q.push_back(lane_alu());
+    q.push_back(lane_load(OP_LD, rand_rd(), pa_of(12, 41, 1, 0)));
+    send_lanes(q);
+    t0 = cyc;
+    while (wd_fired == fired && cyc < t0 + 100) tick();
+    pending_force = 0;
+    if (wd_fired == fired) fail("watchdog: no verdict while the resync sub-bundle waits for its line");
+
+    // Resend one lane
+    w = lane_alu();
+    if (wrong_pc) begin
+      w.pc += 8;
+      w.cause = 4;
+      w.restart_pc = w.expected_pc;
+    end
+    q.push_back(w);
+    first = verdict_log.size();
+    send_lanes(q);
+    bid = next_bid - 1;
+    wait_idle();
+    wd_exact = 0;
+
+    // Check the lane against the resync bundle's PC
+    if (wrong_pc) begin
+      for (int k = first; k < verdict_log.size(); k++) begin
+        if (verdict_log[k].bid == bid && verdict_log[k].cause != 4)
+          fail($sformatf("lane 8 bytes past the restart PC after the resync sub-bundle was flushed: cause %0d, but its PC must be checked",
+                         verdict_log[k].cause));
+      end
+    end else begin
+      axi_read(12'h028, d);
+      if (d != 0) fail($sformatf("lane at the restart PC after the resync sub-bundle was flushed: TAKEN %0d, but its PC is checked", d));
+    end
+    axi_write(12'h004, 32'h400);
+    watchdog_limit = 1024;
+    react_lag_max = lag;
+  endtask
+
   // Control flow: xRET, ECALL, EBREAK, redirects, compressed code, CSRs, watchdog
   task automatic test_control();
     tb_lane_t q[$];
     int t0;
     start_run();
-    write_all_registers();
-    clear_counters();
     muldiv_without_rd();
     watchdog_after_miss();
+    watchdog_kills_resync(1);
+    watchdog_kills_resync(0);
+    write_all_registers();
+    clear_counters();
 
     $display("[%0d] ECALL and EBREAK in each lane position", cyc);
     for (int k = 0; k < L; k++) begin
