@@ -384,9 +384,11 @@ one drives only ``vd_restart``.
 
 The watchdog counts a cycle when ``rt_pending`` and ``rt_ready`` are high,
 ``rt_valid`` is low and no miss is outstanding, and starts again from zero
-after any other cycle. It counts only once the resync bundle has been taken
-after the last core-domain reset, because the expected PC is unknown before
-that. Its verdict is loaded at the edge that ends the counting cycle that
+after any other cycle. It counts only while the expected PC is known, which
+it is not from a core-domain reset until the resync bundle is taken, nor from
+the verdict that commits MRET, SRET, ECALL or EBREAK as the last lane of its
+sub-bundle until the next verdict.
+Its verdict is loaded at the edge that ends the counting cycle that
 brings the count to the limit, plus one. Its restart PC is the next PC after the last
 committed instruction.
 

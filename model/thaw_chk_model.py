@@ -673,6 +673,9 @@ class Checker:
     # Recovery
 
     def watchdog(self):
+        # The count waits while the expected PC is unknown
+        if self.adopt_epoch or self.continuity_free:
+            return
         self.waiting = None
         self.queue = []
         self.counters["ERR_WATCHDOG"] += 1

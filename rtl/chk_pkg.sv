@@ -84,6 +84,7 @@ package chk_pkg;
     logic [63:0] pc;
     logic [63:0] expected_pc;
     logic [63:0] next_pc;
+    logic        skip_continuity;
     logic        unchecked;
     logic        io;
   } wb_lane_t;
@@ -109,6 +110,7 @@ package chk_pkg;
     logic             restart_valid;
     logic [63:0]      restart_pc;
     logic [63:0]      resume_pc;
+    logic             resume_known;
   } verdict_t;
 
 endpackage

@@ -59,6 +59,7 @@ module chk_recovery
   logic        expected_load;
   logic [63:0] expected_next;
   logic [63:0] expected_pc;
+  logic        expected_known;
   logic [15:0] watchdog_count;
   logic [16:0] watchdog_count_next;
   logic        watchdog_idle;
@@ -124,6 +125,7 @@ module chk_recovery
 
   // Track the PC expected after the last commit. An operand flush sets it to
   // the failing lane's PC, which is also where the restore sequence restarts.
+  // It is unknown after reset and after MRET, SRET, ECALL or EBREAK commits.
   assign expected_load = (epoch_any && resync_taken) || (verdict_next.valid && verdict_next.cause != CAUSE_RESYNC);
   assign expected_next = epoch_any ? rt_pc_first : verdict_next.resume_pc;
 
@@ -136,6 +138,14 @@ module chk_recovery
     .d(expected_next),
     .q(expected_pc)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected_known <= 1'b0;
+    end else if (expected_load) begin
+      expected_known <= epoch_any || verdict_next.resume_known;
+    end
+  end
 
   // Hold the resync verdict until the cycle after reset
   always_ff @(posedge clk) begin
@@ -242,9 +252,10 @@ module chk_recovery
 
   assign block_input = restoring || resync_pending;
 
-  // Count idle cycles while the core holds work, and start again after any other cycle
+  // Count idle cycles while the core holds work and the restart PC is known,
+  // and start again after any other cycle
   assign watchdog_idle = rt_pending && rt_ready && !rt_valid && !miss_outstanding && !s5_busy && !kill
-                      && !epoch_any && !resync_pending && !restoring;
+                      && expected_known && !resync_pending && !restoring;
   assign watchdog_count_next = {1'b0, watchdog_count} + 17'd1;
 
   always_ff @(posedge clk) begin
@@ -273,6 +284,7 @@ module chk_recovery
     control_verdict.fix_data = restore_data;
     control_verdict.restart_pc = expected_pc;
     control_verdict.resume_pc = control_verdict.restart_pc;
+    control_verdict.resume_known = 1'b1;
     if (resync_pending && !rst) begin
       control_verdict.valid = 1'b1;
       control_verdict.last = 1'b1;

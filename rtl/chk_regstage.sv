@@ -190,6 +190,7 @@ module chk_regstage
       s4_out[l].pc = s4_res[l].pc;
       s4_out[l].expected_pc = s4_res[l].expected_pc;
       s4_out[l].next_pc = s4_res[l].next_pc;
+      s4_out[l].skip_continuity = s4_res[l].skip_continuity;
       s4_out[l].unchecked = s4_res[l].unchecked;
       s4_out[l].io = s4_mem[l].valid && s4_mem[l].io;
     end

@@ -152,6 +152,7 @@ module chk_writeback
       default: lane_verdict.restart_pc = failing.pc;
     endcase
     lane_verdict.resume_pc = any_fail ? lane_verdict.restart_pc : youngest.next_pc;
+    lane_verdict.resume_known = any_fail || !youngest.skip_continuity;
   end
 
   // Give the pipeline priority over recovery control

@@ -1659,6 +1659,54 @@
     react_lag_max = lag;
   endtask
 
+  // Watchdog after ECALL, EBREAK, MRET and SRET, whose next PC the checker does not know
+  task automatic watchdog_after_trap();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    int fired;
+    int t0;
+    string names[4];
+    names = '{"ECALL", "EBREAK", "MRET", "SRET"};
+    axi_write(12'h004, 32'd20);
+    watchdog_limit = 20;
+    wait_idle();
+    wd_exact = 1;
+    for (int op = OP_ECALL; op <= OP_SRET; op++) begin
+      $display("[%0d] watchdog: limit 20, the core holds the instruction after %s", cyc, names[op - OP_ECALL]);
+      q.push_back(lane_alu());
+      q.push_back(g.build(op, 0, 0, 0, 0, 0, 0, handler_pc()));
+      send_lanes(q);
+      wait_idle();
+      fired = wd_fired;
+      pending_force = 1;
+      tick(60);
+      pending_force = 0;
+      if (wd_fired != fired)
+        fail($sformatf("watchdog verdict after %s, which sends the core to a PC that the checker does not know",
+                       names[op - OP_ECALL]));
+
+      // Send the instruction at the new PC
+      w = lane_alu();
+      w.redirect = (op == OP_ECALL || op == OP_EBREAK);
+      q.push_back(w);
+      send_lanes(q);
+      wait_idle();
+    end
+
+    // Show that the watchdog counts again once a lane has set the PC
+    $display("[%0d] watchdog: limit 20 after the PC is known again", cyc);
+    fired = wd_fired;
+    t0 = cyc;
+    pending_force = 1;
+    while (wd_fired == fired && cyc < t0 + 60) tick();
+    pending_force = 0;
+    if (wd_fired == fired) fail("watchdog: no verdict at limit 20 with the expected PC known");
+    wait_idle();
+    wd_exact = 0;
+    axi_write(12'h004, 32'h400);
+    watchdog_limit = 1024;
+  endtask
+
   // Control flow: xRET, ECALL, EBREAK, redirects, compressed code, CSRs, watchdog
   task automatic test_control();
     tb_lane_t q[$];
@@ -1668,6 +1716,7 @@
     watchdog_after_miss();
     watchdog_kills_resync(1);
     watchdog_kills_resync(0);
+    watchdog_after_trap();
     write_all_registers();
     clear_counters();
 

@@ -953,6 +953,7 @@ module thaw_chk_tb;
       if (resync_expected) fail("verdict before the resync verdict");
       if (vd_cause == 5) begin
         wd_fired++;
+        if (!chk_expect_known) fail("watchdog verdict while the expected PC is unknown, after MRET, SRET, ECALL or EBREAK");
         if (wd_exact) begin
           if (cyc != wd_expect_cycle)
             fail($sformatf("watchdog verdict in cycle %0d, but the count by the interface's rule gives it in cycle %0d (limit %0d)",
@@ -1103,6 +1104,8 @@ module thaw_chk_tb;
         if (epoch_any) begin
           chk_epoch = b.epoch;
           epoch_any = 0;
+          chk_expect_pc = lane_pool[b.uid[0]].pc;
+          chk_expect_known = 1;
         end else if (b.epoch != chk_epoch) fail("bench: bundle sent with a stale epoch");
         split_push(b, cyc);
         take_cycle[b.bid] = cyc;
@@ -1415,7 +1418,7 @@ module thaw_chk_tb;
     reset_step();
     watchdog_follow();
     verdict_step();
-    wd_ready = !core_in_reset && !epoch_any;
+    wd_ready = !core_in_reset && !epoch_any && chk_expect_known;
     if (!core_in_reset) begin
       if (fatal_expected && cyc > fatal_since + 8 && !vd_fatal) fail("vd_fatal low after the retry limit was reached");
       if (!fatal_expected && vd_fatal && cyc > core_rst_release_cycle + 4) fail("vd_fatal high before the retry limit");
