@@ -387,13 +387,14 @@ low. Each restore cycle drives only ``vd_fix``, and the cycle after the last
 one drives only ``vd_restart``.
 
 The watchdog counts a cycle when ``rt_pending`` and ``rt_ready`` are high,
-``rt_valid`` is low, no miss is outstanding, no sub-bundle is in S5 and no
-flushing verdict is on the pins. It starts again from zero after any other
-cycle and after its own verdict is loaded. A watchdog verdict that falls due
-while a sub-bundle is in S5 is dropped, and the count then starts again.
-It counts only once the resync bundle has been taken
-after the last core-domain reset, because the expected PC is unknown before
-that. Its verdict is loaded at the edge that ends the counting cycle that
+``rt_valid`` is low, no miss is outstanding, no sub-bundle is in S5, no
+flushing verdict is on the pins and the expected PC is known. The expected PC
+is not known from a core-domain reset until the resync bundle is taken, nor
+from the verdict that commits MRET, SRET, ECALL or EBREAK as the last lane of
+its sub-bundle until the next verdict. The watchdog starts again from zero
+after any other cycle and after its own verdict is loaded. A watchdog verdict
+that falls due while a sub-bundle is in S5 is dropped, and the count then
+starts again. Its verdict is loaded at the edge that ends the counting cycle that
 brings the count to the limit, plus one. Its restart PC is the next PC after the last
 committed instruction.
 

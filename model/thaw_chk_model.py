@@ -540,6 +540,7 @@ class Checker:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.epoch = 0
         self.expected_pc = None
+        self.resync_pc = None
         self.continuity_free = False
         self.adopt_epoch = True
         self.fatal = False
@@ -582,6 +583,8 @@ class Checker:
             if self.adopt_epoch and bundle.get("resync", False):
                 self.epoch = epoch
                 self.adopt_epoch = False
+                # Lane 0 is taken unchecked, and a flush before its verdict restarts there
+                self.resync_pc = number(bundle["lanes"][0].get("pc", 0))
             if self.adopt_epoch or epoch != self.epoch:
                 self.output.append({"dropped": hex(number(bundle["lanes"][0].get("pc", 0)))})
                 continue
@@ -670,9 +673,14 @@ class Checker:
     # Recovery
 
     def watchdog(self):
+        # The count waits while the expected PC is unknown
+        if self.adopt_epoch or self.continuity_free:
+            return
         self.waiting = None
         self.queue = []
         self.counters["ERR_WATCHDOG"] += 1
+        if self.expected_pc is None:
+            self.expected_pc = self.resync_pc
         self.emit_verdict(0, True, True, CAUSE_WATCHDOG, [], self.expected_pc, None, 0)
 
     def restart(self, pc):
@@ -851,7 +859,8 @@ class Checker:
             if branch_taken(name, a, b):
                 outcome["next_pc"] = (lane.pc + decoded.imm) & MASK64
         elif group == "muldiv":
-            check_ok = muldiv_ok(name, a, b, lane.result, lane.sdata)
+            # With rd = x0 rt_result is not compared, and the residue check needs it
+            check_ok = not decoded.writes_rd or muldiv_ok(name, a, b, lane.result, lane.sdata)
         else:
             offset = 0 if name in ("lr", "sc") or group == "amo" else decoded.imm
             address = (a + offset) & MASK64

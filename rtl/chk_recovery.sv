@@ -59,10 +59,10 @@ module chk_recovery
   logic        expected_load;
   logic [63:0] expected_next;
   logic [63:0] expected_pc;
+  logic        expected_known;
   logic [15:0] watchdog_count;
   logic [16:0] watchdog_count_next;
   logic        watchdog_idle;
-  logic        watchdog_clear;
   logic        watchdog_due;
   logic        watchdog_fire;
   logic        restart_seen;
@@ -125,6 +125,7 @@ module chk_recovery
 
   // Track the PC expected after the last commit. An operand flush sets it to
   // the failing lane's PC, which is also where the restore sequence restarts.
+  // It is unknown after reset and after MRET, SRET, ECALL or EBREAK commits.
   assign expected_load = (epoch_any && resync_taken) || (verdict_next.valid && verdict_next.cause != CAUSE_RESYNC);
   assign expected_next = epoch_any ? rt_pc_first : verdict_next.resume_pc;
 
@@ -137,6 +138,14 @@ module chk_recovery
     .d(expected_next),
     .q(expected_pc)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected_known <= 1'b0;
+    end else if (expected_load) begin
+      expected_known <= epoch_any || verdict_next.resume_known;
+    end
+  end
 
   // Hold the resync verdict until the cycle after reset
   always_ff @(posedge clk) begin
@@ -243,15 +252,16 @@ module chk_recovery
 
   assign block_input = restoring || resync_pending;
 
-  // Count idle cycles while the core holds work
-  assign watchdog_idle = rt_pending && rt_ready && !rt_valid && !miss_outstanding;
-  assign watchdog_clear = epoch_any || resync_pending || restoring || kill || s5_busy || rt_valid || !rt_pending;
+  // Count idle cycles while the core holds work and the restart PC is known,
+  // and start again after any other cycle
+  assign watchdog_idle = rt_pending && rt_ready && !rt_valid && !miss_outstanding && !s5_busy && !kill
+                      && expected_known && !resync_pending && !restoring;
   assign watchdog_count_next = {1'b0, watchdog_count} + 17'd1;
 
   always_ff @(posedge clk) begin
-    if (rst || watchdog_clear || watchdog_due) begin
+    if (rst || !watchdog_idle || watchdog_due) begin
       watchdog_count <= 16'd0;
-    end else if (watchdog_idle && watchdog_count_next[16] == 1'b0) begin
+    end else if (watchdog_count_next[16] == 1'b0) begin
       watchdog_count <= watchdog_count_next[15:0];
     end
   end
@@ -261,7 +271,7 @@ module chk_recovery
     if (rst) begin
       watchdog_due <= 1'b0;
     end else begin
-      watchdog_due <= !watchdog_clear && !watchdog_due && watchdog_idle && watchdog_limit != 16'd0 && watchdog_count_next >= {1'b0, watchdog_limit};
+      watchdog_due <= watchdog_idle && !watchdog_due && watchdog_limit != 16'd0 && watchdog_count_next >= {1'b0, watchdog_limit};
     end
   end
 
@@ -274,6 +284,7 @@ module chk_recovery
     control_verdict.fix_data = restore_data;
     control_verdict.restart_pc = expected_pc;
     control_verdict.resume_pc = control_verdict.restart_pc;
+    control_verdict.resume_known = 1'b1;
     if (resync_pending && !rst) begin
       control_verdict.valid = 1'b1;
       control_verdict.last = 1'b1;

@@ -1538,11 +1538,185 @@
     wait_idle();
   endtask
 
+  // Multiply and divide with rd = x0, whose rt_result is not compared
+  task automatic muldiv_without_rd();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    logic [127:0] md;
+    int bid;
+    int first;
+    $display("[%0d] multiply and divide with rd = x0 and a wrong rt_result", cyc);
+    for (int op = OP_MUL; op <= OP_REMUW; op++) begin
+      for (int j = 0; j < op % L; j++) q.push_back(lane_alu());
+      w = g.build(op, 0, 1 + urand(31), 1 + urand(31), 0, 0, 0, 0);
+      md = muldiv(op, w.src1, w.src2);
+      if (w.result == md[63:0]) w.result = ~w.result;
+      q.push_back(w);
+      first = verdict_log.size();
+      send_lanes(q);
+      bid = next_bid - 1;
+      wait_idle();
+
+      // Check the verdict against the rule for rd = x0
+      for (int k = first; k < verdict_log.size(); k++) begin
+        if (verdict_log[k].bid == bid && verdict_log[k].cause != 0)
+          fail($sformatf("insn %h with rd = x0 and rt_result %h: cause %0d, but rt_result of rd = x0 is not compared",
+                         w.insn, w.result, verdict_log[k].cause));
+      end
+    end
+  endtask
+
+  // Watchdog at limit 2 around a load that misses: the count before the miss must not survive it
+  task automatic watchdog_after_miss();
+    tb_lane_t q[$];
+    int fired;
+    int t0;
+    $display("[%0d] watchdog: limit 2 across a miss", cyc);
+    axi_write(12'h004, 32'd2);
+    watchdog_limit = 2;
+    l2_delay_min = 18;
+    l2_delay_max = 18;
+    wait_idle();
+    wd_exact = 1;
+    fired = wd_fired;
+    t0 = cyc;
+    pending_force = 1;
+    q.push_back(lane_load(OP_LD, rand_rd(), pa_of(11, 37, 2, 0)));
+    send_lanes(q);
+    while (wd_fired == fired && cyc < t0 + 200) tick();
+    pending_force = 0;
+    if (wd_fired == fired) fail("watchdog: no verdict after the miss at limit 2");
+    wait_idle();
+    wd_exact = 0;
+    axi_write(12'h004, 32'h400);
+    watchdog_limit = 1024;
+    l2_delay_min = 2;
+    l2_delay_max = 12;
+  endtask
+
+  // Watchdog flush of the resync sub-bundle while it waits for its line: the
+  // lane sent next at the restart PC, or 8 bytes past it, has its PC checked
+  task automatic watchdog_kills_resync(bit wrong_pc);
+    tb_lane_t q[$];
+    tb_lane_t w;
+    int fired;
+    int t0;
+    int first;
+    int bid;
+    int lag;
+    logic [31:0] d;
+    if (wrong_pc) $display("[%0d] watchdog: limit 1 flushes the resync sub-bundle, then a lane 8 bytes past the restart PC", cyc);
+    else $display("[%0d] watchdog: limit 1 flushes the resync sub-bundle, then a lane at the restart PC", cyc);
+    lag = react_lag_max;
+    react_lag_max = 0;
+    axi_write(12'h004, 32'd1);
+    watchdog_limit = 1;
+    wait_idle();
+
+    // Reset the core domain and send the resync bundle with a load that misses
+    core_rst_req = 1;
+    tick(6);
+    core_rst_req = 2;
+    tick();
+    wd_exact = 1;
+    fired = wd_fired;
+    pending_force = 1;
+    q.push_back(lane_alu());
+    q.push_back(lane_load(OP_LD, rand_rd(), pa_of(12, 41, 1, 0)));
+    send_lanes(q);
+    t0 = cyc;
+    while (wd_fired == fired && cyc < t0 + 100) tick();
+    pending_force = 0;
+    if (wd_fired == fired) fail("watchdog: no verdict while the resync sub-bundle waits for its line");
+
+    // Resend one lane
+    w = lane_alu();
+    if (wrong_pc) begin
+      w.pc += 8;
+      w.cause = 4;
+      w.restart_pc = w.expected_pc;
+    end
+    q.push_back(w);
+    first = verdict_log.size();
+    send_lanes(q);
+    bid = next_bid - 1;
+    wait_idle();
+    wd_exact = 0;
+
+    // Check the lane against the resync bundle's PC
+    if (wrong_pc) begin
+      for (int k = first; k < verdict_log.size(); k++) begin
+        if (verdict_log[k].bid == bid && verdict_log[k].cause != 4)
+          fail($sformatf("lane 8 bytes past the restart PC after the resync sub-bundle was flushed: cause %0d, but its PC must be checked",
+                         verdict_log[k].cause));
+      end
+    end else begin
+      axi_read(12'h028, d);
+      if (d != 0) fail($sformatf("lane at the restart PC after the resync sub-bundle was flushed: TAKEN %0d, but its PC is checked", d));
+    end
+    axi_write(12'h004, 32'h400);
+    watchdog_limit = 1024;
+    react_lag_max = lag;
+  endtask
+
+  // Watchdog after ECALL, EBREAK, MRET and SRET, whose next PC the checker does not know
+  task automatic watchdog_after_trap();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    int fired;
+    int t0;
+    string names[4];
+    names = '{"ECALL", "EBREAK", "MRET", "SRET"};
+    axi_write(12'h004, 32'd20);
+    watchdog_limit = 20;
+    wait_idle();
+    wd_exact = 1;
+    for (int op = OP_ECALL; op <= OP_SRET; op++) begin
+      $display("[%0d] watchdog: limit 20, the core holds the instruction after %s", cyc, names[op - OP_ECALL]);
+      q.push_back(lane_alu());
+      q.push_back(g.build(op, 0, 0, 0, 0, 0, 0, handler_pc()));
+      send_lanes(q);
+      wait_idle();
+      fired = wd_fired;
+      pending_force = 1;
+      tick(60);
+      pending_force = 0;
+      if (wd_fired != fired)
+        fail($sformatf("watchdog verdict after %s, which sends the core to a PC that the checker does not know",
+                       names[op - OP_ECALL]));
+
+      // Send the instruction at the new PC
+      w = lane_alu();
+      w.redirect = (op == OP_ECALL || op == OP_EBREAK);
+      q.push_back(w);
+      send_lanes(q);
+      wait_idle();
+    end
+
+    // Show that the watchdog counts again once a lane has set the PC
+    $display("[%0d] watchdog: limit 20 after the PC is known again", cyc);
+    fired = wd_fired;
+    t0 = cyc;
+    pending_force = 1;
+    while (wd_fired == fired && cyc < t0 + 60) tick();
+    pending_force = 0;
+    if (wd_fired == fired) fail("watchdog: no verdict at limit 20 with the expected PC known");
+    wait_idle();
+    wd_exact = 0;
+    axi_write(12'h004, 32'h400);
+    watchdog_limit = 1024;
+  endtask
+
   // Control flow: xRET, ECALL, EBREAK, redirects, compressed code, CSRs, watchdog
   task automatic test_control();
     tb_lane_t q[$];
     int t0;
     start_run();
+    muldiv_without_rd();
+    watchdog_after_miss();
+    watchdog_kills_resync(1);
+    watchdog_kills_resync(0);
+    watchdog_after_trap();
     write_all_registers();
     clear_counters();
 
