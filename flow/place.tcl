@@ -71,6 +71,22 @@ switch $step {
       lappend gpl_args -timing_driven -keep_resize_below_overflow 0
     }
     global_placement {*}$gpl_args
+
+    # Put each AXI ready's gate and core reset copy beside its pin, for the same one-cycle path
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach port {cfg_awready cfg_wready cfg_arready} {
+      set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set x [expr {max([$pin xMin], [$core xMin])}]
+      set ready [string range $port 4 end]
+      foreach {name dy} [list u_cfg.u_$ready.u_and 300 "rst_$ready\$_DFF_P_" 1400] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "place: no instance $name beside $port"
+        }
+        $inst setLocation $x [expr {[$core yMin] + $dy}]
+      }
+    }
     estimate_parasitics -placement
     report_mode func_gpl
     write_stage 3_1_gpl.odb

@@ -3,7 +3,7 @@
 module chk_cfg (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  rst_core,
+  input  logic [3:0]            rst_core,
   // AXI4-Lite slave
   input  logic                  cfg_awvalid,
   output logic                  cfg_awready,
@@ -61,18 +61,18 @@ module chk_cfg (
   assign w_open = !w_held && !cfg_bvalid && !rst;
   assign ar_open = !cfg_rvalid && !rst;
 
-  chk_ready_gate u_awready (.open(aw_open), .reset(rst_core), .ready(cfg_awready));
-  chk_ready_gate u_wready (.open(w_open), .reset(rst_core), .ready(cfg_wready));
-  chk_ready_gate u_arready (.open(ar_open), .reset(rst_core), .ready(cfg_arready));
+  chk_ready_gate u_awready (.open(aw_open), .reset(rst_core[0]), .ready(cfg_awready));
+  chk_ready_gate u_wready (.open(w_open), .reset(rst_core[1]), .ready(cfg_wready));
+  chk_ready_gate u_arready (.open(ar_open), .reset(rst_core[2]), .ready(cfg_arready));
 
   // Form the handshakes apart from the pins, so that each gate drives its pin alone
   logic aw_take;
   logic w_take;
   logic ar_take;
 
-  assign aw_take = cfg_awvalid && aw_open && !rst_core;
-  assign w_take = cfg_wvalid && w_open && !rst_core;
-  assign ar_take = cfg_arvalid && ar_open && !rst_core;
+  assign aw_take = cfg_awvalid && aw_open && !rst_core[3];
+  assign w_take = cfg_wvalid && w_open && !rst_core[3];
+  assign ar_take = cfg_arvalid && ar_open && !rst_core[3];
 
   // Accept one write at a time
   assign write_now = aw_held && w_held;

@@ -71,6 +71,9 @@ module thaw_chk
   logic                         rst_core_sync;
   logic                         rst_core;
   logic                         rst_l2;
+  logic                         rst_awready;
+  logic                         rst_wready;
+  logic                         rst_arready;
   logic                         rst_axi;
   logic                         rst_cfg;
 
@@ -145,14 +148,19 @@ module thaw_chk
 
   // Copy the synchronised core reset
   // The L2 copy drives only the gates of l2_req_valid and l2_fill_ready, and
-  // the AXI copy only those of the AXI readies, so the reset net that spans
-  // the block stays off those outputs. Every copy takes the synchronised
-  // value at one edge, and they are kept because synthesis would merge them.
+  // each AXI ready has a copy of its own beside its pin, since the three pins
+  // lie up to 92 um apart; a fourth copy serves the AXI handshakes. The reset
+  // net that spans the block so stays off those outputs. Every copy takes the
+  // synchronised value at one edge, and they are kept because synthesis would
+  // merge them.
   // The rt_ready flop takes the synchronised value itself, one edge ahead of
   // the copies.
   (* keep *) always_ff @(posedge clk_core) begin
     rst_core <= rst_core_sync;
     rst_l2 <= rst_core_sync;
+    rst_awready <= rst_core_sync;
+    rst_wready <= rst_core_sync;
+    rst_arready <= rst_core_sync;
     rst_axi <= rst_core_sync;
   end
 
@@ -371,7 +379,7 @@ module thaw_chk
   chk_cfg u_cfg (
     .clk(clk_cfg),
     .rst(rst_cfg),
-    .rst_core(rst_axi),
+    .rst_core({rst_axi, rst_arready, rst_wready, rst_awready}),
     .cfg_awvalid(cfg_awvalid),
     .cfg_awready(cfg_awready),
     .cfg_awaddr(cfg_awaddr),
