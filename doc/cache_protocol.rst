@@ -67,7 +67,7 @@ writes memory, and a bundle may hold none. These tables are modelled:
 
 The only stalls and bypasses are those of the specification: the skid and
 its two entries, the ``IN`` hold on a miss, the split before a second
-operation on one bank, the one-cycle hold behind a narrow store on its bank,
+operation on one bank or after an unchecked encoding, the one-cycle hold behind a narrow store on its bank,
 the kill one cycle after a flushing verdict, ``l2_fill_ready`` low while a
 beat's bank is in use, and ``rt_ready`` low for two cycles after a reset. The
 S5 result of each sub-bundle (pass or flush) is chosen freely. The core toggles

@@ -509,10 +509,12 @@ Two pipes
   pointing away from its way.
 
   An unchecked encoding that writes memory clears its set's valid bits at the
-  edge at which its sub-bundle leaves ``IN``. The other pipe of that
-  sub-bundle still looks up against the bits before the clear, and a store
-  there still writes its data, into a line that is then invalid. Every later
-  sub-bundle misses in that set.
+  edge at which its sub-bundle leaves ``IN``. When a cached one is followed by
+  a cached memory operation, the port ends the sub-bundle after it, so only an
+  older operation shares its sub-bundle. That operation still looks up against
+  the bits before the clear, and a store there still writes its data, into a
+  line that is then invalid. Every later sub-bundle misses in that set, and its
+  request waits for the writer's verdict.
 
 Stores, fills and invalidations
   The way that a fill takes is chosen in the cycle in which the miss is found,

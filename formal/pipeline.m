@@ -205,11 +205,13 @@ begin
   return false;
 end;
 
--- lanes of the first sub-bundle: a second operation on a used bank splits
+-- lanes of the first sub-bundle: a second operation on a used bank, or
+-- after an unchecked encoding, splits
 function head_count(group: group_t): count_t;
 begin
   if group.count = 2 then
-    if group.operation[0].bank = group.operation[1].bank then
+    if group.operation[0].bank = group.operation[1].bank
+       | group.operation[0].kind = UNCHECKED then
       return 1;
     endif;
   endif;

@@ -924,16 +924,19 @@ def split(lanes):
     parts = []
     current = []
     banks = set()
+    writer = False
     memory_count = 0
     for lane in lanes:
         if lane.decoded.is_memory:
             bank = (lane.addr >> 3) & 7
-            if memory_count == 2 or (lane.cached and bank in banks):
+            if memory_count == 2 or (lane.cached and (writer or bank in banks)):
                 parts.append(current)
-                current, banks, memory_count = [], set(), 0
+                current, banks, writer, memory_count = [], set(), False, 0
             memory_count += 1
             if lane.cached:
                 banks.add(bank)
+                # A cached unchecked writer clears its set, so a younger cached operation looks up after it
+                writer = writer or lane.decoded.group == "unchecked"
         current.append(lane)
     if current:
         parts.append(current)

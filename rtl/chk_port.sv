@@ -175,6 +175,26 @@ module chk_port
     return (insn[1] & insn[0] & mem_full) | (!insn[0] & mem_compressed);
   endfunction
 
+  // Unchecked memory writer of one lane, flat in the instruction bits
+  function automatic logic mem_wipe(input logic [31:0] insn);
+    logic [4:0] opcode;
+    logic [2:0] funct3;
+    logic [4:0] funct5;
+    logic       amo_known;
+    logic       wipe_full;
+    opcode = insn[6:2];
+    funct3 = insn[14:12];
+    funct5 = insn[31:27];
+    amo_known = (funct3[2:1] == 2'b01)
+              & ((funct5[1:0] == 2'b00) | (funct5[4:2] == 3'b000))
+              & !((funct5 == 5'b00010) & (insn[24:20] != 5'd0));
+    wipe_full = (opcode == 5'b01001)
+              | ((opcode == 5'b01000) & funct3[2])
+              | ((opcode == 5'b00011) & (funct3 == 3'b010))
+              | ((opcode == 5'b01011) & !amo_known);
+    return (insn[1] & insn[0] & wipe_full) | (!insn[0] & (insn[15:13] == 3'b101));
+  endfunction
+
   // Sub-bundle split of one source, written out for three lanes
   typedef struct packed {
     logic [LANES-1:0] keep;
@@ -225,6 +245,13 @@ module chk_port
             cached[0] & cached[1] & (lane[0].addr[5:3] == lane[1].addr[5:3])};
   endfunction
 
+  // Cached lane pairs, as {12, 02, 01}
+  function automatic logic [2:0] cached_pairs(input lane_t [LANES-1:0] lane);
+    logic [LANES-1:0] cached;
+    cached = {!lane[2].addr[39], !lane[1].addr[39], !lane[0].addr[39]};
+    return {cached[1] & cached[2], cached[0] & cached[2], cached[0] & cached[1]};
+  endfunction
+
   // Sets of the first and second memory operations
   // A priority select on the memory bits keeps the pick out of the tag address cone. The set is free when the operation is absent.
   function automatic logic [PIPES-1:0][5:0] pipe_sets(
@@ -246,6 +273,8 @@ module chk_port
   logic                  skid_older;
   logic [1:0][LANES-1:0] skid_mem;
   logic [1:0][2:0]       skid_same;
+  logic [1:0][LANES-1:0] skid_wipe;
+  logic [1:0][2:0]       skid_pairs;
   logic [7:0]            in_rmw_banks;
 
   assign rt_ready = rt_ready_q;
@@ -317,21 +346,29 @@ module chk_port
   // Classify the pin lanes ahead of the source select
   // The skid keeps the result beside its lanes, so that the split of a bundle from the pins starts at the pins.
   logic [LANES-1:0] pins_mem;
+  logic [LANES-1:0] pins_wipe;
   logic [LANES-1:0] pins_op;
   logic [2:0]       pins_same;
+  logic [2:0]       pins_pairs;
   logic [LANES-1:0] mem;
+  logic [LANES-1:0] wipe;
   logic [2:0]       same;
+  logic [2:0]       pairs;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       pins_mem[k] = mem_class(rt_lane[k].insn);
+      pins_wipe[k] = mem_wipe(rt_lane[k].insn);
     end
   end
 
   assign pins_same = same_banks(rt_lane);
+  assign pins_pairs = cached_pairs(rt_lane);
   assign pins_op = pins_mem & rt_lane_valid;
   assign mem = skid_any ? skid_mem[head] : pins_mem;
+  assign wipe = skid_any ? skid_wipe[head] : pins_wipe;
   assign same = skid_any ? skid_same[head] : pins_same;
+  assign pairs = skid_any ? skid_pairs[head] : pins_pairs;
 
   // Predecode the source lanes
   mem_kind_t [LANES-1:0] kind;
@@ -354,6 +391,10 @@ module chk_port
   // The split, the bank hold and the merged-write banks are formed for each of
   // the eight memory classes of the lanes and picked by the class at the end,
   // because the class of a pin lane arrives last, from across the west strip.
+  // Each class also has a cut after its first operation, taken when that is a
+  // cached unchecked writer and the second is cached. The writer clears its set
+  // as it leaves IN, so the second looks up after the clear. The writer bit of
+  // a pin lane selects within the class, ahead of the class select.
   localparam int CLASSES = 2 ** LANES;
 
   logic             in_hold;
@@ -371,18 +412,34 @@ module chk_port
   assign in_hold = in_valid & (in_wait | lookup_miss);
 
   always_comb begin
+    split_t           form_split [2];
     logic [LANES-1:0] picked;
+    logic [1:0]       form_hold;
+    logic [1:0][7:0]  form_rmw_banks;
+    logic [LANES-1:0] lead;
+    logic             cut_first;
     for (int k = 0; k < LANES; k++) begin
       bank_pending[k] = cached[k] & in_rmw_banks[bank[k]];
     end
     for (int c = 0; c < CLASSES; c++) begin
-      class_split[c] = split_lanes(src_mask, LANES'(c), same);
-      picked = class_split[c].first | class_split[c].pick;
-      class_bank_hold[c] = in_valid & (|(picked & bank_pending));
-      class_rmw_banks[c] = '0;
-      for (int k = 0; k < LANES; k++) begin
-        class_rmw_banks[c] = class_rmw_banks[c] | ({8{picked[k] & rmw[k]}} & (8'd1 << bank[k]));
+      // Form the usual split and the cut after the first operation
+      form_split[0] = split_lanes(src_mask, LANES'(c), same);
+      form_split[1] = split_lanes(src_mask, LANES'(c), pairs);
+      for (int f = 0; f < 2; f++) begin
+        picked = form_split[f].first | form_split[f].pick;
+        form_hold[f] = in_valid & (|(picked & bank_pending));
+        form_rmw_banks[f] = '0;
+        for (int k = 0; k < LANES; k++) begin
+          form_rmw_banks[f] = form_rmw_banks[f] | ({8{picked[k] & rmw[k]}} & (8'd1 << bank[k]));
+        end
       end
+
+      // Pick the cut when the first operation is an unchecked writer
+      lead = form_split[0].first;
+      cut_first = (lead[0] & wipe[0]) | (lead[1] & wipe[1]);
+      class_split[c] = cut_first ? form_split[1] : form_split[0];
+      class_bank_hold[c] = cut_first ? form_hold[1] : form_hold[0];
+      class_rmw_banks[c] = cut_first ? form_rmw_banks[1] : form_rmw_banks[0];
     end
   end
 
@@ -643,7 +700,9 @@ module chk_port
     for (int e = 0; e < 2; e++) begin
       if (take && target == 1'(e)) begin
         skid_mem[e] <= pins_mem;
+        skid_wipe[e] <= pins_wipe;
         skid_same[e] <= pins_same;
+        skid_pairs[e] <= pins_pairs;
       end
     end
   end

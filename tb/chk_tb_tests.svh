@@ -2175,6 +2175,89 @@
     expect_total_requests(t0, requests, what);
   endtask
 
+  // An unchecked writer and a younger cached operation on its line, in one bundle
+  // The younger lane is built first against the old data and then given the writer's data,
+  // because the writer's own build cannot express a 64-byte or 16-byte write.
+  task automatic port_writer_then_load();
+    tb_lane_t q[$];
+    tb_lane_t w, y;
+    logic [39:0] line, target;
+    logic [63:0] old, value;
+    int bid, t0, request, writer_verdict, seen;
+    bit held, amo;
+    string what, outcome;
+
+    for (int kind = 0; kind < 6; kind++) begin
+      held = (kind % 2 == 0);
+      amo = (kind >= 4);
+      line = pa_of(200 + kind, 20 + kind, 0, 0);
+      target = line + ((kind == 2 || kind == 3) ? 40'd8 : 40'd24);
+      outcome = held ? "held" : "not held";
+      case (kind)
+        0, 1: what = {"cbo.zero then ld of its line, ", outcome};
+        2, 3: what = {"16-byte store then ld of its second doubleword, ", outcome};
+        default: what = {"cbo.zero then amoadd.d on its line, ", outcome};
+      endcase
+      $display("[%0d] port: %s", cyc, what);
+
+      // Hold the line or not, and point the registers
+      if (held) begin
+        q.push_back(lane_load(OP_LD, 6, target));
+        send_lanes(q);
+        wait_idle();
+      end
+      q.push_back(lane_ptr(12, line));
+      q.push_back(lane_ptr(13, target));
+      q.push_back(lane_ptr(14, target));
+      send_lanes(q);
+      wait_idle();
+
+      // Build the writer and the younger lane, then write the writer's data under the younger lane
+      old = g.mem_rd(target[39:3]);
+      value = (kind == 2 || kind == 3) ? ~old : 64'd0;
+      w = g.build(OP_FADDD, 0, 13, 5, 0, 0, 0, 0);
+      w.insn = (kind == 2 || kind == 3) ? enc_s(12'd0, 5, 12, 4, 7'h23) : 32'h0046_200F;
+      w.addr = line;
+      w.is_mem = 1;
+      w.cached = 1;
+      w.sdata = value;
+      y = g.build(amo ? OP_AMOD + 1 : OP_LD, 6, amo ? 14 : 12, amo ? 7 : 0, 0, target, 0, 64'd0);
+      g.mem_write(w, target, 8, value);
+      if (amo) begin
+        y.sdata = amo_new(1, 0, value, y.src2);
+        g.mem[target[39:3]] = y.sdata;
+        y.mem_old = value;
+      end
+      y.rd_value = value;
+      y.result = value;
+      if (y.rd != 0) g.xreg[y.rd] = value;
+      q.push_back(w);
+      q.push_back(y);
+      t0 = cyc;
+      send_lanes(q);
+      bid = next_bid - 1;
+      wait_idle();
+
+      // Both lanes commit, the younger one from a fill that the writer's verdict preceded
+      writer_verdict = -1;
+      seen = 0;
+      for (int k = 0; k < verdict_log.size(); k++) begin
+        if (int'(verdict_log[k].bid) != bid) continue;
+        seen++;
+        if (verdict_log[k].mask[0]) writer_verdict = int'(verdict_log[k].cycle);
+        if (verdict_log[k].cause != 0)
+          fail($sformatf("%s: cause %0d with commit %b; a cached operation behind a cached unchecked writer must look up after the writer's clear",
+                         what, verdict_log[k].cause, verdict_log[k].commit[L-1:0]));
+      end
+      if (seen != 2) fail($sformatf("%s: %0d verdicts; the sub-bundle must end after a cached unchecked writer", what, seen));
+      expect_requests(line[39:6], t0, 1, what);
+      request = -1;
+      for (int k = 0; k < req_log_cycle.size(); k++) if (req_log_cycle[k] >= t0 && req_log_line[k] == line[39:6]) request = req_log_cycle[k];
+      if (request >= 0 && request <= writer_verdict)
+        fail($sformatf("%s: line request in cycle %0d, the writer's verdict in cycle %0d", what, request, writer_verdict));
+    end
+  endtask
+
   task automatic test_port();
     tb_recipe_t plan[$];
     tb_recipe_t r, miss, p1, p2;
@@ -2433,6 +2516,8 @@
     end
     if (port_kill_takes == 0) fail("flush: no bundle was taken at the kill edge");
     if (port_kill_skid_takes == 0) fail("flush: no bundle was taken at the kill edge while the skid held another");
+
+    port_writer_then_load();
 
     rd_limit = 31;
     finish_run();

@@ -432,22 +432,27 @@ module thaw_chk_tb;
   function automatic void split_masks(tb_bundle_t b, ref logic [3:0] masks[$]);
     logic [3:0] mask;
     logic [7:0] banks;
+    bit writer;
     int count;
     masks.delete();
     mask = 0;
     banks = 0;
+    writer = 0;
     count = 0;
     for (int j = 0; j < L; j++) begin
       if (!b.valid[j]) continue;
       if (lane_pool[b.uid[j]].is_mem) begin
-        if (count == 2 || (lane_pool[b.uid[j]].cached && banks[lane_pool[b.uid[j]].addr[5:3]])) begin
+        // A cached unchecked writer ends the sub-bundle before a cached operation
+        if (count == 2 || (lane_pool[b.uid[j]].cached && (writer || banks[lane_pool[b.uid[j]].addr[5:3]]))) begin
           masks.push_back(mask);
           mask = 0;
           banks = 0;
+          writer = 0;
           count = 0;
         end
         count++;
         if (lane_pool[b.uid[j]].cached) banks[lane_pool[b.uid[j]].addr[5:3]] = 1;
+        if (lane_pool[b.uid[j]].cached && lane_pool[b.uid[j]].unchecked) writer = 1;
       end
       mask[j] = 1;
     end
