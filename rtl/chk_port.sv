@@ -121,7 +121,10 @@ module chk_port
           kind.amo_fn = insn[31:27];
           if (insn[14:13] == 2'b01) begin
             case (insn[31:27])
-              5'b00010: kind.load = 1'b1;
+              5'b00010: begin
+                kind.load = (insn[24:20] == 5'd0);
+                kind.wipe = (insn[24:20] != 5'd0);
+              end
               5'b00011: kind.sc = 1'b1;
               5'b00000, 5'b00001, 5'b00100, 5'b01000, 5'b01100,
               5'b10000, 5'b10100, 5'b11000, 5'b11100: kind.amo = 1'b1;
@@ -139,7 +142,7 @@ module chk_port
         kind.size = {1'b1, insn[13]};
         case (insn[15:13])
           3'b010, 3'b011: begin
-            kind.load = 1'b1;
+            kind.load = !(insn[1] & (insn[11:7] == 5'd0));
           end
           3'b110, 3'b111: begin
             kind.store = 1'b1;
@@ -171,7 +174,8 @@ module chk_port
              | ((opcode == 5'b00011) & (funct3 == 3'b010))
              | (opcode == 5'b01011);
     // Compressed loads and stores sit in quadrants 0 and 2 (funct3 010, 011, 101, 110, 111)
-    mem_compressed = insn[14] | (insn[15] & insn[13]);
+    // C.LWSP and C.LDSP with rd = x0 are reserved and access nothing.
+    mem_compressed = (insn[14] & !(insn[1] & !insn[15] & (insn[11:7] == 5'd0))) | (insn[15] & insn[13]);
     return (insn[1] & insn[0] & mem_full) | (!insn[0] & mem_compressed);
   endfunction
 

@@ -2258,6 +2258,95 @@
     end
   endtask
 
+  // Reserved forms that the lanes leave unchecked: no load for the port
+  task automatic port_reserved_forms();
+    tb_lane_t q[$];
+    tb_lane_t w;
+    logic [39:0] a, b, cold, first, second;
+    logic [15:0] half [2];
+    int bid, t0, io_before;
+    string what;
+
+    half[0] = 16'h4002;
+    half[1] = 16'h6002;
+    for (int c = 0; c < 2; c++) begin
+      what = (c == 0) ? "c.lwsp x0" : "c.ldsp x0";
+
+      // Uncached, alone: no IO count
+      $display("[%0d] port: uncached %s (%h) is no memory operation", cyc, what, half[c]);
+      wait_idle();
+      w = g.build(OP_CNOP, 0, 0, 0, 0, 0, 0, 0);
+      w.insn = {16'd0, half[c]};
+      w.addr = io_pa(8);
+      w.taken = 1;
+      w.unchecked = 1;
+      g.last_unchecked = 1;
+      q.push_back(w);
+      io_before = cnt_io;
+      send_lanes(q);
+      wait_idle();
+      axi_expect(12'h02C, io_before, $sformatf("IO after an uncached %s", what));
+
+      // Cached on a cold line, ahead of two loads: one sub-bundle and no request
+      $display("[%0d] port: cached %s on a line not held, then two loads in one sub-bundle", cyc, what);
+      a = pa_of(210 + c, 30, 1, 0);
+      b = pa_of(210 + c, 31, 2, 0);
+      cold = pa_of(212 + c, 32, 1, 0);
+      q.push_back(lane_load(OP_LD, 6, a));
+      send_lanes(q);
+      q.push_back(lane_load(OP_LD, 6, b));
+      send_lanes(q);
+      wait_idle();
+      w = g.build(OP_CNOP, 0, 0, 0, 0, 0, 0, 0);
+      w.insn = {16'd0, half[c]};
+      w.addr = cold;
+      w.taken = 1;
+      w.unchecked = 1;
+      g.last_unchecked = 1;
+      q.push_back(w);
+      q.push_back(lane_load(OP_LD, 6, a));
+      q.push_back(lane_load(OP_LD, 7, b));
+      t0 = cyc;
+      send_lanes(q);
+      wait_idle();
+      expect_total_requests(t0, 0, $sformatf("%s is reserved and makes no lookup", what));
+    end
+
+    // LR with rs2 != 0: an unchecked writer that clears its set
+    for (int c = 0; c < 2; c++) begin
+      what = (c == 0) ? "lr.d with rs2 = x7" : "lr.w with rs2 = x7";
+      $display("[%0d] port: %s on a held line, then a load of another line of its set", cyc, what);
+      first = pa_of(214 + c, 40 + c, 2, 0);
+      second = pa_of(216 + c, 40 + c, 5, 0);
+      q.push_back(lane_load(OP_LD, 6, first));
+      send_lanes(q);
+      q.push_back(lane_load(OP_LD, 6, second));
+      send_lanes(q);
+      q.push_back(lane_ptr(15, first));
+      send_lanes(q);
+      wait_idle();
+      w = g.build(OP_FADDD, 9, 0, 0, 0, 0, 0, 0);
+      w.insn = enc_r(7'b0001000, 7, 15, (c == 0) ? 3 : 2, 9, 7'h2F);
+      w.addr = first;
+      w.is_mem = 1;
+      w.cached = 1;
+      w.result = ~g.mem_rd(first[39:3]);
+      q.push_back(w);
+      send_lanes(q);
+      bid = next_bid - 1;
+      wait_idle();
+      for (int k = 0; k < verdict_log.size(); k++) begin
+        if (int'(verdict_log[k].bid) == bid && verdict_log[k].cause != 0)
+          fail($sformatf("%s: cause %0d; the encoding is no LR and its result is taken as given", what, verdict_log[k].cause));
+      end
+      t0 = cyc;
+      q.push_back(lane_load(OP_LD, 6, second));
+      send_lanes(q);
+      wait_idle();
+      expect_requests(second[39:6], t0, 1, $sformatf("a load after %s, which clears its set", what));
+    end
+  endtask
+
   task automatic test_port();
     tb_recipe_t plan[$];
     tb_recipe_t r, miss, p1, p2;
@@ -2518,6 +2607,7 @@
     if (port_kill_skid_takes == 0) fail("flush: no bundle was taken at the kill edge while the skid held another");
 
     port_writer_then_load();
+    port_reserved_forms();
 
     rd_limit = 31;
     finish_run();
