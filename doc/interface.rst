@@ -269,9 +269,10 @@ STORE with funct3 100 to 111, and every encoding of the AMO major opcode that
 is neither LR, SC nor one of the nine AMOs on a word or doubleword.
 The port splits a bundle into
 sub-bundles, walking lanes from lane 0. A sub-bundle ends before a lane that
-would be its third memory operation, and before a cached memory operation
+would be its third memory operation, before a cached memory operation
 whose bank (``PA[5:3]``) equals that of an earlier cached memory operation in
-the same sub-bundle. Each sub-bundle enters ``IN`` one
+the same sub-bundle, and after a cached unchecked encoding that writes memory
+when a cached memory operation follows it. Each sub-bundle enters ``IN`` one
 cycle after the one ahead of it at the earliest, and gets its own verdict.
 
 A sub-bundle enters ``IN`` one cycle later than it otherwise would when the
