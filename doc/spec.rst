@@ -25,7 +25,9 @@ Operation
 
 A bundle is offered on the retire bus and taken into the input register
 (``IN``). The port logic splits it into sub-bundles when it holds more than
-two memory operations or two cached ones use one cache bank. Each sub-bundle
+two memory operations, when two cached ones use one cache bank, or after a
+cached unchecked encoding that writes memory and that a cached memory
+operation follows. Each sub-bundle
 then passes five stages and leaves as one verdict, which tells the core which
 lanes commit and whether it must flush, correct a register or restart.
 
