@@ -129,46 +129,42 @@ Inside the block ``clk_core`` runs through a trunk of three buffers from the
 corner pin to the centre and a balanced tree below it, and ``clk_cfg`` through
 a short tree in the south band. The insertion delay from the corner pin to
 the registers is limited to 350 ps at every corner, and the skew to 80 ps.
-Balance the tile's clock to the checker's mean arrival in the table below,
-because the port budgets count from it.
+Balance the tile's clock to the checker's mean arrival, because the port
+budgets count from it. ``make checks`` prints the earliest, mean and latest
+arrival of each clock at SS and FF (``reports/checks/clock_report_*.txt``),
+from the final database with its extracted wires, with the SDC's driving cell
+on the clock pins, without the SDC's derates, and with each register's late
+arrival. Take the mean from that report of the build that you integrate.
+``make views`` prints the figures for every corner in ``views/logs/model_*.log``,
+without a driving cell on the clock pins, and the timing models carry them
+as clock tree paths.
 
-The figures are the latest measured, from the final database of run
-``rel8`` (*Seventh runs*, the build of release 1.0) with its extracted
-wires, read by ``scripts/clock_report.tcl`` one corner to a session in that
-run's ``make checks``, with the SDC's driving cell on the clock pins, without
-the SDC's derates, and with each register's late arrival. ``make views``
-prints the figures for every corner in
-``views/logs/model_*.log``, without a driving cell on the clock pins, and the
-timing models carry them as clock tree paths (``rel8`` at TT: ``clk_core``
-209.7 to 289.6 ps, ``clk_cfg`` 205.8 to 225.2 ps).
+The signed-off run of release 1.1, ``rel11`` (*Eleventh run*), recorded the
+earliest and latest arrivals and the skew below. Its mean arrivals were not
+recorded. The earliest arrival is the latest less the skew.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
      - Earliest (ps)
-     - Mean (ps)
      - Latest (ps)
      - Skew (ps)
    * - ``clk_core``, SS
-     - 282.4
-     - 309.2
-     - 359.2
-     - 76.7
+     - 273.5
+     - 315.2
+     - 41.7
    * - ``clk_core``, FF
-     - 191.4
-     - 215.3
-     - 258.1
-     - 66.7
+     - 185.6
+     - 227.2
+     - 41.6
    * - ``clk_cfg``, SS
-     - 289.9
-     - 298.1
-     - 305.5
-     - 15.5
+     - 264.4
+     - 280.0
+     - 15.6
    * - ``clk_cfg``, FF
-     - 168.8
-     - 175.9
-     - 183.4
+     - 153.8
+     - 168.4
      - 14.6
 
 Port budgets
@@ -317,11 +313,12 @@ Below them, narrow M8 straps run east to west in every row and join M9 where
 they cross a strap of their own net. They are no pins. Connect the tile's
 grid to every M9 strap.
 
-In the last sign-off run (``rel8``) the block drew about 163 mW on the
-workload at the typical corner (the total that its IR check used), 114.1 mW
-of it the macros' stated power, which is about 233 mA at 0.7 V. Sign-off's static drop, with ideal supplies at the M9
-pins, read 1.33% (9.3 mV) on VDD and 1.01% (7.1 mV) on VSS, against the
-specification's 3% per rail. Both figures rest on the assumed macro power
+In the signed-off run of release 1.1 (``rel11``) the block drew 162.4 mW on
+the workload at the typical corner (the total that its IR check used), 114.1
+mW of it the macros' stated power, which is about 232 mA at 0.7 V.
+Sign-off's static drop, with ideal supplies at the M9 pins, read 1.33% (9.28
+mV) on VDD and 1.01% (7.08 mV) on VSS, against the specification's 3% per
+rail. Both figures rest on the assumed macro power
 and are estimates.
 
 The 3% is the block's share only. The drop in the tile's grid and bumps above
@@ -421,8 +418,8 @@ model adds the last driver's delay for the load alone. The check does not
 link or simulate the netlist with supply pins, compare the abstract with the
 GDS, extract the wires a second way, or write a model of ``scan_shift``.
 
-The views of run ``rel8`` were built from its final database and read back
-with 80 checks, none failed and none that could not run (*Seventh runs*).
+The views of run ``rel11`` were built from its final database and read back
+with 80 checks, none failed and none that could not run (*Eleventh run*).
 
 Known limits
 ------------
