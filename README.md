@@ -10,19 +10,24 @@ in 16 `fakeram7_128x64` data macros and 8 `fakeram7_64x28` tag macros. On a
 mismatch it corrects a register, flushes the core and restarts it from its own
 state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 
-![Routed Thaw-CHK, run rel11](runs/pictures/route.png)
+![Routed Thaw-CHK, run rel11 (release 1.1)](runs/pictures/route.png)
 
 ## Status
 
-The design is **signed off**: release 1.1 (tag `v1.1`) comes from run
-`rel11` (`runs/release11.rst`), and every figure below is that run's unless
-it names another. Its design files are those of commit c10e037.
+Release 1.1 (tag `v1.1`) is **signed off**, from run `rel11`
+(`runs/release11.rst`); its design files are those of commit c10e037.
+**Main is not signed off.** Since release 1.1 it mends seven faults at the
+ports in the RTL (below), and its one whole run, `rel13`
+(`runs/release13.rst`), laid them out from an empty folder at bb61ac3 but
+did not reach sign-off: its routing stage left 230 markers in a buffer pile
+at the register file's read select registers, and the ECO's repair left
+the new AXI ready path 2.4 ps short at SS. The figures in this section and
+in the table below are `rel11`'s, of release 1.1, unless they name another
+run.
 
 `rel11` is `make signoff SIGNOFF_ARGS=--record` at c10e037 in a clean
 clone, in the build that run `rel10` began from an empty folder at 90bb86a.
-Synthesis, floorplan, placement, the tree stage, routing and the ECO kept
-their keys, because their inputs' content is the same at both commits; the
-slew stage, the final stage and sign-off ran at c10e037. On that build:
+On that build:
 - `signoff run signoff/thaw_chk.toml --record` gave **SIGNOFF PASS**: 28
   checks passed; frozen, antenna, rebuilt, levels, faults and record had
   nothing to judge. It renewed `runs/signoff.csv`.
@@ -58,45 +63,65 @@ Closed, on `rel11`'s sign-off run and own checks:
   cells), the floorplan (10 of 10) and the withdrawn macro.
 
 Open, each with its cause:
-- Margin. Setup at SS has 6.8 ps and hold at FF 6.3 ps. A run of aba578a
-  on a machine with another processor ended 4.8 ps from `rel9` in setup and
-  6.7 ps in hold (`runs/release9.rst`), so the hold margin may not cover
-  that spread. The spread of this commit between processors is not
-  measured.
-- The ECO still routes every net again, clock nets included, and its route
-  moves the clock sinks' arrivals; in release 1.1 the clock wires are not
-  kept through the ECO (`runs/eco_patch_repair.rst`). Main keeps them, and
-  no whole run of that has ended (below).
-- In release 1.1 the slew stage repeats the patch step's change-tracking
-  lines, so that the ECO stage kept its key; on main they are one set of
-  procedures.
+- Main is not signed off (`runs/release13.rst`). In `rel13` the routing
+  stage's detailed route ended its rounds with 230 markers, 229 of them in
+  one 20 by 20 um box where the register file's read select registers
+  stand with about 140 long-wire and slew buffers that repair placed beside
+  them. The ECO's repair left one setup miss, `cfg_wready` at -2.4 ps at
+  SS: the core reset copies that gate the AXI readies have one `clk_core`
+  cycle less the 1,060 ps AXI output budget (81 ps) to reach the pins, and
+  as scan flops they take 53 ps from clock to output. Both need a new run
+  from placement.
+- Margin in release 1.1. Setup at SS has 6.8 ps and hold at FF 6.3 ps. A run
+  of aba578a on a machine with another processor ended 4.8 ps from `rel9`
+  in setup and 6.7 ps in hold (`runs/release9.rst`), so the hold margin may
+  not cover that spread. The spread between processors is not measured.
 - The routing stage and the ECO's routes go on past a marker that they
   leave; only the slew stage stops on one, and its mend covers Rect Only
   markers only.
-- The retire-port cone rebuilt in RTL exists on the branch `port6`, not in
-  the design (`runs/release10.rst`).
+- An AMO with rs2 = x0 forms its new value from `rt_src2` as given, so the
+  core must send 0 there (the interface says so); every other operand read
+  from x0 is ignored.
+- A 16-byte store (STORE funct3 100) at offset 56 of a line also writes the
+  next line, whose set it does not clear.
+- The reference model counts only STORE-FP as an unchecked writer, so its
+  split after a writer is not exercised for CBO.ZERO, wide stores or the
+  reserved AMO encodings; the bench's directed cases are.
+- The retire-port cone rebuilt in RTL (`runs/release10.rst`) is not in the
+  design, and its branch is not in this repository.
 - A build with four lanes fails every bench run at its first bundle: the
   retire port's split handles three lanes only. The design ships at three.
 
 ### Main since release 1.1
 
-Main differs from `v1.1` in the bench and the flow; no whole run of main's
-flow has ended yet, so the figures above stay `rel11`'s:
-- The bench runs the directed retire-port test `test=port` in place of the
-  third plain random run (seed 11), and its L2 model checks that
-  `l2_fill_ready` is low in the cycle after each fill message taken
-  (`runs/bench.rst`). `make bench` at bfdac83 from a clean clone: lock,
-  design, bench (16 of 16 items), mutants and coverage passed.
-- The change tracking that the ECO's patch step and the slew stage each
-  wrote is one set of procedures in `flow/common.tcl`.
-- The ECO keeps the clock nets' routed wires, unless a cell on them is
-  added, resized or moved. In run `rel12` of main (3b26906), whose routed
-  database equals `rel10`'s, the ECO kept 3,801 clock nets' wires, its
-  route of every net was clean after eight rounds, and clk_core's skew at
-  its end was 45.3 ps at SS against the routing stage's 45.0 ps
-  (`runs/eco_clock_wires.rst`). The run had not reached sign-off.
-- `design.json` is an input of synthesis, so the next whole run starts from
-  synthesis.
+Main differs from `v1.1` in the RTL, the bench, the flow and the
+documents. Its RTL mends seven faults at the ports, each with a directed
+case in the bench that failed before the mend and passes after it
+(`runs/release13.rst` lists them):
+- A load, LR or AMO behind a cached unchecked writer (CBO.ZERO, a wide
+  store) in the same sub-bundle read the line from before the writer's
+  clear. The port now ends the sub-bundle after such a writer when a cached
+  memory operation follows it.
+- A multiply or divide with rd = x0 failed on any `rt_result`.
+- The port decoded C.LWSP and C.LDSP with rd = x0, and LR with rs2 != 0, as
+  loads; it now decodes them as the lanes do.
+- The watchdog kept its count through a miss; it skipped the PC check after
+  flushing the resync sub-bundle; and after ECALL, EBREAK, MRET or SRET it
+  restarted the core at the next sequential PC. It now counts only while
+  the expected PC is known.
+- The AXI readies stayed high up to two `clk_core` cycles into a
+  core-domain reset. A `clk_core` copy of the reset for each ready, placed
+  beside its pin with a hand-mapped AND2 (`chk_ready_gate`), gates them, and
+  the flow leaves those three ports without a port buffer. The bench fails
+  a ready that is high in any `clk_core` cycle of either reset.
+
+On b1c1e97, lock, design, bench (16 of 16 items), mutants and coverage
+passed (lines 99.93%, branches 98.98%), and the throughput and latency
+figures are unchanged. Also since release 1.1: the directed retire-port test
+`test=port` replaced the third plain random run, the ECO keeps the clock
+nets' routed wires unless a cell on them changes (`runs/eco_clock_wires.rst`),
+and the change tracking of the patch step and the slew stage is one set of
+procedures in `flow/common.tcl`.
 
 ## Targets and results
 
