@@ -758,6 +758,17 @@ has a record in this folder.
      - 0 (routing stage after 9 rounds, ECO route after 8)
      - --
      - The ECO with the clock nets' wires kept
+   * - rel13
+     - bb61ac3 (clean clone, empty folder; pulled to b1c1e97 during routing, no key changed)
+     - 3
+     - to round 5 of the ECO's route of every net; stopped at the end of the session
+     - -2.4 (ECO repair, routed SPEF; ``cfg_wready``)
+     - -0.002 (ECO repair)
+     - +20.0 (ECO repair)
+     - 0 (44.38%)
+     - 230 (routing stage after 9 rounds, 229 in one box at the read select registers); ECO route 165 after round 5
+     - --
+     - Thirteenth run
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.
