@@ -113,6 +113,26 @@ proc set_route_rules {} {
 # Cells held out of repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICGx*DC_ASAP7*}
 
+# Outlines of the macros, and whether a point lies on one (edges included)
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+proc on_macro {boxes x y} {
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc read_stage_db {name} {
   set path [file join $::flow_dir $name]
   if {![file exists $path]} {

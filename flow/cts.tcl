@@ -652,6 +652,62 @@ foreach corner {slow fast} {
     [mean_latency clk_core $corner] [mean_latency clk_cfg $corner]]
 }
 
+# Clock the AXI ready registers ahead of the mean. Each is launched at a clk_core edge and must reach
+# its pin within one clk_core cycle less the AXI output budget (81 ps at SS), and on rel13's routed
+# wires one arrived 12 ps after the mean and missed by 2.4 ps. Hang each on the tree net above its
+# own that brings its clock nearest to READY_EARLY before the mean, and never more than READY_EARLY_MAX
+# before it, well inside the 5% of the period (58.8 ps) from the mean that sign-off allows a register
+# on a port path.
+set ready_early [env_or READY_EARLY 20]
+set ready_early_max [env_or READY_EARLY_MAX 28]
+set core_mean [mean_latency clk_core slow]
+# A register's arrival midway between early and late, as the mean counts it
+proc mid_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow]}]
+}
+foreach ready {awready wready arready} {
+  set inst [$block findInst "rst_$ready\$_DFF_P_"]
+  if {$inst eq "NULL"} {
+    error "cts: no register rst_$ready\$_DFF_P_"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set home [$clock_pin getNet]
+  set pin_name "[$inst getName]/CLK"
+  set arrival [mid_arrival $pin_name]
+  set chosen $home
+  set chosen_arrival $arrival
+  set net $home
+  while {$chosen_arrival > $core_mean - $ready_early} {
+    # Step up to the net that feeds this net's driver, while that driver is a buffer of the tree
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set trial [mid_arrival $pin_name]
+    if {$trial < $core_mean - $ready_early_max} {
+      break
+    }
+    set chosen $net
+    set chosen_arrival $trial
+  }
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+  puts [format "cts: rst_%s clocked from %s at %.1f ps, %.1f ps before the mean of %.1f ps (from %s at %.1f ps)" \
+    $ready [$chosen getName] $chosen_arrival [expr {$core_mean - $chosen_arrival}] $core_mean [$home getName] $arrival]
+}
+estimate_parasitics -placement
+
 # Read the constraints again with the tree built, so that port budgets follow the registers' mean arrival.
 # The scan enable is left free and out of timing in the flow, so that shift paths get hold repair; sign-off
 # times each mode with scan_en held by case analysis.

@@ -31,6 +31,44 @@ proc report_mode {mode} {
     $mode $worst $wns $tns $report]
 }
 
+# Put each AXI ready's gate and core reset copy beside its pin, for the one-cycle path from the
+# core reset copy to the pin
+proc place_ready_cells {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach port {cfg_awready cfg_wready cfg_arready} {
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {max([$pin xMin], [$core xMin])}]
+    set ready [string range $port 4 end]
+    foreach {name dy} [list u_cfg.u_$ready.u_and 300 "rst_$ready\$_DFF_P_" 1400] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "place: no instance $name beside $port"
+      }
+      $inst setLocation $x [expr {[$core yMin] + $dy}]
+    }
+  }
+}
+
+# Take every standard cell whose centre lies on a macro out of the placement, so that the next
+# global placement places it again. Returns the count.
+proc unplace_on_macros {} {
+  set boxes [macro_boxes]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[on_macro $boxes [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+      $inst setPlacementStatus UNPLACED
+      incr count
+    }
+  }
+  puts "place: $count cells on macros taken out of the placement"
+  return $count
+}
+
 switch $step {
   gpl {
     # Read the swapped netlist and the functional constraints
@@ -71,22 +109,7 @@ switch $step {
       lappend gpl_args -timing_driven -keep_resize_below_overflow 0
     }
     global_placement {*}$gpl_args
-
-    # Put each AXI ready's gate and core reset copy beside its pin, for the same one-cycle path
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    foreach port {cfg_awready cfg_wready cfg_arready} {
-      set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-      set x [expr {max([$pin xMin], [$core xMin])}]
-      set ready [string range $port 4 end]
-      foreach {name dy} [list u_cfg.u_$ready.u_and 300 "rst_$ready\$_DFF_P_" 1400] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-          error "place: no instance $name beside $port"
-        }
-        $inst setLocation $x [expr {[$core yMin] + $dy}]
-      }
-    }
+    place_ready_cells
     estimate_parasitics -placement
     report_mode func_gpl
     write_stage 3_1_gpl.odb
@@ -99,6 +122,17 @@ switch $step {
     set_dont_use $dont_use_cells
     estimate_parasitics -placement
     repair_design -verbose
+
+    # Place again from the repaired netlist. Repair puts a long wire's buffers along its route, also
+    # on the macros, and legalising moved rel13's 130 buffers from the top data macro of the inner
+    # column into the mouth of the channel beside it, where the cells filled 89% of a 5 um window
+    # and detailed routing left 229 markers. The cells on a macro are placed again with all others,
+    # which spreads them at the placement density (in a trial on rel13's database: no 5 um window
+    # over 58% cells, and a better WNS at placement). The chains stitched before grew by 0.25% in
+    # that trial.
+    unplace_on_macros
+    global_placement -incremental -density $place_density
+    place_ready_cells
     estimate_parasitics -placement
     if {[env_or REPAIR_TIMING 1]} {
       repair_timing -setup -setup_margin 0 -repair_tns [env_or REPAIR_TNS 100] -max_utilization 70 \

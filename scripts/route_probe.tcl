@@ -14,12 +14,7 @@ foreach {layer adjustment} [env_or ROUTE_ADJUSTMENT {M2 0.5 M3 0.4 M4 0.2 M5 0.1
 # Remove the supply vias outside the macros
 if {[env_or ROUTE_PROBE_STRIP 0]} {
   set block [ord::get_db_block]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros [$inst getBBox]
-    }
-  }
+  set macros [macro_boxes]
   set removed 0
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -36,13 +31,7 @@ if {[env_or ROUTE_PROBE_STRIP 0]} {
         }
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set inside 0
-        foreach macro $macros {
-          if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
-            set inside 1
-            break
-          }
-        }
+        set inside [on_macro $macros $x $y]
         if {!$inside} {
           odb::dbSBox_destroy $box
           incr removed
