@@ -549,6 +549,11 @@ Channel
   up to 4,100 hold buffers on the write data (300 um2) fill the channel's
   rows, 19.68 x 187.92 um between the halos, to about 27%. Placement is thinned
   for 6.48 um beyond both ends of the channel, where its wires leave.
+  Repair buffers long wires along their routes, also over the macros, and
+  the cells that it leaves on a macro would be legalised into the nearest
+  free rows, the channel's mouth. The placement step therefore places them
+  again, with every other cell, by an incremental global placement at the
+  placement density before timing repair.
 
 Tag macros
   The eight tag macros stand in one column that abuts the inner data column
@@ -739,6 +744,11 @@ SLVT count.
 
 The registers and macros on port paths are held tighter, within 30 ps of the
 mean arrival of their clock, because the port budgets count from that mean.
+The three AXI ready registers are the exception on the early side: each is
+launched at a ``clk_core`` edge and has one ``clk_core`` cycle less the AXI
+output budget (81 ps at SS) to its pin, so once the tree is balanced each
+hangs on the tree net above its own that brings it nearest 20 ps before the
+mean, and never more than 28 ps before it.
 
 Cell mix
 --------
