@@ -748,7 +748,11 @@ The three AXI ready registers are the exception on the early side: each is
 launched at a ``clk_core`` edge and has one ``clk_core`` cycle less the AXI
 output budget (81 ps at SS) to its pin, so once the tree is balanced each
 hangs on the tree net above its own that brings it nearest 20 ps before the
-mean, and never more than 28 ps before it.
+mean in the tree stage's placement estimate, and never more than 28 ps
+before it there. On the final wires of run ``rel14`` (*Fourteenth run*) they
+stood 29 to 40 ps before the mean at SS, outside this 30 ps band, and the
+spread of all sinks was 87.7 ps, over the skew limit: the choice does not
+yet allow for the routed wires.
 
 Cell mix
 --------

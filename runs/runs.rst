@@ -769,6 +769,17 @@ has a record in this folder.
      - 230 (routing stage after 9 rounds, 229 in one box at the read select registers); ECO route 165 after round 5
      - --
      - Thirteenth run
+   * - rel14
+     - 4c504ec (clean clone, empty folder)
+     - 3
+     - whole run; sign-off SIGNOFF FAIL on electrical (no buffer at the three AXI ready pins; 3 pins over the slew limit at SS); own checks 6 of 7 (clock report: skew 87.7 ps at SS, 80.5 ps at FF); views read back
+     - +6.3 sign-off
+     - 0 sign-off
+     - +0.5 sign-off
+     - 0 (43.03%)
+     - 0 (routing stage after 8 rounds, ECO route after 8, patch route after 4)
+     - 24,053 (cells and macros, final stage)
+     - Fourteenth run
 
 The bench and its sign-off checks are recorded in the bench record, and the
 proof of the kill copy mutant in its own record.

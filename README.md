@@ -17,13 +17,17 @@ state. The block is one flat level, `thaw_chk`, on ASAP7 at 850 MHz.
 Release 1.1 (tag `v1.1`) is **signed off**, from run `rel11`
 (`runs/release11.rst`); its design files are those of commit c10e037.
 **Main is not signed off.** Since release 1.1 it mends seven faults at the
-ports in the RTL (below), and its one whole run, `rel13`
-(`runs/release13.rst`), laid them out from an empty folder at bb61ac3 but
-did not reach sign-off: its routing stage left 230 markers in a buffer pile
-at the register file's read select registers, and the ECO's repair left
-the new AXI ready path 2.4 ps short at SS. The figures in this section and
-in the table below are `rel11`'s, of release 1.1, unless they name another
-run.
+ports in the RTL (below). Its whole run `rel14` (`runs/release14.rst`),
+from an empty folder at 4c504ec, left no marker in any of the flow's
+routes and met setup and hold at every corner in sign-off (hold at FF by
+0.5 ps), but sign-off failed on electrical: the three AXI
+ready outputs have no port buffer, which sign-off requires at every port
+that switches, and three pins at SS exceed the 320 ps slew limit (worst
+342.4 ps) at the inputs of buffers that the slew stage added. The
+project's clock report also misses the 80 ps skew target (87.7 ps at SS,
+80.5 ps at FF), because the three AXI ready registers are clocked 29 to 40
+ps ahead of the mean. The figures in this section and in the table below
+are `rel11`'s, of release 1.1, unless they name another run.
 
 `rel11` is `make signoff SIGNOFF_ARGS=--record` at c10e037 in a clean
 clone, in the build that run `rel10` began from an empty folder at 90bb86a.
@@ -63,15 +67,30 @@ Closed, on `rel11`'s sign-off run and own checks:
   cells), the floorplan (10 of 10) and the withdrawn macro.
 
 Open, each with its cause:
-- Main is not signed off (`runs/release13.rst`). In `rel13` the routing
-  stage's detailed route ended its rounds with 230 markers, 229 of them in
-  one 20 by 20 um box where the register file's read select registers
-  stand with about 140 long-wire and slew buffers that repair placed beside
-  them. The ECO's repair left one setup miss, `cfg_wready` at -2.4 ps at
-  SS: the core reset copies that gate the AXI readies have one `clk_core`
-  cycle less the 1,060 ps AXI output budget (81 ps) to reach the pins, and
-  as scan flops they take 53 ps from clock to output. Both need a new run
-  from placement.
+- Main is not signed off (`runs/release14.rst`). In `rel14` sign-off failed
+  on two electrical items, and the project's clock report on skew:
+  - `cfg_awready`, `cfg_wready` and `cfg_arready` are driven straight by
+    the hand-mapped AND2 (`chk_ready_gate`), with no port buffer. The place
+    stage removes their buffers for the one-`clk_core`-cycle path from the
+    core reset copies (81 ps at SS), so the gate needs a buffer of its own
+    at the pin, and the path has to be timed again with it.
+  - Three pins at SS over 320 ps (worst 342.4 ps at `slew_split_424372/A`):
+    the slew stage puts each split buffer at the centre of the far loads,
+    so for a single far load the driver still drives the whole wire, now
+    into a BUFx12f.
+  - Skew 87.7 ps at SS and 80.5 ps at FF against 80 ps. The tree stage
+    chose the AXI ready copies' nets on its placement estimate, 14 to 27 ps
+    before the mean there; in the clock report of the final wires they
+    stand 29 to 40 ps before the mean (252.0 to 263.0 ps at SS, mean 292.0
+    ps), and the latest sinks (`line_valid`, 339.8 ps) came 24.6 ps later
+    than `rel11`'s latest. Without the three copies the spread at SS is
+    68.6 ps. The copies also stand outside the specification's 30 ps band
+    for registers on port paths.
+  All three need a new run from placement or the tree. `rel13`'s routing
+  markers (a buffer pile at the channel's mouth) and its `cfg_wready` miss
+  are gone in `rel14`.
+- Margin in `rel14`: hold at FF +0.5 ps (`op_addr[0]` of pipe 1 to
+  `s2_ctl[45]` of pipe 0), setup at SS +6.3 ps.
 - Margin in release 1.1. Setup at SS has 6.8 ps and hold at FF 6.3 ps. A run
   of aba578a on a machine with another processor ended 4.8 ps from `rel9`
   in setup and 6.7 ps in hold (`runs/release9.rst`), so the hold margin may
@@ -122,6 +141,10 @@ figures are unchanged. Also since release 1.1: the directed retire-port test
 nets' routed wires unless a cell on them changes (`runs/eco_clock_wires.rst`),
 and the change tracking of the patch step and the slew stage is one set of
 procedures in `flow/common.tcl`.
+The placement step places the cells that repair leaves on a macro again,
+by an incremental global placement, which removed `rel13`'s buffer pile at
+the channel's mouth, and the tree stage clocks the three AXI ready copies
+ahead of the mean (`runs/release14.rst`).
 
 ## Targets and results
 
@@ -171,7 +194,7 @@ the repository. `build/` holds every result and is not committed.
 | `make ci` | The test command that CI runs (`.ci/run` installs what it needs and calls it) |
 | `make kit` | Run-time copy of the ASAP7 platform without the withdrawn 256x64 shape |
 | `make synth` | Yosys synthesis to `build/flow/1_synth.v` |
-| `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair |
+| `make floorplan`, `make gpl`, `make place` | Floorplan, macros, pins and power grid; scan swap, global placement and scan stitching; repair, with the cells that repair leaves on a macro placed again by an incremental global placement, then legalisation |
 | `make cts`, `make route`, `make final` | Clock tree and repair; global and detailed routing and fill; final database, netlist and GDS |
 | `make eco` | Repair on the extracted routed wires (slew, capacitance, setup, hold), with every signal wire dropped first so that the global router sees the routing stage's resources, then every net routed again, globally with the routing stage's rules and then in detail; the stage fails when a net's guides reach far beyond its pins; on the new routes' extracted parasitics, cells swap between the LVT and SLVT flavours of one layout for the setup and hold misses left, which moves no wire; then the patch: slew repair, a later clock for registers and macros within 5 ps of missing setup where their own paths leave room, hold repair, and an incremental route of only the changed nets, then the swap once more; `ECO=1` puts it ahead of `make final` |
 | `make slew` | Slew and capacitance repair on the patch route's extracted wires, with the new nets estimated from placement on the fitted M2 and M3 RC, and an incremental route of only the changed nets and of every net under a marker that the ECO's routes left; then, in a session of its own, each Rect Only marker left is mended with one rectangle over the net's shapes there, the router's check runs around each patch, and any marker left stops the stage; with `ECO=1` the final stage reads its database |
