@@ -105,7 +105,9 @@ Sign-off
 --------
 
 ``signoff run signoff/thaw_chk.toml -j 8 --record`` (signoff 1.6d) on the
-final database, with ``make checks`` beside it. Electrical failed:
+final database, with ``make checks`` beside it, took 4,217 s and ended::
+
+  SIGNOFF FAIL thaw_chk (not signed off): 26 passed; failed: routing, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. code-block:: text
 
@@ -113,6 +115,9 @@ final database, with ``make checks`` beside it. Electrical failed:
           fail slew/func/SS: 3 pins over; worst slew_split_424372/A 0.3424 ns (at most 0.32), slew_split_1024378/A 0.3374 ns (at most 0.32)
           fail slew/scan_shift/SS: 3 pins over; worst slew_split_424372/A 0.3424 ns (at most 0.32), slew_split_1024378/A 0.3374 ns (at most 0.32)
           fail port_buffers: 3 ports meet logic with no buffer or pad between: cfg_arready, cfg_awready, cfg_wready
+  FAIL  routing      5 of 6 items passed, 4217 s
+          fail rules/Metal_Spacing/M6: 2 in .../routing/violations.txt: clk_core_trunk_0_net0 and u_front.gen_bank[0].u_bank.gen_pair[1].u_sram.rdata[32] at 146.834 64.720 um, clk_core_trunk_1_net0 and u_front.gen_bank[0].u_bank.gen_pair[0].u_sram.rdata[33] at 115.800 64.632 um
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 - Port buffers. Sign-off wants a buffer or pad at every port that
   switches. Since the seventh port mend the place stage removes the port
@@ -130,15 +135,23 @@ final database, with ``make checks`` beside it. Electrical failed:
   wire, now into the buffer's larger input: 342.4, 337.4 and 336.0 ps at SS
   (``slew_split_424372/A``, ``slew_split_1024378/A``, ``_142051_/A``).
   The split should put the buffer part of the way from the driver.
+- Routing. Two M6 spacing markers between the clock trunk (double width
+  and spacing) and a data macro's read data net, where the trunk crosses
+  bank 0's macros. Every route of the flow ended without a marker, so the
+  router's own check does not see them; ``rel11``'s trunk markers were of
+  another kind (Rect Only). Not yet diagnosed.
 
 Passed: lock, design, size, structure, bench (16 of 16), placement,
 coverage, grid, equiv, crossings, lvs, power, macros, gatesim, parasitics,
 slack (36 of 36), corners, ir, mutants, rtl, drc (3 of 3; 65,071 markers in
 the 20 rules that stock blocks break too, not judged). Antenna, frozen and
-rebuilt had nothing to judge. Routing, clocks, sdc, constrained,
-exceptions, goals, levels, faults and record had not reported when this
-record was written, about 55 minutes into sign-off (the timing audit was
-still running).
+rebuilt had nothing to judge; exceptions, clocks (16 of 16: the
+registers on port paths within sign-off's bound), constrained, sdc and
+goals (4 of 4) passed as well. Levels, faults and record had nothing to
+judge: the record check wrote its 21 figures to the clone's
+``runs/signoff.csv`` and compared none, and that file is not committed
+from this run. Figures: 98,033 cells after synthesis, cell area 17,430
+um2, 1,268,100 um of wire, 69,816 timed endpoints, power 162.5 mW.
 
 Slack, from sign-off's reports (worst of each, functional mode; the shift
 mode's hold is the same):
@@ -197,7 +210,8 @@ What is open
 ------------
 
 - Sign-off: a buffer at each AXI ready pin, with the ready paths timed
-  again; the slew split placed between driver and load.
+  again; the slew split placed between driver and load; the two M6
+  spacing markers beside the clock trunk.
 - Skew: the AXI ready copies' clock has to be chosen against the routed
   tree, so that they stay within 30 ps of the mean and within 80 ps of the
   latest sink; the ``line_valid`` registers' branch came 24.6 ps later

@@ -772,13 +772,13 @@ has a record in this folder.
    * - rel14
      - 4c504ec (clean clone, empty folder)
      - 3
-     - whole run; sign-off SIGNOFF FAIL on electrical (no buffer at the three AXI ready pins; 3 pins over the slew limit at SS); own checks 6 of 7 (clock report: skew 87.7 ps at SS, 80.5 ps at FF); views read back
+     - whole run; sign-off SIGNOFF FAIL (26 passed) on electrical (no buffer at the three AXI ready pins; 3 pins over the slew limit at SS) and routing (2 M6 spacing markers beside the clock trunk); own checks 6 of 7 (clock report: skew 87.7 ps at SS, 80.5 ps at FF); views read back
      - +6.3 sign-off
      - 0 sign-off
      - +0.5 sign-off
      - 0 (43.03%)
-     - 0 (routing stage after 8 rounds, ECO route after 8, patch route after 4)
-     - 24,053 (cells and macros, final stage)
+     - 2 (sign-off's routing check, M6 spacing at the clock trunk); the flow's routes 0 (routing stage after 8 rounds, ECO route after 8, patch route after 4)
+     - 17,430 (cells, sign-off)
      - Fourteenth run
 
 The bench and its sign-off checks are recorded in the bench record, and the

@@ -18,15 +18,16 @@ Release 1.1 (tag `v1.1`) is **signed off**, from run `rel11`
 (`runs/release11.rst`); its design files are those of commit c10e037.
 **Main is not signed off.** Since release 1.1 it mends seven faults at the
 ports in the RTL (below). Its whole run `rel14` (`runs/release14.rst`),
-from an empty folder at 4c504ec, left no marker in any of the flow's
-routes and met setup and hold at every corner in sign-off (hold at FF by
-0.5 ps), but sign-off failed on electrical: the three AXI
-ready outputs have no port buffer, which sign-off requires at every port
-that switches, and three pins at SS exceed the 320 ps slew limit (worst
-342.4 ps) at the inputs of buffers that the slew stage added. The
-project's clock report also misses the 80 ps skew target (87.7 ps at SS,
-80.5 ps at FF), because the three AXI ready registers are clocked 29 to 40
-ps ahead of the mean. The figures in this section and in the table below
+from an empty folder at 4c504ec, met setup and hold at every corner in
+sign-off (hold at FF by 0.5 ps), but ended SIGNOFF FAIL (26 checks passed)
+on electrical and routing: the three AXI ready outputs have no port
+buffer, which sign-off requires at every port that switches; three pins at
+SS exceed the 320 ps slew limit (worst 342.4 ps) at the inputs of buffers
+that the slew stage added; and sign-off's rules check finds two M6
+spacing markers between the clock trunk and a data macro's read data,
+which no route of the flow reported. The project's clock report also
+misses the 80 ps skew target (87.7 ps at SS, 80.5 ps at FF), because the
+three AXI ready registers are clocked 29 to 40 ps ahead of the mean. The figures in this section and in the table below
 are `rel11`'s, of release 1.1, unless they name another run.
 
 `rel11` is `make signoff SIGNOFF_ARGS=--record` at c10e037 in a clean
@@ -68,7 +69,8 @@ Closed, on `rel11`'s sign-off run and own checks:
 
 Open, each with its cause:
 - Main is not signed off (`runs/release14.rst`). In `rel14` sign-off failed
-  on two electrical items, and the project's clock report on skew:
+  on two electrical items and on routing, and the project's clock report
+  on skew:
   - `cfg_awready`, `cfg_wready` and `cfg_arready` are driven straight by
     the hand-mapped AND2 (`chk_ready_gate`), with no port buffer. The place
     stage removes their buffers for the one-`clk_core`-cycle path from the
@@ -86,7 +88,10 @@ Open, each with its cause:
     than `rel11`'s latest. Without the three copies the spread at SS is
     68.6 ps. The copies also stand outside the specification's 30 ps band
     for registers on port paths.
-  All three need a new run from placement or the tree. `rel13`'s routing
+  - Two M6 spacing markers between the clock trunk (double width and
+    spacing) and read data nets of bank 0's data macros, at 146.8, 64.7 um
+    and 115.8, 64.6 um. Not yet diagnosed.
+  All four need a new run from placement or the tree. `rel13`'s routing
   markers (a buffer pile at the channel's mouth) and its `cfg_wready` miss
   are gone in `rel14`.
 - Margin in `rel14`: hold at FF +0.5 ps (`op_addr[0]` of pipe 1 to
